@@ -135,7 +135,9 @@ Block ports
      - north
      - scan shift enable, test mode (both 0 in functional operation)
 
-Every output comes straight from a register, except scan_out in shift mode. Port budgets (slow corner, against the
+Every output comes straight from a register, except scan_out in shift mode. rpt_data is 0 in every cycle in which
+rpt_valid is low, and ring_out_data is 0 in every cycle in which ring_out_frame is low. Likewise at the partition
+pins, rpt_data is 0 while rpt_valid is low and reg_rdata is 0 while reg_ack is low. Port budgets (slow corner, against the
 mean clock arrival at the port registers): smp_ inputs 27 ns after clk_adc; trk_, epoch_strobe and rpt_ready 3.2 ns
 after clk_core; trk_ready and rpt_ outputs 2.9 ns before clk_core; ring ports 20 ns each way; scan ports 10 ns each
 way in shift mode. pwr_good is asynchronous and pwr_down_req is a static level.
@@ -519,6 +521,12 @@ write during a map applies to the next one.
      - 310,000
      - RW
      - cycles that ARMED waits for the satellite's epoch
+   * - 0x0A
+     - MAP_CYCLES
+     - 23:0
+     - 0
+     - RO
+     - cycles from the first replay read to the last map write of the last map
 
 Partition register accesses meet the hardware as follows: a start while not IDLE is ignored; an abort moves any
 state to IDLE in at most 4 cycles and drops a held report; an abort and a start in one write give an abort.
