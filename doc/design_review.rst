@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
+from a reading of the plan alone. Each finding below came with a failing case and was fixed in the specification
+before the RTL was written. No requirement was eased. The last column names the testbench run, script or layout
+run that covers the finding; "planned" marks coverage that does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The partition's root clock gate was ahead of every register, the pin registers and the gate's own enable
+       included. Once closed, a start write was never sampled and the partition could not start again.
+     - serious
+     - An ungated wake stage (reg_ and res_ pin registers, command and state registers, gate enable) sits ahead of
+       the root gate, which opens on a register request, in every busy state and during BIST.
+     - bench run idle_access
+   * - DR-2
+     - An epoch SRAM between the interface band and the tap region forced about 245 nets through the east corridor,
+       against 208 Metal2 and Metal4 tracks at 50 um.
+     - serious
+     - The tap region lies directly south of the band. Words are packed, SRAMs addressed and BIST patterns made
+       beside each SRAM pair, so only the residual, one read word, one result and a few control lines cross.
+     - corridor table of the floorplan document; partition global route without overflow (planned)
+   * - DR-3
+     - A register access to a partition that was off, in reset or clamped waited for ever for reg_ack, which the
+       clamp held at 0, and the ring hung with the power-up command behind it.
+     - serious
+     - part_port answers such an access itself with data 0 and the error flag, and the clamps close only when no
+       access is outstanding.
+     - bench run power
+   * - DR-4
+     - An update sent between epoch_strobe and the commit at the next sample boundary was committed with the old
+       epoch's set, mixing epochs and the strongest-first order.
+     - serious
+     - trk_ready is low from the cycle after the strobe until the commit. An update accepted in the strobe cycle
+       belongs to that commit.
+     - bench run strobe
+   * - DR-5
+     - A stale or glitching pwr_good let power-up open the clamps onto a dead supply, a fall while on was ignored,
+       and a missing pwr_good hung pwr_ctrl. Unknown values reached rpt_ and the ring.
+     - serious
+     - The off state is entered only after pwr_good is seen low, power-up needs it high for PWR_FILTER cycles, an
+       unrequested fall closes the clamps at once, and every wait has a time-out and a status bit.
+     - bench run power; four-state power sequence on the final netlist (planned)
+   * - DR-6
+     - Each end of the sample FIFO and of the ring handshake had its own reset. A core reset alone replayed the last
+       access, a ring reset alone made a spurious access, and an ADC reset alone moved the Gray pointer by three
+       bits and re-delivered old samples.
+     - serious
+     - A reset of either domain resets both ends of every crossing it touches, released through each side's own
+       synchronizer, and neither side passes traffic until the other's reset has ended.
+     - bench runs reset_core, reset_adc, reset_ring
+   * - DR-7
+     - In shift mode the power controller's flops shifted, so the input hold toggled a partition's scan_en and
+       scan_in and pwr_down_req toggled. In functional mode open clamps passed unreset scan_out as X.
+     - serious
+     - test_mode forces the clamps open, the hold off, the clocks on, the resets released and pwr_down_req low.
+       The scan_out clamps open only with test_mode high.
+     - scan shift simulation (planned); four-state check of the outputs after reset in every bench run
+   * - DR-8
+     - Two 596 um map SRAMs cannot both face the interface band of an 845 um partition.
+     - minor
+     - The map SRAMs sit at the south end, and u_map1 faces a channel that opens east of them.
+     - floorplan script and layout picture
+   * - DR-9
+     - res_prn[4:0] cannot carry PRN 32.
+     - minor
+     - res_prn[5:0], PRN 1 to 32.
+     - bench run prn32
+   * - DR-10
+     - Power-down waited for partitions to finish, for ever on an untracked PRN or a report port held not ready.
+     - minor
+     - An abort ends any partition state within 4 cycles, and ARMED ends after TIMEOUT cycles without an epoch.
+     - bench runs untracked, power
+   * - DR-11
+     - Leaving part_port and trk_intake ungated kept about 16% of the registers clocked in idle, close to the 15%
+       idle power target.
+     - minor
+     - Root gates on trk_intake, res_pipe and part_port as well.
+     - idle power script on the workload's idle window (planned)
+   * - DR-12
+     - The sign-off command's utilization counts macros and partitions, so 62% held on it fails by construction.
+     - minor
+     - 62% is measured on row area by the project's own check, and the outline is fixed at RTL freeze.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - While scu was stopped the FIFO kept eight stale samples, so a commit's code phase was applied eight samples
+       late, half a chip off, and the commit itself waited for a sample boundary of a stopped scu.
+     - serious
+     - The FIFO is drained while cancellation is stopped, a commit proceeds while it is stopped, and the strobe
+       marks the sample that its state refers to, carried through the FIFO.
+     - bench run workload (the map lies where the model puts it)
+   * - SR-2
+     - The map was never cleared, so a new map for another PRN added to the old one and could report a stale
+       reflection.
+     - serious
+     - A map is fresh unless accumulate is set and the previous map is valid for the same PRN. Reset, BIST, abort,
+       error and a PRN change clear the valid flag.
+     - bench runs workload and prn32 (second map)
+   * - SR-3
+     - scu stopped when the last capture ended, so the sign-off power window never had all eight channels
+       cancelled while four partitions replayed.
+     - serious
+     - scu runs while any partition is busy, and stops only when nothing is scheduled.
+     - bench run workload (SCU_STATUS read at both ends of the window)
+   * - SR-4
+     - A partition's single VDD_MON and VSS taps feed only the TopMetal2 strap they touch. The IR figures of the two
+       levels leave out the path to the other straps.
+     - serious
+     - A TopMetal2 spine joins each net's straps over a partition to its tap, in the top's grid and analysis.
+     - top power grid script; combined IR analysis (planned)
+   * - SR-5
+     - An ADC reset during capture joined two pieces of signal into one epoch with good status.
+     - serious
+     - smp_cdc signals a sample gap after a reset or overflow. Captures in progress end with an error, and
+       cancellation restarts only at the next commit.
+     - bench run reset_adc
+   * - SR-6
+     - A register answer could collide with a frame passing on the ring, and a second frame for the block was lost
+       while the handshake was busy.
+     - serious
+     - Frames are eight bytes with at least one idle cycle between them. The node buffers passing frames while an
+       answer is inserted, and answers a second request in place with the busy flag.
+     - bench run ring

@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+Jamuna-VSM is delivered as one hard block (jamuna_vsm) that contains four instances of one hardened partition
+(vsm_partition). The chip sees only the block's ports, its supply taps and its hand-off views.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Feeds
+     - Taps on TopMetal2
+   * - VDD
+     - the top level (always on)
+     - five along the north edge
+   * - VDD_MON
+     - the four partitions
+     - one over the centre of each partition
+   * - VSS
+     - both, shared
+     - two along the north edge, one over the centre of each partition
+
+VDD_MON is switched outside the block. The chip must switch it only as pwr_down_req asks: off only after
+pwr_down_req has risen, and on again only after it has fallen. pwr_good must follow the switched supply and may be
+slow or glitch. The block filters it and times out every wait.
+
+Clocks and resets
+-----------------
+
+clk_core, clk_adc and clk_ring are asynchronous to one another. Each reset port may be asserted at any time and is
+released inside the block through a synchronizer. The ADC must deliver one sample per clk_adc cycle, with smp_i and
+smp_q stable 27 ns before the clk_adc edge that captures them.
+
+Control ring
+------------
+
+The block is node 0x4A on the control ring. The ring master must keep at most one request to this node outstanding
+and leave at least one idle cycle between frames. Frames for other nodes pass with a delay of one clk_ring cycle,
+and briefly more while an answer is inserted.
+
+Bring-up sequence
+-----------------
+
+After rst_core_n the block powers the partitions up by itself once pwr_good is seen high. Software then programs
+TARGET, the partition registers, and arms the partitions with CTRL.start. Tracking updates are sent for all eight
+channels, and epoch_strobe commits them. Cancellation and capture start at that commit.
+
+Test
+----
+
+In scan test, test_mode and scan_en are driven by the tester, every clock port gets 25 MHz, and the twenty chains
+are reached through scan_in[19:0] and scan_out[19:0] (bits 3:0 the top, bits 4n+7 to 4n+4 partition n).
+test_mode holds the partitions powered, unclamped and out of reset, so VDD_MON must be on during scan test.
