@@ -1,0 +1,204 @@
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import reference as ref
+
+SAMPLE_RATE = 16.368e6
+INTERMEDIATE_FREQUENCY = 4.092e6
+GENERATOR = "python3 model/scenario.py"
+
+
+def frequency_word(doppler_hz):
+    return int(round((INTERMEDIATE_FREQUENCY + doppler_hz) / SAMPLE_RATE * (1 << 24))) & 0xFFFFFF
+
+
+class Emitter:
+    def __init__(self, prn, amplitude, position, frequency, phase):
+        self.prn = prn
+        self.amplitude = amplitude
+        self.position = position
+        self.frequency = frequency
+        self.phase = phase
+
+    def signal(self, count):
+        offsets = np.arange(count, dtype=np.int64)
+        positions = (self.position + offsets) % ref.EPOCH_SAMPLES
+        signs = 1 - 2 * ref.ca_code(self.prn)[positions // ref.SAMPLES_PER_CHIP]
+        cycles = ((self.phase + offsets * self.frequency) % (1 << 24)) / float(1 << 24)
+        return self.amplitude / 16.0 * signs * np.exp(2j * np.pi * cycles)
+
+
+def adc_samples(emitters, count, noise, rng):
+    total = np.zeros(count, dtype=complex)
+    for emitter in emitters:
+        total += emitter.signal(count)
+    total += noise * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+    smp_i = np.clip(np.round(total.real), -8, 7).astype(np.int64)
+    smp_q = np.clip(np.round(total.imag), -8, 7).astype(np.int64)
+    return smp_i, smp_q
+
+
+def epoch_position(first_epoch):
+    return (ref.EPOCH_SAMPLES - first_epoch) % ref.EPOCH_SAMPLES
+
+
+class Workload:
+
+    seed = 20160
+    noise = 1.2
+    res_thresh = 24
+    alarm_thresh = 0xB000
+    alarm_ctrl = 0x10
+
+    def __init__(self):
+        rng = np.random.default_rng(self.seed)
+
+        # channel, prn, tracked amplitude, true amplitude, first epoch, doppler (Hz), phase (1/256 cycle)
+        satellites = [
+            (0, 32, 30, 30, 100, 1200.0, 17),
+            (1, 5, 32, 32, 220, -2300.0, 90),
+            (2, 12, 24, 24, 350, 3100.0, 200),
+            (3, 19, 36, 40, 480, -700.0, 45),
+            (4, 24, 24, 24, None, 400.0, 130),
+            (5, 7, 20, 20, None, -1500.0, 250),
+            (6, 2, 16, 16, None, 2600.0, 3),
+            (7, 28, 12, 12, None, -3300.0, 77),
+        ]
+        self.targets = [32, 5, 12, 19]
+
+        self.updates = []
+        emitters = []
+        positions = {}
+        frequencies = {}
+        for channel, prn, tracked, amplitude, first_epoch, doppler, phase in satellites:
+            if first_epoch is None:
+                position = int(rng.integers(0, ref.EPOCH_SAMPLES))
+            else:
+                position = epoch_position(first_epoch)
+            frequency = frequency_word(doppler)
+            positions[prn] = position
+            frequencies[prn] = frequency
+            self.updates.append(ref.encode_update(channel, 1, prn, tracked, position, frequency, phase))
+            emitters.append(Emitter(prn, amplitude, position, frequency, phase << 16))
+
+        # multipath 12 samples late on PRN 5, spoofer 40 samples late and two Doppler bins up on PRN 12
+        emitters.append(Emitter(5, 20, positions[5] - 12, frequencies[5], (90 + 64) << 16))
+        spoof_frequency = (frequencies[12] + 2 * (ref.PARTITION_RESET["DOPPLER_STEP"] >> 8)) & 0xFFFFFF
+        emitters.append(Emitter(12, 24, positions[12] - 40, spoof_frequency, 5 << 16))
+
+        self.sample_count = max(s[4] for s in satellites if s[4] is not None) + ref.EPOCH_SAMPLES + 64
+        self.smp_i, self.smp_q = adc_samples(emitters, self.sample_count, self.noise, rng)
+
+        # partition settings: shift, excl, doppler step, ctrl
+        self.partition_settings = [
+            (12, 0x108, 0x00020080, 0x8),
+            (14, 0x108, 0x00020080, 0x0),
+            (16, 0x00A, 0x00020080, 0x0),
+            (11, 0x204, 0x00018000, 0x0),
+        ]
+
+    def register_writes(self):
+        target = 0
+        for partition, prn in enumerate(self.targets):
+            target |= prn << (8 * partition)
+        writes = [
+            (0x0005, self.res_thresh),
+            (0x0006, target),
+            (0x0007, self.alarm_thresh),
+            (0x0008, self.alarm_ctrl),
+        ]
+        for partition, (shift, excl, step, ctrl) in enumerate(self.partition_settings):
+            base = (partition + 1) << 8
+            writes += [(base + 0x04, shift), (base + 0x03, excl), (base + 0x02, step), (base + 0x00, ctrl)]
+        for partition, (_, _, _, ctrl) in enumerate(self.partition_settings):
+            writes.append((((partition + 1) << 8) + 0x00, ctrl | 1))
+        return writes
+
+    def run_model(self):
+        intake = ref.TrackingIntake()
+        for word in self.updates:
+            intake.accept(word)
+        scu = ref.Cancellation()
+        scu.commit(intake)
+        residual_i, residual_q, epochs = scu.run(self.smp_i, self.smp_q)
+        res_data = ref.requantize(residual_i, residual_q, self.res_thresh)
+        self.saturated = int(np.sum(np.abs(residual_i) >= 511) + np.sum(np.abs(residual_q) >= 511))
+        alarm = ref.AlarmFilter()
+        alarm.threshold = self.alarm_thresh
+        alarm.write_ctrl(self.alarm_ctrl)
+        self.results = []
+        for partition, prn in enumerate(self.targets):
+            model = ref.Partition()
+            shift, excl, step, ctrl = self.partition_settings[partition]
+            model.write(0x04, shift)
+            model.write(0x03, excl)
+            model.write(0x02, step)
+            model.write(0x00, ctrl)
+            flags, res_prn, res_freq = ref.residual_fields(scu.channels, epochs, prn)
+            first = int(np.argmax(flags))
+            assert flags[first], "no epoch for partition %d" % partition
+            words = model.map(res_data[first:first + ref.EPOCH_SAMPLES], res_prn, res_freq)
+            block = [alarm.offer(partition, word) for word in words]
+            self.results.append((first, model, block))
+        self.alarm_count = alarm.alarm_count
+        return self.results
+
+
+def header(handle):
+    handle.write("// generated by %s\n" % GENERATOR)
+
+
+def write_cases(workload, folder):
+    with open(os.path.join(folder, "workload_samples.hex"), "w") as handle:
+        header(handle)
+        for value_i, value_q in zip(workload.smp_i, workload.smp_q):
+            handle.write("%02x\n" % (((int(value_q) & 0xF) << 4) | (int(value_i) & 0xF)))
+
+    with open(os.path.join(folder, "workload_tracking.hex"), "w") as handle:
+        header(handle)
+        for word in workload.updates:
+            handle.write("%016x\n" % word)
+
+    with open(os.path.join(folder, "workload_registers.hex"), "w") as handle:
+        header(handle)
+        for address, data in workload.register_writes():
+            handle.write("%04x%08x\n" % (address, data))
+
+    with open(os.path.join(folder, "workload_expect.hex"), "w") as handle:
+        header(handle)
+        for partition, (first, model, block) in enumerate(workload.results):
+            handle.write("%08x // partition %d first epoch sample\n" % (first, partition))
+            handle.write("%08x // partition %d PEAK0\n" % (model.peak0, partition))
+            handle.write("%08x // partition %d PEAK1\n" % (model.peak1, partition))
+            handle.write("%08x // partition %d MAP_SUM\n" % (model.map_sum, partition))
+            for rank, word in enumerate(block):
+                handle.write("%08x // partition %d block word rank %d\n" % (word, partition, rank))
+        handle.write("%08x // ALARM_COUNT\n" % workload.alarm_count)
+        handle.write("%08x // samples in the vector\n" % workload.sample_count)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                      "tests", "cases"))
+    args = parser.parse_args()
+
+    workload = Workload()
+    workload.run_model()
+    write_cases(workload, args.out)
+
+    print("samples %d, saturated residual values %d" % (workload.sample_count, workload.saturated))
+    for partition, (first, model, block) in enumerate(workload.results):
+        print("partition %d epoch %5d peak0 %08x peak1 %08x sum %08x block %s"
+              % (partition, first, model.peak0, model.peak1, model.map_sum,
+                 " ".join("%08x" % word for word in block)))
+    print("alarm count %d" % workload.alarm_count)
+
+
+if __name__ == "__main__":
+    main()
