@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+load_stage scan
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# timing-driven placement from the stitched first placement
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# the legalizer takes a partial blockage as a full one, so these serve global placement only
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# electrical repair and legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair on placed wires
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+save_stage place
+
+# reports
+set reports $build_dir/place/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/hold.rpt
+report_design_area > $reports/area.rpt
+set cell_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + [$master getArea]}]
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set summary [open $reports/summary.txt w]
+puts $summary "worst_slack_ns [format %.3f [worst_slack -max]]"
+puts $summary "total_negative_slack_ns [format %.3f [total_negative_slack -max]]"
+puts $summary "worst_hold_slack_ns [format %.3f [worst_slack -min]]"
+puts $summary "cell_area_um2 [format %.0f [expr {$cell_area / 1e6}]]"
+puts $summary "row_area_um2 [format %.0f [expr {$row_area / 1e6}]]"
+puts $summary "utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
+close $summary
+
+# congestion from a trial global route without the clock nets, which have no tree yet
+global_route -allow_congestion -skip_large_fanout_nets $trial_route_fanout -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,121 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+
+# synthesis buffers go, to be placed anew once the cells have places
+remove_buffers
+
+# outline
+lassign $core_margin margin_west margin_south margin_east margin_north
+set core_x0 $margin_west
+set core_y0 $margin_south
+set core_x1 [expr {$die_width - $margin_east}]
+set core_y1 [expr {$die_height - $margin_north}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# sram stack, south to north, against the west edge
+set srams [find_macros RM_IHPSG13_*]
+set y $core_y0
+set sram_boxes {}
+foreach {name orient gap} $sram_stack {
+  set matches {}
+  foreach inst $srams {
+    if {[string match "$name\[./\]*" [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "expected one SRAM for $name, found [llength $matches]"
+  }
+  set inst [lindex $matches 0]
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set y [expr {$y + $gap}]
+  set y [expr {$core_y0 + ceil(($y - $core_y0) / $row_height - 1e-6) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  lappend sram_boxes [list $name $core_x0 $y [expr {$core_x0 + $width}] [expr {$y + $height}]]
+  set y [expr {$y + $height}]
+}
+if {[llength $srams] != [llength $sram_boxes]} {
+  error "[llength $srams] SRAMs in the netlist, [llength $sram_boxes] in the stack"
+}
+
+# rows stop short of every sram by the halo
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# channels between facing srams, and the east corridor, are kept sparse for their wires
+set corridor_x0 $core_x0
+set corridor_y0 $core_y1
+set corridor_y1 $core_y0
+for {set i 1} {$i < [llength $sram_boxes]} {incr i} {
+  lassign [lindex $sram_boxes [expr {$i - 1}]] - below_x0 below_y0 below_x1 below_y1
+  lassign [lindex $sram_boxes $i] - above_x0 above_y0 above_x1 above_y1
+  set channel_y0 [expr {$below_y1 + $sram_halo}]
+  set channel_y1 [expr {$above_y0 - $sram_halo}]
+  if {$channel_y1 - $channel_y0 > $row_height} {
+    set channel_x1 [expr {min($below_x1, $above_x1)}]
+    create_blockage -region [list $core_x0 $channel_y0 $channel_x1 $channel_y1] -max_density $channel_density
+  }
+}
+foreach box $sram_boxes {
+  lassign $box - x0 y0 x1 y1
+  if {$x1 - $core_x0 > 700} {
+    set corridor_x0 [expr {max($corridor_x0, $x1 + $sram_halo)}]
+    set corridor_y0 [expr {min($corridor_y0, $y0)}]
+    set corridor_y1 [expr {max($corridor_y1, $y1)}]
+  }
+}
+create_blockage -region [list $corridor_x0 $corridor_y0 $core_x1 $corridor_y1] -max_density $corridor_density
+
+# signal pins on the north edge, one group after another from west to east
+set pin_groups_found {}
+set pin_count 0
+foreach patterns $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set names [lsort -dictionary -unique $names]
+  lappend pin_groups_found $names
+  incr pin_count [llength $names]
+}
+if {$pin_count != [llength [get_ports *]]} {
+  error "pin groups hold $pin_count of [llength [get_ports *]] ports"
+}
+set edge_length [expr {$core_x1 - $core_x0 - 2 * $pin_edge_margin}]
+set group_gap [expr {($edge_length - $pin_count * $pin_pitch) / ([llength $pin_groups_found] - 1)}]
+set x [expr {$core_x0 + $pin_edge_margin}]
+set index 0
+foreach names $pin_groups_found {
+  foreach name $names {
+    set track_x [expr {round($x / $site_width) * $site_width}]
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $track_x $die_height] -force_to_die_boundary
+    set x [expr {$x + $pin_pitch}]
+    incr index
+  }
+  set x [expr {$x + $group_gap}]
+}
+
+source $flow_dir/scan_swap.tcl
+
+save_stage floorplan

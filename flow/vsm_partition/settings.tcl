@@ -1,0 +1,51 @@
+# floorplan
+set site_width 0.48
+set row_height 3.78
+set die_width 837.60
+set die_height 1640.52
+set core_margin {2.88 3.78 2.88 3.78}
+set sram_halo 2.0
+set sram_stack {
+  u_map1   MX 0
+  u_map0   R0 40
+  u_epoch3 R0 40
+  u_epoch2 MX 0
+  u_epoch1 R0 40
+  u_epoch0 MX 0
+}
+set channel_density 60
+set corridor_density 50
+set pin_groups {
+  {res_*}
+  {reg_*}
+  {clk_core rst_core_n}
+  {rpt_*}
+  {idle}
+  {scan_* test_mode}
+}
+set pin_layers {Metal2 Metal4}
+set pin_pitch 2.4
+set pin_edge_margin 20.0
+
+# grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 37.8
+set strap_offset 10.0
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+set sram_strap_offset 4.0
+
+# scan
+set scan_chains {clk_core 4}
+set scan_band 20.0
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+set sync_first_stage {*meta*}
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.70
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+set setup_margin 0.05
+set trial_route_fanout 200
