@@ -1,0 +1,448 @@
+module vsm_partition #(
+  parameter int TAPS = 12
+) (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        res_valid,
+  input  logic [3:0]  res_data,
+  input  logic        res_epoch,
+  input  logic        res_gap,
+  input  logic [5:0]  res_prn,
+  input  logic [31:0] res_freq,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        rpt_valid,
+  output logic [31:0] rpt_data,
+  input  logic        rpt_ready,
+  output logic        idle,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic        scan_en,
+  input  logic        test_mode
+);
+
+  localparam int GROUPS = (TAPS + 3) / 4;
+
+  logic rst_n;
+  logic clk_gated;
+  logic gate_enable;
+
+  logic        sample_valid;
+  logic        sample_epoch;
+  logic        sample_gap;
+  logic [3:0]  sample_data;
+  logic [5:0]  sample_prn;
+  logic [31:0] sample_freq;
+
+  logic        armed;
+  logic        capturing;
+  logic        replay_start;
+  logic        search_start;
+  logic        report_start;
+  logic        report_error;
+  logic        bist_start;
+  logic        capture_done;
+  logic        first_read;
+  logic        replay_done;
+  logic        map_done;
+  logic        search_done;
+  logic        report_done;
+  logic        bist_done;
+  logic [5:0]  bist_fail;
+
+  logic [31:0] doppler_step;
+  logic [6:0]  excl_delay;
+  logic [3:0]  excl_doppler;
+  logic [5:0]  power_shift;
+  logic        fresh;
+  logic [2:0]  fault;
+
+  logic [5:0]  map_prn;
+  logic [31:0] map_freq;
+  logic [31:0] map_sum;
+  logic [31:0] peak0;
+  logic [31:0] peak1;
+
+  logic [3:0]           capture_men;
+  logic [7:0]           capture_addr;
+  logic [1:0][63:0]     capture_data;
+  logic [3:0]           replay_men;
+  logic [7:0]           replay_addr;
+  logic [3:0][63:0]     epoch_dout;
+  logic [3:0][63:0]     epoch_data;
+
+  logic [1:0]           power_men;
+  logic                 power_wen;
+  logic                 power_ren;
+  logic [7:0]           power_addr;
+  logic [47:0]          power_din;
+  logic [47:0]          power_bm;
+  logic [1:0]           search_men;
+  logic [7:0]           search_addr;
+  logic [1:0][47:0]     map_dout;
+  logic [1:0][47:0]     map_data;
+
+  logic [5:0]           bist_en;
+  logic [5:0]           bist_men;
+  logic [5:0]           bist_wen;
+  logic [5:0]           bist_ren;
+  logic [5:0][7:0]      bist_addr;
+  logic [5:0]           bist_value;
+
+  logic [GROUPS-1:0][15:0][4:0] wiped_i;
+  logic [GROUPS-1:0][15:0][4:0] wiped_q;
+  logic [GROUPS-1:0]            word_valid;
+  logic [GROUPS-1:0]            word_first;
+  logic [GROUPS-1:0]            word_last;
+  logic [GROUPS-1:0][6:0]       group_base;
+  logic [GROUPS-1:0][6:0]       history;
+  logic                         code_load;
+  logic                         code_step;
+  logic                         snap_ready;
+  logic [TAPS-1:0][19:0]        snap_i;
+  logic [TAPS-1:0][19:0]        snap_q;
+
+  assign scan_out = 4'b0000;
+
+  // reset and root clock gate
+  rst_sync u_rst_sync (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_n)
+  );
+
+  clock_gate u_root_gate (
+    .clk        (clk_core),
+    .enable     (gate_enable),
+    .test_enable(test_mode),
+    .gclk       (clk_gated)
+  );
+
+  // residual pin registers
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_epoch <= 1'b0;
+      sample_gap   <= 1'b0;
+    end else begin
+      sample_valid <= res_valid;
+      sample_epoch <= res_epoch;
+      sample_gap   <= res_gap;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    sample_data <= res_data;
+    sample_prn  <= res_prn;
+    sample_freq <= res_freq;
+  end
+
+  // sram read data at the macro pins
+  always_ff @(posedge clk_gated) begin
+    epoch_data <= epoch_dout;
+    map_data   <= map_dout;
+  end
+
+  part_ctrl #(
+    .TAPS(TAPS)
+  ) u_ctrl (
+    .clk_free    (clk_core),
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .sample_valid(sample_valid),
+    .sample_epoch(sample_epoch),
+    .sample_gap  (sample_gap),
+    .sample_prn  (sample_prn),
+    .gate_enable (gate_enable),
+    .idle        (idle),
+    .armed       (armed),
+    .capturing   (capturing),
+    .replay_start(replay_start),
+    .search_start(search_start),
+    .report_start(report_start),
+    .report_error(report_error),
+    .bist_start  (bist_start),
+    .capture_done(capture_done),
+    .first_read  (first_read),
+    .replay_done (replay_done),
+    .map_done    (map_done),
+    .search_done (search_done),
+    .report_done (report_done),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .map_prn     (map_prn),
+    .map_sum     (map_sum),
+    .peak0       (peak0),
+    .peak1       (peak1),
+    .doppler_step(doppler_step),
+    .excl_delay  (excl_delay),
+    .excl_doppler(excl_doppler),
+    .power_shift (power_shift),
+    .fresh       (fresh),
+    .fault       (fault)
+  );
+
+  capture u_capture (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .armed       (armed),
+    .capturing   (capturing),
+    .sample_valid(sample_valid),
+    .sample_epoch(sample_epoch),
+    .sample_data (sample_data),
+    .sample_prn  (sample_prn),
+    .sample_freq (sample_freq),
+    .map_prn     (map_prn),
+    .map_freq    (map_freq),
+    .wr_men      (capture_men),
+    .wr_addr     (capture_addr),
+    .wr_data     (capture_data),
+    .done        (capture_done)
+  );
+
+  replay #(
+    .TAPS(TAPS)
+  ) u_replay (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .clear       (idle),
+    .start       (replay_start),
+    .freq        (map_freq),
+    .step        (doppler_step),
+    .rd_men      (replay_men),
+    .rd_addr     (replay_addr),
+    .epoch_data  (epoch_data),
+    .first_read  (first_read),
+    .done        (replay_done),
+    .code_load   (code_load),
+    .code_step   (code_step),
+    .wiped_i     (wiped_i),
+    .wiped_q     (wiped_q),
+    .word_valid  (word_valid),
+    .word_first  (word_first),
+    .word_last   (word_last),
+    .group_base  (group_base),
+    .snap_ready  (snap_ready)
+  );
+
+  code_gen #(
+    .GROUPS(GROUPS)
+  ) u_code (
+    .clk    (clk_gated),
+    .rst_n  (rst_n),
+    .prn    (map_prn),
+    .load   (code_load),
+    .step   (code_step),
+    .history(history)
+  );
+
+  for (genvar i = 0; i < TAPS; i++) begin : g_tap
+    tap #(
+      .INDEX(i)
+    ) u_tap (
+      .clk    (clk_gated),
+      .rst_n  (rst_n),
+      .wiped_i(wiped_i[i/4]),
+      .wiped_q(wiped_q[i/4]),
+      .valid  (word_valid[i/4]),
+      .first  (word_first[i/4]),
+      .last   (word_last[i/4]),
+      .history(history[i/4]),
+      .base   (group_base[i/4]),
+      .snap_i (snap_i[i]),
+      .snap_q (snap_q[i])
+    );
+  end
+
+  power_rmw #(
+    .TAPS(TAPS)
+  ) u_power (
+    .clk       (clk_gated),
+    .rst_n     (rst_n),
+    .clear     (idle),
+    .map_start (replay_start),
+    .snap_ready(snap_ready),
+    .snap_i    (snap_i),
+    .snap_q    (snap_q),
+    .shift     (power_shift),
+    .fresh     (fresh),
+    .men       (power_men),
+    .wen       (power_wen),
+    .ren       (power_ren),
+    .addr      (power_addr),
+    .din       (power_din),
+    .bm        (power_bm),
+    .map_data  (map_data),
+    .done      (map_done)
+  );
+
+  peak_search u_search (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .clear       (idle),
+    .start       (search_start),
+    .excl_delay  (excl_delay),
+    .excl_doppler(excl_doppler),
+    .men         (search_men),
+    .addr        (search_addr),
+    .map_data    (map_data),
+    .done        (search_done),
+    .peak0       (peak0),
+    .peak1       (peak1),
+    .map_sum     (map_sum)
+  );
+
+  report_out u_report (
+    .clk      (clk_gated),
+    .rst_n    (rst_n),
+    .clear    (idle),
+    .start    (report_start),
+    .error    (report_error),
+    .peak0    (peak0),
+    .peak1    (peak1),
+    .rpt_ready(rpt_ready),
+    .rpt_valid(rpt_valid),
+    .rpt_data (rpt_data),
+    .done     (report_done)
+  );
+
+  mbist u_mbist (
+    .clk       (clk_gated),
+    .rst_n     (rst_n),
+    .clear     (idle),
+    .start     (bist_start),
+    .fault     (fault),
+    .epoch_data(epoch_data),
+    .map_data  (map_data),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_value(bist_value),
+    .done      (bist_done),
+    .fail      (bist_fail)
+  );
+
+  // epoch memories
+  sram_256x64 u_epoch0 (
+    .clk      (clk_gated),
+    .men      (capture_men[0] | replay_men[0]),
+    .wen      (capture_men[0]),
+    .ren      (replay_men[0]),
+    .addr     (capture_addr | replay_addr),
+    .din      (capture_data[0]),
+    .bm       ({64{1'b1}}),
+    .dout     (epoch_dout[0]),
+    .bist_en  (bist_en[0]),
+    .bist_men (bist_men[0]),
+    .bist_wen (bist_wen[0]),
+    .bist_ren (bist_ren[0]),
+    .bist_addr(bist_addr[0]),
+    .bist_din ({64{bist_value[0]}}),
+    .bist_bm  ({64{1'b1}})
+  );
+
+  sram_256x64 u_epoch1 (
+    .clk      (clk_gated),
+    .men      (capture_men[1] | replay_men[1]),
+    .wen      (capture_men[1]),
+    .ren      (replay_men[1]),
+    .addr     (capture_addr | replay_addr),
+    .din      (capture_data[0]),
+    .bm       ({64{1'b1}}),
+    .dout     (epoch_dout[1]),
+    .bist_en  (bist_en[1]),
+    .bist_men (bist_men[1]),
+    .bist_wen (bist_wen[1]),
+    .bist_ren (bist_ren[1]),
+    .bist_addr(bist_addr[1]),
+    .bist_din ({64{bist_value[1]}}),
+    .bist_bm  ({64{1'b1}})
+  );
+
+  sram_256x64 u_epoch2 (
+    .clk      (clk_gated),
+    .men      (capture_men[2] | replay_men[2]),
+    .wen      (capture_men[2]),
+    .ren      (replay_men[2]),
+    .addr     (capture_addr | replay_addr),
+    .din      (capture_data[1]),
+    .bm       ({64{1'b1}}),
+    .dout     (epoch_dout[2]),
+    .bist_en  (bist_en[2]),
+    .bist_men (bist_men[2]),
+    .bist_wen (bist_wen[2]),
+    .bist_ren (bist_ren[2]),
+    .bist_addr(bist_addr[2]),
+    .bist_din ({64{bist_value[2]}}),
+    .bist_bm  ({64{1'b1}})
+  );
+
+  sram_256x64 u_epoch3 (
+    .clk      (clk_gated),
+    .men      (capture_men[3] | replay_men[3]),
+    .wen      (capture_men[3]),
+    .ren      (replay_men[3]),
+    .addr     (capture_addr | replay_addr),
+    .din      (capture_data[1]),
+    .bm       ({64{1'b1}}),
+    .dout     (epoch_dout[3]),
+    .bist_en  (bist_en[3]),
+    .bist_men (bist_men[3]),
+    .bist_wen (bist_wen[3]),
+    .bist_ren (bist_ren[3]),
+    .bist_addr(bist_addr[3]),
+    .bist_din ({64{bist_value[3]}}),
+    .bist_bm  ({64{1'b1}})
+  );
+
+  // map memories
+  sram_256x48 u_map0 (
+    .clk      (clk_gated),
+    .men      (power_men[0] | search_men[0]),
+    .wen      (power_wen),
+    .ren      (power_ren | search_men[0]),
+    .addr     (power_addr | search_addr),
+    .din      (power_din),
+    .bm       (power_bm),
+    .dout     (map_dout[0]),
+    .bist_en  (bist_en[4]),
+    .bist_men (bist_men[4]),
+    .bist_wen (bist_wen[4]),
+    .bist_ren (bist_ren[4]),
+    .bist_addr(bist_addr[4]),
+    .bist_din ({48{bist_value[4]}}),
+    .bist_bm  ({48{1'b1}})
+  );
+
+  sram_256x48 u_map1 (
+    .clk      (clk_gated),
+    .men      (power_men[1] | search_men[1]),
+    .wen      (power_wen),
+    .ren      (power_ren | search_men[1]),
+    .addr     (power_addr | search_addr),
+    .din      (power_din),
+    .bm       (power_bm),
+    .dout     (map_dout[1]),
+    .bist_en  (bist_en[5]),
+    .bist_men (bist_men[5]),
+    .bist_wen (bist_wen[5]),
+    .bist_ren (bist_ren[5]),
+    .bist_addr(bist_addr[5]),
+    .bist_din ({48{bist_value[5]}}),
+    .bist_bm  ({48{1'b1}})
+  );
+
+endmodule
