@@ -1,0 +1,322 @@
+module part_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        power_on,
+  input  logic        aborting,
+  input  logic        clamp_pass,
+  input  logic        input_hold,
+  input  logic        partition_clock_enable,
+  input  logic        partition_reset_n,
+  output logic        quiet,
+  output logic        busy,
+
+  input  logic        res_valid,
+  input  logic [3:0]  res_data,
+  input  logic        res_epoch,
+  input  logic        res_gap,
+  input  logic [5:0]  res_prn,
+  input  logic [23:0] res_frequency,
+
+  input  logic        access_req,
+  input  logic        access_we,
+  input  logic [7:0]  access_addr,
+  input  logic [31:0] access_wdata,
+  output logic        answer_valid,
+  output logic [31:0] answer_data,
+  output logic        answer_error,
+
+  output logic        report_valid,
+  output logic [31:0] report_data,
+  input  logic        report_pop,
+
+  input  logic [3:0]  scan_in,
+  input  logic        scan_en,
+  output logic [3:0]  scan_out,
+
+  output logic        part_clk,
+  output logic        part_rst_n,
+  output logic        part_res_valid,
+  output logic [3:0]  part_res_data,
+  output logic        part_res_epoch,
+  output logic        part_res_gap,
+  output logic [5:0]  part_res_prn,
+  output logic [31:0] part_res_freq,
+  output logic        part_reg_req,
+  output logic        part_reg_we,
+  output logic [7:0]  part_reg_addr,
+  output logic [31:0] part_reg_wdata,
+  input  logic        part_reg_ack,
+  input  logic [31:0] part_reg_rdata,
+  input  logic        part_rpt_valid,
+  input  logic [31:0] part_rpt_data,
+  output logic        part_rpt_ready,
+  input  logic        part_idle,
+  output logic [3:0]  part_scan_in,
+  output logic        part_scan_en,
+  output logic        part_test_mode,
+  input  logic [3:0]  part_scan_out
+);
+
+  localparam logic [31:0] CTRL_ABORT = 32'h0000_0002;
+
+  // partition clock, stopped only while the partition is off
+  clock_gate u_partition_gate (
+    .clk        (clk),
+    .enable     (partition_clock_enable),
+    .test_enable(test_mode),
+    .gclk       (part_clk)
+  );
+
+  assign part_rst_n = partition_reset_n;
+
+  // clamps on every partition output
+  logic        clamped_ack;
+  logic [31:0] clamped_rdata;
+  logic        clamped_rpt_valid;
+  logic [31:0] clamped_rpt_data;
+  logic        clamped_idle;
+
+  iso_clamp #(.WIDTH(1)) u_clamp_ack (
+    .data_in (part_reg_ack),
+    .pass    (clamp_pass),
+    .data_out(clamped_ack)
+  );
+
+  iso_clamp #(.WIDTH(32)) u_clamp_rdata (
+    .data_in (part_reg_rdata),
+    .pass    (clamp_pass),
+    .data_out(clamped_rdata)
+  );
+
+  iso_clamp #(.WIDTH(1)) u_clamp_rpt_valid (
+    .data_in (part_rpt_valid),
+    .pass    (clamp_pass),
+    .data_out(clamped_rpt_valid)
+  );
+
+  iso_clamp #(.WIDTH(32)) u_clamp_rpt_data (
+    .data_in (part_rpt_data),
+    .pass    (clamp_pass),
+    .data_out(clamped_rpt_data)
+  );
+
+  iso_clamp #(.WIDTH(1)) u_clamp_idle (
+    .data_in (part_idle),
+    .pass    (clamp_pass),
+    .data_out(clamped_idle)
+  );
+
+  // scan outputs read 0 outside test mode
+  iso_clamp #(.WIDTH(4)) u_clamp_scan (
+    .data_in (part_scan_out),
+    .pass    (test_mode),
+    .data_out(scan_out)
+  );
+
+  // idle status stays on the ungated clock to see the partition wake up
+  logic idle;
+  logic clamp_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle       <= 1'b0;
+      clamp_seen <= 1'b0;
+    end else begin
+      idle       <= clamped_idle;
+      clamp_seen <= clamp_pass;
+    end
+  end
+
+  assign busy = clamp_seen && !idle;
+
+  // own registers behind a root gate
+  logic        port_clk;
+  logic        outstanding;
+  logic        internal;
+  logic        abort_sent;
+  logic        res_valid_q;
+  logic        res_gap_q;
+  logic        reg_req_q;
+  logic        ack_q;
+  logic        rpt_valid_q;
+  logic [3:0]  buffer_valid;
+  logic        port_enable;
+
+  assign port_enable = res_valid || res_gap || res_valid_q || res_gap_q
+                    || access_req || outstanding || reg_req_q || answer_valid
+                    || aborting != abort_sent
+                    || busy || ack_q || rpt_valid_q || buffer_valid[0]
+                    || clamp_pass != clamp_seen;
+
+  clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (port_enable),
+    .test_enable(test_mode),
+    .gclk       (port_clk)
+  );
+
+  // residual boundary registers
+  logic [3:0]  res_data_q;
+  logic        res_epoch_q;
+  logic [5:0]  res_prn_q;
+  logic [23:0] res_frequency_q;
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+      res_gap_q   <= 1'b0;
+      res_epoch_q <= 1'b0;
+    end else begin
+      res_valid_q <= res_valid;
+      res_gap_q   <= res_gap;
+      res_epoch_q <= res_epoch;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    res_data_q      <= res_data;
+    res_prn_q       <= res_prn;
+    res_frequency_q <= res_frequency;
+  end
+
+  // register access: forward while on, else answer with an error at once
+  logic        forward;
+  logic        refuse;
+  logic        issue_abort;
+  logic        reg_we_q;
+  logic [7:0]  reg_addr_q;
+  logic [31:0] reg_wdata_q;
+  logic [31:0] rdata_q;
+
+  assign forward = access_req && power_on && !outstanding;
+  assign refuse = access_req && !forward;
+  assign issue_abort = aborting && !abort_sent && !outstanding && !forward;
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_req_q    <= 1'b0;
+      outstanding  <= 1'b0;
+      internal     <= 1'b0;
+      abort_sent   <= 1'b0;
+      ack_q        <= 1'b0;
+      answer_valid <= 1'b0;
+      answer_error <= 1'b0;
+    end else begin
+      reg_req_q    <= forward || issue_abort;
+      ack_q        <= clamped_ack;
+      answer_valid <= 1'b0;
+      answer_error <= 1'b0;
+
+      if (!aborting) begin
+        abort_sent <= 1'b0;
+      end else if (issue_abort) begin
+        abort_sent <= 1'b1;
+      end
+
+      if (forward || issue_abort) begin
+        outstanding <= 1'b1;
+        internal    <= issue_abort;
+      end else if (outstanding && (ack_q || !clamp_pass)) begin
+        outstanding  <= 1'b0;
+        answer_valid <= !internal;
+        answer_error <= !ack_q;
+      end
+
+      if (refuse) begin
+        answer_valid <= 1'b1;
+        answer_error <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    rdata_q <= clamped_rdata;
+    if (forward) begin
+      reg_we_q    <= access_we;
+      reg_addr_q  <= access_addr;
+      reg_wdata_q <= access_wdata;
+    end else if (issue_abort) begin
+      reg_we_q    <= 1'b1;
+      reg_addr_q  <= 8'h00;
+      reg_wdata_q <= CTRL_ABORT;
+    end
+    if (outstanding && ack_q) begin
+      answer_data <= rdata_q;
+    end else begin
+      answer_data <= '0;
+    end
+  end
+
+  assign quiet = abort_sent && !outstanding && idle;
+
+  // report buffer of four words, ready to the partition only while empty
+  logic [31:0]      rpt_data_q;
+  logic             rpt_ready_q;
+  logic [3:0][31:0] buffer;
+  logic [3:0]       valid_next;
+  logic [3:0][31:0] buffer_next;
+  logic             slot_taken;
+
+  always_comb begin
+    valid_next  = buffer_valid;
+    buffer_next = buffer;
+    if (report_pop) begin
+      valid_next  = {1'b0, buffer_valid[3:1]};
+      buffer_next = {32'd0, buffer[3:1]};
+    end
+    slot_taken = 1'b0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (rpt_valid_q && !valid_next[entry] && !slot_taken) begin
+        valid_next[entry]  = 1'b1;
+        buffer_next[entry] = rpt_data_q;
+        slot_taken         = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_valid_q  <= 1'b0;
+      rpt_data_q   <= '0;
+      rpt_ready_q  <= 1'b1;
+      buffer_valid <= '0;
+      buffer       <= '0;
+    end else begin
+      rpt_valid_q <= clamped_rpt_valid;
+      rpt_data_q  <= clamped_rpt_data;
+
+      // words in the buffer are dropped when the clamps close
+      if (!clamp_pass) begin
+        rpt_ready_q  <= 1'b1;
+        buffer_valid <= '0;
+        buffer       <= '0;
+      end else begin
+        rpt_ready_q  <= valid_next == 4'd0 && !clamped_rpt_valid;
+        buffer_valid <= valid_next;
+        buffer       <= buffer_next;
+      end
+    end
+  end
+
+  assign report_valid = buffer_valid[0];
+  assign report_data = buffer[0];
+
+  // partition inputs, held at 0 while the partition is off
+  assign part_res_valid = res_valid_q && !input_hold;
+  assign part_res_data  = res_data_q & {4{!input_hold}};
+  assign part_res_epoch = res_epoch_q && !input_hold;
+  assign part_res_gap   = res_gap_q && !input_hold;
+  assign part_res_prn   = res_prn_q & {6{!input_hold}};
+  assign part_res_freq  = {res_frequency_q, 8'd0} & {32{!input_hold}};
+  assign part_reg_req   = reg_req_q && !input_hold;
+  assign part_reg_we    = reg_we_q && !input_hold;
+  assign part_reg_addr  = reg_addr_q & {8{!input_hold}};
+  assign part_reg_wdata = reg_wdata_q & {32{!input_hold}};
+  assign part_rpt_ready = rpt_ready_q && !input_hold;
+  assign part_scan_in   = scan_in & {4{!input_hold}};
+  assign part_scan_en   = scan_en && !input_hold;
+  assign part_test_mode = test_mode;
+
+endmodule
