@@ -15,14 +15,16 @@ module code_gen #(
 
   logic [9:0] g1;
   logic [9:0] g2;
+  logic [15:0] g2_stages;
   logic [3:0] tap_a;
   logic [3:0] tap_b;
   logic [2:0] prime_q;
   logic       advance;
   logic       chip;
 
-  assign advance = step | (prime_q != 3'd0);
-  assign chip    = g1[9] ^ g2[tap_a] ^ g2[tap_b];
+  assign advance   = step | (prime_q != 3'd0);
+  assign g2_stages = {6'd0, g2};
+  assign chip      = g1[9] ^ g2_stages[tap_a] ^ g2_stages[tap_b];
 
   // priming fills the history with chips 1018 to 1022, 0 and 1 for word 0
   always_ff @(posedge clk or negedge rst_n) begin

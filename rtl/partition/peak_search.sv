@@ -39,6 +39,7 @@ module peak_search (
   logic        cell_last;
   logic        cell_excluded;
   logic [15:0] cell_power;
+  logic [15:0] lane_word;
   logic [3:0]  cell_bin;
   logic [6:0]  cell_delay;
 
@@ -110,6 +111,14 @@ module peak_search (
   end
 
   // lane select
+  always_comb begin
+    case (lane_p3)
+      2'd0:    lane_word = map_data[bin_p3[3]][15:0];
+      2'd1:    lane_word = map_data[bin_p3[3]][31:16];
+      default: lane_word = map_data[bin_p3[3]][47:32];
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_valid <= 1'b0;
@@ -121,7 +130,7 @@ module peak_search (
   always_ff @(posedge clk) begin
     cell_last     <= last_p[2];
     cell_excluded <= excluded_p3;
-    cell_power    <= map_data[bin_p3[3]][16*lane_p3 +: 16];
+    cell_power    <= lane_word;
     cell_bin      <= bin_p3;
     cell_delay    <= delay_p3;
   end

@@ -34,6 +34,8 @@ module power_rmw #(
   logic        valid_a;
   logic        is_q_a;
   logic [19:0] operand_a;
+  logic [31:0][19:0] padded_i;
+  logic [31:0][19:0] padded_q;
   logic        valid_b;
   logic        is_q_b;
   logic [19:0] magnitude_b;
@@ -48,6 +50,7 @@ module power_rmw #(
   logic [15:0] power_held;
 
   logic        rmw_read;
+  logic        rmw_wait;
   logic        rmw_data;
   logic [4:0]  cell_word;
   logic [1:0]  cell_lane;
@@ -108,9 +111,12 @@ module power_rmw #(
     end
   end
 
+  assign padded_i = {{(32 - TAPS){20'd0}}, snap_i};
+  assign padded_q = {{(32 - TAPS){20'd0}}, snap_q};
+
   always_ff @(posedge clk) begin
     is_q_a      <= phase[0];
-    operand_a   <= phase[0] ? snap_q[tap_index] : snap_i[tap_index];
+    operand_a   <= phase[0] ? padded_q[tap_index] : padded_i[tap_index];
     is_q_b      <= is_q_a;
     magnitude_b <= operand_a[19] ? 20'(-operand_a) : operand_a;
     is_q_m      <= {is_q_m[1:0], is_q_b};
@@ -139,6 +145,7 @@ module power_rmw #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rmw_read    <= 1'b0;
+      rmw_wait    <= 1'b0;
       rmw_data    <= 1'b0;
       men         <= 2'd0;
       wen         <= 1'b0;
@@ -150,7 +157,8 @@ module power_rmw #(
       done        <= 1'b0;
     end else begin
       rmw_read <= energy_valid;
-      rmw_data <= rmw_read & ~clear;
+      rmw_wait <= rmw_read & ~clear;
+      rmw_data <= rmw_wait & ~clear;
       men      <= 2'd0;
       wen      <= 1'b0;
       ren      <= 1'b0;
@@ -187,14 +195,21 @@ module power_rmw #(
     end
   end
 
-  assign old_value = map_data[pass_bin[3]][16*lane +: 16];
+  always_comb begin
+    case (lane)
+      2'd0:    old_value = map_data[pass_bin[3]][15:0];
+      2'd1:    old_value = map_data[pass_bin[3]][31:16];
+      default: old_value = map_data[pass_bin[3]][47:32];
+    endcase
+  end
+
   assign total     = {1'b0, old_value} + {1'b0, power_held};
   assign new_value = fresh ? power_held : (total[16] ? 16'hFFFF : total[15:0]);
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin
       din <= {3{new_value}};
-      bm  <= 48'hFFFF << (16 * lane);
+      bm  <= {{16{lane == 2'd2}}, {16{lane == 2'd1}}, {16{lane == 2'd0}}};
     end
   end
 
