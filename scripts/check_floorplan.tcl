@@ -258,7 +258,7 @@ if {$level eq "vsm_partition"} {
     pass "pins: [llength $signal_pins] signal pins on the north edge on [join $pin_layers { and }], groups in order [join $group_order {, }]"
   }
 } else {
-  set strip_y0 [expr {[um [$die yMax]] - $strip_height}]
+  set strip_y0 [tcl::mathfunc::min {*}[lmap row [$block getRows] {um [[$row getBBox] yMin]}]]
   set centre [expr {[um [$die xMax]] / 2.0}]
   set wrong 0
   foreach bterm $signal_pins {

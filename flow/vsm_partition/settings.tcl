@@ -1,8 +1,8 @@
 # floorplan
 set site_width 0.48
 set row_height 3.78
-set die_width 837.60
-set die_height 1640.52
+set die_width 850.08
+set die_height 1648.08
 set core_margin {2.88 3.78 2.88 3.78}
 set sram_halo 2.0
 set sram_stack {

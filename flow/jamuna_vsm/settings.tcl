@@ -1,0 +1,52 @@
+# floorplan
+set abstract_dir [file dirname $build_dir]/vsm_partition/abstract
+lappend lef_files $abstract_dir/vsm_partition.lef
+lappend liberty_files $abstract_dir/vsm_partition_slow.lib
+set site_width 0.48
+set row_height 3.78
+set die_width 3455.32
+set die_height 1727.66
+set core_margin {2.88 3.78 2.88 3.78}
+set partition_names {u_part0 u_part1 u_part2 u_part3}
+set partition_edge_margin 5.0
+set partition_spacing 15.0
+set partition_halo 10.0
+set pin_sides {
+  west {smp_* trk_* epoch_strobe clk_adc rst_adc_n}
+  east {rpt_*}
+}
+set pin_groups {
+  west {{clk_adc rst_adc_n smp_*} {epoch_strobe trk_*}}
+  east {{rpt_*}}
+  north {{clk_core rst_core_n clk_ring rst_ring_n} {ring_*} {pwr_*} {scan_* test_mode}}
+}
+set pin_layers {west {Metal3 Metal5} east {Metal3 Metal5} north {Metal2 Metal4}}
+set pin_pitch 1.26
+set north_pin_span 400.0
+
+# grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 37.8
+set strap_offset 10.0
+set top_strap_width 4.0
+set top_strap_pitch 20.0
+set top_strap_offset 6.0
+set spine_width 10.0
+set spine_offset 30.0
+set tap_size 10.0
+set north_taps {VDD 5 VSS 2}
+
+# scan
+set scan_chains {clk_core 2 clk_adc 1 clk_ring 1}
+set scan_band 20.0
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+set sync_first_stage {*meta*}
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.70
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+set setup_margin 0.05
+set trial_route_fanout 200
