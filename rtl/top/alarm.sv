@@ -19,12 +19,14 @@ module alarm (
 
   logic            gated_clk;
   logic            held_valid;
-  logic [3:0]      queue_valid;
-  logic [3:0][31:0] queue;
+  logic            filtered_valid;
+  logic [31:0]     filtered_word;
+  logic [1:0]      behind_count;
+  logic [2:0]      queued;
 
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (|report_valid || held_valid || queue_valid[0]),
+    .enable     (|report_valid || held_valid || filtered_valid || rpt_valid || alarm_sent),
     .test_enable(test_mode),
     .gclk       (gated_clk)
   );
@@ -38,7 +40,8 @@ module alarm (
   logic [31:0] held_word;
 
   // a word in flight keeps a queue entry free for itself
-  assign room = held_valid ? !queue_valid[2] : !queue_valid[3];
+  assign queued = {2'b0, rpt_valid} + {1'b0, behind_count} + {2'b0, held_valid} + {2'b0, filtered_valid};
+  assign room = queued < 3'd4;
 
   always_comb begin
     grant   = last_grant;
@@ -104,52 +107,73 @@ module alarm (
   assign alarm_bit = count_next >= needed && (!rank || high_power);
   assign send = held_valid && (forward || alarm_bit || error);
   assign sent_word = {held_partition, alarm_bit, held_word[28:0]};
-  assign alarm_sent = send && alarm_bit;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       persistence_count <= '0;
-    end else if (held_valid) begin
-      persistence_count[held_partition] <= count_next;
-    end
-  end
-
-  // output queue, its head drives the report port
-  logic              pop;
-  logic [3:0]        valid_next;
-  logic [3:0][31:0]  queue_next;
-  logic              slot_taken;
-
-  assign pop = queue_valid[0] && rpt_ready;
-
-  always_comb begin
-    valid_next = queue_valid;
-    queue_next = queue;
-    if (pop) begin
-      valid_next = {1'b0, queue_valid[3:1]};
-      queue_next = {32'd0, queue[3:1]};
-    end
-    slot_taken = 1'b0;
-    for (int entry = 0; entry < 4; entry++) begin
-      if (send && !valid_next[entry] && !slot_taken) begin
-        valid_next[entry] = 1'b1;
-        queue_next[entry] = sent_word;
-        slot_taken        = 1'b1;
+      alarm_sent        <= 1'b0;
+      filtered_valid    <= 1'b0;
+    end else begin
+      alarm_sent     <= send && alarm_bit;
+      filtered_valid <= send;
+      if (held_valid) begin
+        persistence_count[held_partition] <= count_next;
       end
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    filtered_word <= sent_word;
+  end
+
+  // output queue: a head register on the port and three words behind it
+  logic              pop;
+  logic              head_free;
+  logic [31:0]       behind [3];
+  logic [31:0]       behind_head;
+  logic [1:0]        behind_read;
+  logic [1:0]        behind_write;
+  logic              behind_take;
+  logic              behind_put;
+
+  assign behind_head = behind_read == 2'd0 ? behind[0] : behind_read == 2'd1 ? behind[1] : behind[2];
+  assign pop = rpt_valid && rpt_ready;
+  assign head_free = !rpt_valid || pop;
+  assign behind_take = head_free && behind_count != 2'd0;
+
+  // a new word goes behind whenever the head is taken, popped or not
+  assign behind_put = filtered_valid && (rpt_valid || behind_count != 2'd0);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      queue       <= '0;
+      rpt_valid    <= 1'b0;
+      rpt_data     <= '0;
+      behind_read  <= '0;
+      behind_write <= '0;
+      behind_count <= '0;
     end else begin
-      queue_valid <= valid_next;
-      queue       <= queue_next;
+      if (behind_take) begin
+        rpt_valid <= 1'b1;
+        rpt_data  <= behind_head;
+      end else if (head_free) begin
+        rpt_valid <= filtered_valid && !behind_put;
+        rpt_data  <= filtered_valid && !behind_put ? filtered_word : 32'd0;
+      end
+
+      if (behind_take) begin
+        behind_read <= behind_read == 2'd2 ? 2'd0 : behind_read + 2'd1;
+      end
+      if (behind_put) begin
+        behind_write <= behind_write == 2'd2 ? 2'd0 : behind_write + 2'd1;
+      end
+      behind_count <= behind_count + {1'b0, behind_put} - {1'b0, behind_take};
     end
   end
 
-  assign rpt_valid = queue_valid[0];
-  assign rpt_data = queue[0];
+  always_ff @(posedge gated_clk) begin
+    if (behind_put) begin
+      behind[behind_write] <= filtered_word;
+    end
+  end
 
 endmodule

@@ -64,7 +64,10 @@ module regen_channel (
     endcase
   endfunction
 
-  logic [23:0] phase;
+  logic [11:0] phase_low;
+  logic [11:0] phase_high;
+  logic        phase_carry;
+  logic [12:0] low_sum;
   logic [9:0]  g1;
   logic [9:0]  g2;
   logic [3:0]  subchip;
@@ -77,28 +80,44 @@ module regen_channel (
     end
   end
 
+  assign low_sum = {1'b0, phase_low} + {1'b0, frequency[11:0]};
+
+  // The carry out of the low half reaches the high half one cycle after the
+  // step, well before the channel's next slot nine cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_carry <= 1'b0;
+    end else begin
+      phase_carry <= step && !load && low_sum[12];
+    end
+  end
+
   // load at a commit, advance after the channel's slot
   always_ff @(posedge clk) begin
     if (load) begin
-      prn       <= shadow_prn;
-      amplitude <= shadow_amplitude;
-      frequency <= shadow_frequency;
-      phase     <= {shadow_phase, 16'd0};
-      subchip   <= shadow_subchip;
-      g1        <= shadow_g1;
-      g2        <= shadow_g2;
+      prn        <= shadow_prn;
+      amplitude  <= shadow_amplitude;
+      frequency  <= shadow_frequency;
+      phase_low  <= '0;
+      phase_high <= {shadow_phase, 4'd0};
+      subchip    <= shadow_subchip;
+      g1         <= shadow_g1;
+      g2         <= shadow_g2;
     end else if (step) begin
-      phase   <= phase + frequency;
-      subchip <= subchip + 4'd1;
+      phase_low  <= low_sum[11:0];
+      phase_high <= phase_high + frequency[23:12];
+      subchip    <= subchip + 4'd1;
       if (subchip == 4'd15) begin
         g1 <= {g1[8:0], g1[2] ^ g1[9]};
         g2 <= {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
       end
+    end else if (phase_carry) begin
+      phase_high <= phase_high + 12'd1;
     end
   end
 
   assign chip = g1[9] ^ (^(g2 & g2_taps(prn)));
-  assign sector = phase[23:20];
+  assign sector = phase_high[11:8];
 
   // G1 is all ones only at chip 0
   assign epoch = g1 == 10'h3FF && subchip == 4'd0;

@@ -22,32 +22,76 @@ module res_pipe (
   output logic [3:0][23:0] stage_frequency
 );
 
-  logic gated_clk;
+  logic       gated_clk;
+  logic       input_valid;
+  logic       input_gap;
+  logic [3:0] input_data;
+  logic [7:0] input_epoch;
 
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (cancelling || in_valid || in_gap || |stage_valid || |stage_gap),
+    .enable     (cancelling || in_valid || in_gap || input_valid || input_gap || |stage_valid || |stage_gap),
     .test_enable(test_mode),
     .gclk       (gated_clk)
   );
 
-  // Channel matches are registered from the active state, so a sample that
-  // leaves scu in the cycle of a commit still meets the state it was made with.
+  // The tables are built in two registered steps from the active state, and
+  // samples wait as long at the input, so a sample that leaves scu in the
+  // cycle of a commit still meets the state it was made with.
+  logic [3:0][4:0]  target_index;
+  logic [3:0]       target_valid;
+  logic [3:0][7:0]  channel_match;
+  logic [7:0][23:0] frequency_held;
+  logic [3:0][5:0]  target_held;
   logic [3:0][7:0]  match;
   logic [3:0][23:0] match_frequency;
   logic [3:0][5:0]  match_prn;
 
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
     for (int partition = 0; partition < 4; partition++) begin
-      match_prn[partition] <= target[partition];
+      target_index[partition] = 5'(target[partition] - 6'd1);
+      target_valid[partition] = target[partition] != 6'd0 && target[partition] <= 6'd32;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    frequency_held <= channel_frequency;
+    target_held    <= target;
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int channel = 0; channel < 8; channel++) begin
+        channel_match[partition][channel] <= channel_enable[channel] && target_valid[partition] && channel_prn[channel] == target_index[partition];
+      end
+    end
+  end
+
+  // the lowest numbered matching channel gives the frequency
+  always_ff @(posedge gated_clk) begin
+    match     <= channel_match;
+    match_prn <= target_held;
+    for (int partition = 0; partition < 4; partition++) begin
       match_frequency[partition] <= '0;
       for (int channel = 7; channel >= 0; channel--) begin
-        match[partition][channel] <= channel_enable[channel] && {1'b0, channel_prn[channel]} + 6'd1 == target[partition];
-        if (channel_enable[channel] && {1'b0, channel_prn[channel]} + 6'd1 == target[partition]) begin
-          match_frequency[partition] <= channel_frequency[channel];
+        if (channel_match[partition][channel]) begin
+          match_frequency[partition] <= frequency_held[channel];
         end
       end
     end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_gap   <= 1'b0;
+      input_epoch <= '0;
+    end else begin
+      input_valid <= in_valid;
+      input_gap   <= in_gap;
+      input_epoch <= in_epoch;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    input_data <= in_data;
   end
 
   // stage p carries the fields of partitions p to 3, entry 0 being partition p
@@ -66,16 +110,16 @@ module res_pipe (
           gap   <= 1'b0;
           epoch <= '0;
         end else begin
-          valid <= in_valid;
-          gap   <= in_gap;
+          valid <= input_valid;
+          gap   <= input_gap;
           for (int partition = 0; partition < 4; partition++) begin
-            epoch[partition] <= in_valid && |(in_epoch & match[partition]);
+            epoch[partition] <= input_valid && |(input_epoch & match[partition]);
           end
         end
       end
 
       always_ff @(posedge gated_clk) begin
-        data      <= in_data;
+        data      <= input_data;
         prn       <= match_prn;
         frequency <= match_frequency;
       end

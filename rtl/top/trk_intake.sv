@@ -28,46 +28,59 @@ module trk_intake (
   logic jump_busy;
   logic jump_done;
   logic gated_clk;
+  logic accept;
+  logic accepted;
+
+  assign accept = trk_valid && trk_ready;
 
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (trk_valid || epoch_strobe || strobe_seen || commit_pending || jump_busy || jump_done || !trk_ready),
+    .enable     (trk_valid || epoch_strobe || strobe_seen || commit_pending || accepted || jump_busy || jump_done || !trk_ready),
     .test_enable(test_mode),
     .gclk       (gated_clk)
   );
 
-  // update fields
-  logic        accept;
+  // port register, written into the shadow state a cycle later
+  logic [63:0] update;
   logic [2:0]  channel;
   logic [13:0] code_phase;
   logic [9:0]  chip;
 
-  assign accept = trk_valid && trk_ready;
-  assign channel = trk_data[63:61];
-  assign code_phase = trk_data[46:33];
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_ready <= 1'b0;
+      accepted  <= 1'b0;
+    end else begin
+      trk_ready <= !(accept || accepted || epoch_strobe || strobe_seen || jump_busy || (commit_pending && !commit && !gap));
+      accepted  <= accept;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    update <= trk_data;
+  end
+
+  assign channel = update[63:61];
+  assign code_phase = update[46:33];
 
   // 16368 and above fold back by one code period
   assign chip = code_phase[13:4] == 10'h3FF ? 10'd0 : code_phase[13:4];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      trk_ready        <= 1'b0;
       shadow_enable    <= '0;
       shadow_amplitude <= '0;
-    end else begin
-      trk_ready <= !(accept || epoch_strobe || strobe_seen || jump_busy || (commit_pending && !commit && !gap));
-      if (accept) begin
-        shadow_enable[channel]    <= trk_data[60];
-        shadow_amplitude[channel] <= trk_data[54:47];
-      end
+    end else if (accepted) begin
+      shadow_enable[channel]    <= update[60];
+      shadow_amplitude[channel] <= update[54:47];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      shadow_prn[channel]       <= trk_data[59:55];
-      shadow_frequency[channel] <= trk_data[32:9];
-      shadow_phase[channel]     <= trk_data[8:1];
+    if (accepted) begin
+      shadow_prn[channel]       <= update[59:55];
+      shadow_frequency[channel] <= update[32:9];
+      shadow_phase[channel]     <= update[8:1];
       shadow_subchip[channel]   <= code_phase[3:0];
     end
   end
@@ -80,7 +93,7 @@ module trk_intake (
   code_jump u_code_jump (
     .clk  (gated_clk),
     .rst_n(rst_n),
-    .start(accept),
+    .start(accepted),
     .chip (chip),
     .busy (jump_busy),
     .done (jump_done),
@@ -89,7 +102,7 @@ module trk_intake (
   );
 
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (accepted) begin
       jump_channel <= channel;
     end
     if (jump_done) begin
@@ -98,7 +111,7 @@ module trk_intake (
     end
   end
 
-  assign busy = jump_busy || jump_done;
+  assign busy = accepted || jump_busy || jump_done;
 
   channel_sort u_channel_sort (
     .clk      (gated_clk),
