@@ -1,7 +1,7 @@
 module alarm (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            test_mode,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [3:0]       report_valid,
   input  logic [3:0][31:0] report_data,
@@ -126,7 +126,7 @@ module alarm (
     filtered_word <= sent_word;
   end
 
-  // output queue: a head register on the port and three words behind it
+  // output queue behind the port register
   logic              pop;
   logic              head_free;
   logic [31:0]       behind [3];

@@ -9,7 +9,7 @@ module code_jump (
   output logic [9:0] g2
 );
 
-  // register stage k sits in bit k-1, feedback taps as a mask of stages
+  // stage k in bit k - 1
   localparam logic [9:0] G1_TAPS = 10'b10_0000_0100;
   localparam logic [9:0] G2_TAPS = 10'b11_1010_0110;
 

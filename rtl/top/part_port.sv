@@ -181,7 +181,7 @@ module part_port (
     res_frequency_q <= res_frequency;
   end
 
-  // register access: forward while on, else answer with an error at once
+  // register access forwarding
   logic        forward;
   logic        refuse;
   logic        issue_abort;
@@ -242,7 +242,7 @@ module part_port (
       reg_addr_q  <= 8'h00;
       reg_wdata_q <= CTRL_ABORT;
     end
-    if (outstanding && ack_q) begin
+    if (outstanding && ack_q && !internal) begin
       answer_data <= rdata_q;
     end else begin
       answer_data <= '0;

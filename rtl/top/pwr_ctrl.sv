@@ -175,7 +175,7 @@ module pwr_ctrl (
           end
         end
         ON: begin
-          // supply lost without a request: clamp and reset at once
+          // unrequested supply loss
           if (!good_synced) begin
             status_flags[2] <= 1'b1;
             clamp_open      <= 1'b0;
@@ -220,7 +220,7 @@ module pwr_ctrl (
   assign power_on = state == ON;
   assign aborting = state == ABORT;
 
-  // test mode opens every clamp, clock and reset and keeps the supply requested
+  // test mode overrides
   assign clamp_pass = clamp_open || test_mode;
   assign input_hold = !clamp_open && !test_mode;
   assign partition_clock_enable = clock_running;

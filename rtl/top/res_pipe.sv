@@ -96,11 +96,11 @@ module res_pipe (
 
   // stage p carries the fields of partitions p to 3, entry 0 being partition p
   for (genvar stage = 0; stage < 4; stage++) begin : g_stage
-    logic                  valid;
-    logic                  gap;
-    logic [3:0]            data;
-    logic [3-stage:0]      epoch;
-    logic [3-stage:0][5:0] prn;
+    logic                   valid;
+    logic                   gap;
+    logic [3:0]             data;
+    logic [3-stage:0]       epoch;
+    logic [3-stage:0][5:0]  prn;
     logic [3-stage:0][23:0] frequency;
 
     if (stage == 0) begin : g_first

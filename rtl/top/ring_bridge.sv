@@ -36,7 +36,7 @@ module ring_bridge (
     SOURCE_ANSWER
   } source_t;
 
-  // resets: the node on its own port, the handshake on both ports
+  // node and handshake resets
   logic crossing_rst_n;
   logic ring_rst_n;
   logic ring_side_rst_n;
@@ -238,7 +238,7 @@ module ring_bridge (
     end
   end
 
-  // output: pass directly, drain the buffer or insert the answer
+  // output sequencing
   source_t    source;
   logic [2:0] out_index;
   logic [31:0] answer_data;

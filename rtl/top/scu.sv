@@ -272,7 +272,7 @@ module scu (
   assign magnitude_i = shift_floor(product_i, product_i_negative);
   assign magnitude_q = shift_floor(product_q, product_q_negative);
 
-  // r - v becomes r + magnitude or r + ~magnitude + 1 by the sign of v
+  // loop operand and carry for r - v
   assign subtract_i = !(product_i_negative ^ product_chip);
   assign subtract_q = !(product_q_negative ^ product_chip);
 
