@@ -4,6 +4,7 @@ module code_jump (
   input  logic       start,
   input  logic [9:0] chip,
   output logic       busy,
+  output logic       last_step,
   output logic       done,
   output logic [9:0] g1,
   output logic [9:0] g2
@@ -60,6 +61,8 @@ module code_jump (
     end
   end
 
+  assign last_step = busy && step == 4'd9;
+
   // control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,7 +70,7 @@ module code_jump (
       done <= 1'b0;
       step <= '0;
     end else begin
-      done <= busy && step == 4'd9;
+      done <= last_step;
       if (start) begin
         busy <= 1'b1;
         step <= '0;

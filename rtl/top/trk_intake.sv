@@ -26,6 +26,7 @@ module trk_intake (
 );
 
   logic jump_busy;
+  logic jump_last_step;
   logic jump_done;
   logic gated_clk;
   logic accept;
@@ -51,7 +52,7 @@ module trk_intake (
       trk_ready <= 1'b0;
       accepted  <= 1'b0;
     end else begin
-      trk_ready <= !(accept || accepted || epoch_strobe || strobe_seen || jump_busy || (commit_pending && !commit && !gap));
+      trk_ready <= !(accept || accepted || epoch_strobe || strobe_seen || (jump_busy && !jump_last_step) || (commit_pending && !commit && !gap));
       accepted  <= accept;
     end
   end
@@ -91,14 +92,15 @@ module trk_intake (
   logic [9:0] jump_g2;
 
   code_jump u_code_jump (
-    .clk  (gated_clk),
-    .rst_n(rst_n),
-    .start(accepted),
-    .chip (chip),
-    .busy (jump_busy),
-    .done (jump_done),
-    .g1   (jump_g1),
-    .g2   (jump_g2)
+    .clk      (gated_clk),
+    .rst_n    (rst_n),
+    .start    (accepted),
+    .chip     (chip),
+    .busy     (jump_busy),
+    .last_step(jump_last_step),
+    .done     (jump_done),
+    .g1       (jump_g1),
+    .g2       (jump_g2)
   );
 
   always_ff @(posedge gated_clk) begin
