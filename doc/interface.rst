@@ -325,7 +325,9 @@ and its answer is inserted later. Only one request to this block may be outstand
    * - frames arriving while an answer is inserted
      - held in a 16-byte pass buffer and sent after the answer, in order
    * - request while the core domain is in reset
-     - answered with error set and data 0, by the ring side alone
+     - passes in place, one cycle later, turned into an answer with error set and data 0
+   * - request pending when the core domain enters reset
+     - answered with error set and data 0, inserted like any answer
    * - ring reset
      - the pass buffer and any pending request are dropped; ring_out_frame is low while in reset
 
@@ -390,7 +392,7 @@ Top registers
    * - 0x02
      - PWR_STATUS
      - 2:0, 3, 4, 5
-     - 0
+     - 0x1
      - RO
      - 2:0 state (0 OFF, 1 UP_WAIT, 2 ON, 3 ABORT, 4 CLAMP, 5 DOWN_WAIT); 3 down time-out; 4 up time-out; 5
        unrequested supply loss. Bits 5:3 clear when the next command is taken.
@@ -534,7 +536,9 @@ state to IDLE in at most 4 cycles and drops a held report; an abort and a start 
 Register access through part_port
 ---------------------------------
 
-part_port forwards an access to its partition only while pwr_ctrl is in ON. In every other state it answers at once
+part_port forwards an access to its partition only while pwr_ctrl is in ON. A partition that is not in ON counts
+as idle for scu and for power-down. The abort that pwr_ctrl sends is a write of 0x2 to CTRL, which also clears
+continuous, accumulate and the fault injection field. In every other state it answers at once
 with data 0 and the error flag. At most one access per partition is outstanding. pwr_ctrl leaves ON only after
 every partition's outstanding access has been answered.
 
