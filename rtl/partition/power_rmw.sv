@@ -5,9 +5,9 @@ module power_rmw #(
   input  logic                  rst_n,
   input  logic                  clear,
   input  logic                  map_start,
-  input  logic                  snap_ready,
-  input  logic [TAPS-1:0][19:0] snap_i,
-  input  logic [TAPS-1:0][19:0] snap_q,
+  input  logic                  snapshot_ready,
+  input  logic [TAPS-1:0][19:0] snapshot_i,
+  input  logic [TAPS-1:0][19:0] snapshot_q,
   input  logic [5:0]            shift,
   input  logic                  fresh,
   output logic [1:0]            men,
@@ -75,7 +75,7 @@ module power_rmw #(
     end else if (map_start) begin
       bin_count   <= 4'd0;
       group_count <= 5'd0;
-    end else if (snap_ready) begin
+    end else if (snapshot_ready) begin
       pass_bin    <= bin_count;
       pass_last   <= (bin_count == 4'd15) & (group_count == 5'(GROUP_COUNT - 1));
       feeding     <= 1'b1;
@@ -111,8 +111,8 @@ module power_rmw #(
     end
   end
 
-  assign padded_i = {{(32 - TAPS){20'd0}}, snap_i};
-  assign padded_q = {{(32 - TAPS){20'd0}}, snap_q};
+  assign padded_i = {{(32 - TAPS){20'd0}}, snapshot_i};
+  assign padded_q = {{(32 - TAPS){20'd0}}, snapshot_q};
 
   always_ff @(posedge clk) begin
     is_q_a      <= phase[0];
@@ -164,11 +164,11 @@ module power_rmw #(
       ren      <= 1'b0;
       addr     <= 8'd0;
       done     <= 1'b0;
-      if (snap_ready & (group_count == 5'd0)) begin
+      if (snapshot_ready & (group_count == 5'd0)) begin
         cell_word <= 5'd0;
         cell_lane <= 2'd0;
       end
-      if (snap_ready) begin
+      if (snapshot_ready) begin
         write_index <= 5'd0;
       end
       if (energy_valid) begin

@@ -15,13 +15,13 @@ module replay #(
   output logic                         done,
   output logic                         code_load,
   output logic                         code_step,
-  output logic [GROUPS-1:0][15:0][4:0] wiped_i,
-  output logic [GROUPS-1:0][15:0][4:0] wiped_q,
+  output logic [GROUPS-1:0][15:0][3:0] wiped_i,
+  output logic [GROUPS-1:0][15:0][3:0] wiped_q,
   output logic [GROUPS-1:0]            word_valid,
   output logic [GROUPS-1:0]            word_first,
   output logic [GROUPS-1:0]            word_last,
   output logic [GROUPS-1:0][6:0]       group_base,
-  output logic                         snap_ready
+  output logic                         snapshot_ready
 );
 
   localparam int PASSES = 1536 / TAPS;
@@ -133,7 +133,7 @@ module replay #(
       last4  <= 1'b0;
       last5  <= 1'b0;
       last6  <= 1'b0;
-      snap_ready <= 1'b0;
+      snapshot_ready <= 1'b0;
     end else begin
       valid0 <= ~clear & ~start & (prime_q == 4'd0) & reading & (word != 10'd1023);
       valid1 <= valid0;
@@ -142,7 +142,7 @@ module replay #(
       last4  <= valid3 & last3;
       last5  <= last4;
       last6  <= last5;
-      snap_ready <= last6;
+      snapshot_ready <= last6;
     end
   end
 
@@ -213,12 +213,13 @@ module replay #(
     end
   end
 
-  // wipe-off, one register copy per group of four taps
+  // wipe-off, one register copy per group of four taps. Wiped values are odd, so each
+  // travels as (v - 1) / 2 in four bits, which is v without its low bit.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_ff @(posedge clk) begin
       for (int j = 0; j < 16; j++) begin
-        wiped_i[group][j] <= wipe_i(word3[4*j +: 4], sector3[j]);
-        wiped_q[group][j] <= wipe_q(word3[4*j +: 4], sector3[j]);
+        wiped_i[group][j] <= 4'(wipe_i(word3[4*j +: 4], sector3[j]) >>> 1);
+        wiped_q[group][j] <= 4'(wipe_q(word3[4*j +: 4], sector3[j]) >>> 1);
       end
       word_first[group] <= first3;
       word_last[group]  <= last3;

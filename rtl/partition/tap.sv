@@ -3,15 +3,15 @@ module tap #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [15:0][4:0] wiped_i,
-  input  logic [15:0][4:0] wiped_q,
+  input  logic [15:0][3:0] wiped_i,
+  input  logic [15:0][3:0] wiped_q,
   input  logic             valid,
   input  logic             first,
   input  logic             last,
   input  logic [6:0]       history,
   input  logic [6:0]       base,
-  output logic [19:0]      snap_i,
-  output logic [19:0]      snap_q
+  output logic [19:0]      snapshot_i,
+  output logic [19:0]      snapshot_q
 );
 
   logic [6:0]        bin;
@@ -20,14 +20,14 @@ module tap #(
   logic              chip_before;
   logic [15:0]       sign;
 
-  logic [3:0][6:0]   part_i;
-  logic [3:0][6:0]   part_q;
+  logic [3:0][5:0]   part_i;
+  logic [3:0][5:0]   part_q;
   logic              valid5;
   logic              first5;
   logic              last5;
 
-  logic [8:0]        sum_i;
-  logic [8:0]        sum_q;
+  logic [7:0]        half_i;
+  logic [7:0]        half_q;
   logic              valid6;
   logic              first6;
   logic              last6;
@@ -49,7 +49,7 @@ module tap #(
     end
   end
 
-  // adder tree, first half
+  // adder tree on halves: a code sign of 1 negates v, which inverts (v - 1) / 2
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       part_i[k] <= term(wiped_i[4*k], sign[4*k])
@@ -63,10 +63,10 @@ module tap #(
     end
   end
 
-  // adder tree, second half
+  // sixteen values sum to 2 * (sum of halves + 8)
   always_ff @(posedge clk) begin
-    sum_i <= 9'($signed(part_i[0])) + 9'($signed(part_i[1])) + 9'($signed(part_i[2])) + 9'($signed(part_i[3]));
-    sum_q <= 9'($signed(part_q[0])) + 9'($signed(part_q[1])) + 9'($signed(part_q[2])) + 9'($signed(part_q[3]));
+    half_i <= 8'($signed(part_i[0])) + 8'($signed(part_i[1])) + 8'($signed(part_i[2])) + 8'($signed(part_i[3])) + 8'd8;
+    half_q <= 8'($signed(part_q[0])) + 8'($signed(part_q[1])) + 8'($signed(part_q[2])) + 8'($signed(part_q[3])) + 8'd8;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,8 +87,8 @@ module tap #(
   end
 
   // accumulate over the pass, restart on its first word
-  assign next_i = (first6 ? 20'd0 : acc_i) + 20'($signed(sum_i));
-  assign next_q = (first6 ? 20'd0 : acc_q) + 20'($signed(sum_q));
+  assign next_i = (first6 ? 20'd0 : acc_i) + {19'($signed(half_i)), 1'b0};
+  assign next_q = (first6 ? 20'd0 : acc_q) + {19'($signed(half_q)), 1'b0};
 
   always_ff @(posedge clk) begin
     if (valid6) begin
@@ -96,13 +96,13 @@ module tap #(
       acc_q <= next_q;
     end
     if (valid6 & last6) begin
-      snap_i <= next_i;
-      snap_q <= next_q;
+      snapshot_i <= next_i;
+      snapshot_q <= next_q;
     end
   end
 
-  function automatic logic [6:0] term(input logic [4:0] value, input logic negate);
-    term = negate ? -7'($signed(value)) : 7'($signed(value));
+  function automatic logic [5:0] term(input logic [3:0] half, input logic negate);
+    term = 6'($signed(negate ? ~half : half));
   endfunction
 
 endmodule

@@ -93,8 +93,8 @@ module vsm_partition #(
   logic [5:0][7:0]      bist_addr;
   logic [5:0]           bist_value;
 
-  logic [GROUPS-1:0][15:0][4:0] wiped_i;
-  logic [GROUPS-1:0][15:0][4:0] wiped_q;
+  logic [GROUPS-1:0][15:0][3:0] wiped_i;
+  logic [GROUPS-1:0][15:0][3:0] wiped_q;
   logic [GROUPS-1:0]            word_valid;
   logic [GROUPS-1:0]            word_first;
   logic [GROUPS-1:0]            word_last;
@@ -102,9 +102,9 @@ module vsm_partition #(
   logic [GROUPS-1:0][6:0]       history;
   logic                         code_load;
   logic                         code_step;
-  logic                         snap_ready;
-  logic [TAPS-1:0][19:0]        snap_i;
-  logic [TAPS-1:0][19:0]        snap_q;
+  logic                         snapshot_ready;
+  logic [TAPS-1:0][19:0]        snapshot_i;
+  logic [TAPS-1:0][19:0]        snapshot_q;
 
   assign scan_out = 4'b0000;
 
@@ -233,7 +233,7 @@ module vsm_partition #(
     .word_first  (word_first),
     .word_last   (word_last),
     .group_base  (group_base),
-    .snap_ready  (snap_ready)
+    .snapshot_ready  (snapshot_ready)
   );
 
   code_gen #(
@@ -260,8 +260,8 @@ module vsm_partition #(
       .last   (word_last[i/4]),
       .history(history[i/4]),
       .base   (group_base[i/4]),
-      .snap_i (snap_i[i]),
-      .snap_q (snap_q[i])
+      .snapshot_i (snapshot_i[i]),
+      .snapshot_q (snapshot_q[i])
     );
   end
 
@@ -272,9 +272,9 @@ module vsm_partition #(
     .rst_n     (rst_n),
     .clear     (idle),
     .map_start (replay_start),
-    .snap_ready(snap_ready),
-    .snap_i    (snap_i),
-    .snap_q    (snap_q),
+    .snapshot_ready(snapshot_ready),
+    .snapshot_i    (snapshot_i),
+    .snapshot_q    (snapshot_q),
     .shift     (power_shift),
     .fresh     (fresh),
     .men       (power_men),
