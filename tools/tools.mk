@@ -1,0 +1,33 @@
+GATESYN := gatesyn
+EQCHECK := eqcheck
+PNR := laypnr -exit -no_splash
+SYNTH_THREADS := 4
+EQUIV_THREADS := 4
+
+# synthesize OUT,TOP,FILES,SDC,RESETS,PARAMETERS,BLACKBOXES
+define synthesize
+	rm -rf $(1)/stages $(1)/synth.v $(1)/counts.txt
+	$(GATESYN) tools/synth.tcl out $(1) top $(2) files $(3) sdc $(4) resets "$(5)" \
+	    parameters "$(6)" blackboxes "$(7)" liberty "$(SLOW_LIBERTY)" lef "$(LEF)" \
+	    threads $(SYNTH_THREADS) > $(1)/synth.log 2>&1 || { tail -n 20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log
+	cat $(1)/counts.txt
+endef
+
+# reference OUT,TOP,FILES,PARAMETERS,BLACKBOXES
+define reference
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --blackbox ,$(5)) \
+	    $(addprefix -G ,$(4)) --findings $(1)/ref.findings -o $(1)/ref.v -f $(3) > $(1)/ref.log 2>&1 \
+	    || { tail -n 20 $(1)/ref.log; exit 1; }
+endef
+
+# equivalence LEVEL,TOP,NETLIST,STAGES,CLOCKS,OPTIONS: paths below build/LEVEL, which is the working folder
+define equivalence
+	sed -e 's|@TOP@|$(2)|' -e 's|@NETLIST@|$(3)|' -e 's|@STAGES@|$(4)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,]|]|' \
+	    -e "s|@CLOCKS@|$(foreach clock,$(5),'$(clock)',)|" -e 's|,]|]|' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml.in > build/$(1)/equiv/job.yaml
+	printf '%s\n' $(6) >> build/$(1)/equiv/job.yaml
+	cd "$$(realpath build/$(1))" && $(EQCHECK) --config equiv/job.yaml > equiv/result.txt 2>&1; \
+	    status=$$?; tail -n 5 equiv/result.txt; exit $$status
+endef
