@@ -1,0 +1,98 @@
+.DELETE_ON_ERROR:
+.PHONY: synth-partition synth-top equiv-partition equiv-top early-partition early-top \
+        function-partition function-top ci FORCE
+
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+       $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SIGNOFF_CORES ?= 4
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# rtl file lists, with the patterns of the design files expanded in order
+design_files = $(if $(wildcard $(1)),$(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(wildcard $(pattern))),$(error $(1) is missing))
+
+# content stamp: the file is rewritten only when the md5 of its inputs or the settings change
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# partition synthesis
+TAPS ?=
+PARTITION_SYNTH ?= build/vsm_partition/synth
+PARTITION_FILES = $(call design_files,designs/vsm_partition.json)
+PARTITION_SDC := constraints/vsm_partition.func.sdc constraints/vsm_partition.common.sdc
+PARTITION_PARAMETERS = $(if $(TAPS),TAPS=$(TAPS))
+
+synth-partition: $(PARTITION_SYNTH)/synth.v
+
+$(PARTITION_SYNTH)/inputs.md5: FORCE
+	$(call stamp,$(PARTITION_FILES) $(PARTITION_SDC) $(SLOW_LIBERTY) $(LEF) tools/synth.tcl,$(PARTITION_PARAMETERS))
+
+$(PARTITION_SYNTH)/synth.v: $(PARTITION_SYNTH)/inputs.md5
+	printf '%s\n' $(PARTITION_FILES) > $(@D)/files.f
+	$(call synthesize,$(@D),vsm_partition,$(@D)/files.f,$(firstword $(PARTITION_SDC)),rst_core_n,$(PARTITION_PARAMETERS),)
+
+# top synthesis, with each partition a black box
+TOP_SYNTH ?= build/jamuna_vsm/synth
+TOP_FILES = $(call design_files,design.json)
+TOP_SDC := constraints/jamuna_vsm.func.sdc constraints/jamuna_vsm.common.sdc
+TOP_RESETS := rst_core_n rst_adc_n rst_ring_n
+
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(TOP_SYNTH)/inputs.md5: FORCE
+	$(call stamp,$(TOP_FILES) $(TOP_SDC) $(SLOW_LIBERTY) $(LEF) tools/synth.tcl,)
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.md5
+	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
+	$(call synthesize,$(@D),jamuna_vsm,$(@D)/files.f,$(firstword $(TOP_SDC)),$(TOP_RESETS),,vsm_partition)
+
+# equivalence of each level's netlist with its rtl
+# the partition is compared in functional operation, with test_mode and scan_en low, because rst_sync's test
+# mux is built of gates that could pulse the reset while test_mode changes; the top has three clocks, so
+# pulses on its clocks and resets are left to the crossing check
+PARTITION_NETLIST ?= synth/synth.v
+PARTITION_EQUIV_OPTIONS := "constants: {test_mode: 0, scan_en: 0}"
+TOP_NETLIST ?= synth/synth.v
+
+equiv-partition: build/vsm_partition/equiv/passed
+
+build/vsm_partition/equiv/passed: build/vsm_partition/$(PARTITION_NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$(@D),vsm_partition,build/vsm_partition/synth/files.f,$(PARTITION_PARAMETERS),)
+	$(call equivalence,vsm_partition,vsm_partition,$(PARTITION_NETLIST),synth/stages,clk_core,$(PARTITION_EQUIV_OPTIONS))
+	touch $@
+
+equiv-top: build/jamuna_vsm/equiv/passed
+
+build/jamuna_vsm/equiv/passed: build/jamuna_vsm/$(TOP_NETLIST)
+	mkdir -p $(@D)
+	$(call reference,$(@D),jamuna_vsm,build/jamuna_vsm/synth/files.f,,vsm_partition)
+	$(call equivalence,jamuna_vsm,jamuna_vsm,$(TOP_NETLIST),synth/stages,clk_core clk_adc clk_ring,"control_rule: off")
+	touch $@
+
+# early sign-off of constraints, on the netlist until a placed layout exists
+PARTITION_EARLY ?= $(PARTITION_SYNTH)/synth.v
+TOP_EARLY ?= $(TOP_SYNTH)/synth.v
+
+early-partition: $(PARTITION_EARLY)
+	signoff run signoff/vsm_partition.toml --early $< -j $(SIGNOFF_CORES)
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/jamuna_vsm.toml --early $< -j $(SIGNOFF_CORES)
+
+function-partition:
+	signoff run signoff/vsm_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+
+function-top:
+	signoff run signoff/jamuna_vsm.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+
+ci: function-partition function-top early-partition early-top equiv-partition equiv-top
