@@ -52,7 +52,7 @@ module peak_search (
   logic [31:0] sum;
   logic        finish;
 
-  // cell order: map 0 then map 1, addresses up, three lanes a word
+  // cells in map order, three lanes a word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;

@@ -96,7 +96,7 @@ module power_rmw #(
     end
   end
 
-  // one tap every four cycles: I, then Q, into the multiplier
+  // one tap every four cycles, I then Q through the multiplier
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a      <= 1'b0;
@@ -141,7 +141,7 @@ module power_rmw #(
   assign shifted = energy >> shift;
   assign power   = (shifted[40:16] != 25'd0) ? 16'hFFFF : shifted[15:0];
 
-  // read-modify-write: read, wait, merge, write
+  // read, wait, merge and write back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rmw_read    <= 1'b0;

@@ -126,22 +126,22 @@ module replay #(
   // word flags along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid0 <= 1'b0;
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      last4  <= 1'b0;
-      last5  <= 1'b0;
-      last6  <= 1'b0;
+      valid0         <= 1'b0;
+      valid1         <= 1'b0;
+      valid2         <= 1'b0;
+      valid3         <= 1'b0;
+      last4          <= 1'b0;
+      last5          <= 1'b0;
+      last6          <= 1'b0;
       snapshot_ready <= 1'b0;
     end else begin
-      valid0 <= ~clear & ~start & (prime_q == 4'd0) & reading & (word != 10'd1023);
-      valid1 <= valid0;
-      valid2 <= valid1;
-      valid3 <= valid2;
-      last4  <= valid3 & last3;
-      last5  <= last4;
-      last6  <= last5;
+      valid0         <= ~clear & ~start & (prime_q == 4'd0) & reading & (word != 10'd1023);
+      valid1         <= valid0;
+      valid2         <= valid1;
+      valid3         <= valid2;
+      last4          <= valid3 & last3;
+      last5          <= last4;
+      last6          <= last5;
       snapshot_ready <= last6;
     end
   end
@@ -174,7 +174,7 @@ module replay #(
   assign code_load = start;
   assign code_step = valid2 & ~map_first2;
 
-  // carrier phase: base of the word plus j times the bin frequency
+  // carrier phase of sample j, word base plus j times the bin frequency
   always_ff @(posedge clk) begin
     if (start) begin
       bin_freq <= freq - (step << 3);

@@ -65,8 +65,10 @@ module tap #(
 
   // sixteen values sum to 2 * (sum of halves + 8)
   always_ff @(posedge clk) begin
-    half_i <= 8'($signed(part_i[0])) + 8'($signed(part_i[1])) + 8'($signed(part_i[2])) + 8'($signed(part_i[3])) + 8'd8;
-    half_q <= 8'($signed(part_q[0])) + 8'($signed(part_q[1])) + 8'($signed(part_q[2])) + 8'($signed(part_q[3])) + 8'd8;
+    half_i <= 8'($signed(part_i[0])) + 8'($signed(part_i[1]))
+            + 8'($signed(part_i[2])) + 8'($signed(part_i[3])) + 8'd8;
+    half_q <= 8'($signed(part_q[0])) + 8'($signed(part_q[1]))
+            + 8'($signed(part_q[2])) + 8'($signed(part_q[3])) + 8'd8;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
