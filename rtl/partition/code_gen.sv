@@ -13,14 +13,22 @@ module code_gen #(
   localparam logic [9:0] G1_CHIP_1018 = 10'h01F;
   localparam logic [9:0] G2_CHIP_1018 = 10'h0DF;
 
-  logic [9:0] g1;
-  logic [9:0] g2;
+  // G2 output stages of PRN 1 to 32, counted from 0
+  localparam logic [7:0] G2_TAPS [32] = '{
+    8'h15, 8'h26, 8'h37, 8'h48, 8'h08, 8'h19, 8'h07, 8'h18,
+    8'h29, 8'h12, 8'h23, 8'h45, 8'h56, 8'h67, 8'h78, 8'h89,
+    8'h03, 8'h14, 8'h25, 8'h36, 8'h47, 8'h58, 8'h02, 8'h35,
+    8'h46, 8'h57, 8'h68, 8'h79, 8'h05, 8'h16, 8'h27, 8'h38
+  };
+
+  logic [9:0]  g1;
+  logic [9:0]  g2;
   logic [15:0] g2_stages;
-  logic [3:0] tap_a;
-  logic [3:0] tap_b;
-  logic [2:0] prime_q;
-  logic       advance;
-  logic       chip;
+  logic [3:0]  tap_a;
+  logic [3:0]  tap_b;
+  logic [2:0]  prime_q;
+  logic        advance;
+  logic        chip;
 
   assign advance   = step | (prime_q != 3'd0);
   assign g2_stages = {6'd0, g2};
@@ -41,7 +49,7 @@ module code_gen #(
     if (load) begin
       g1             <= G1_CHIP_1018;
       g2             <= G2_CHIP_1018;
-      {tap_a, tap_b} <= select_taps(prn);
+      {tap_a, tap_b} <= G2_TAPS[5'(prn - 6'd1)];
     end else if (advance) begin
       g1 <= {g1[8:0], g1[2] ^ g1[9]};
       g2 <= {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
@@ -56,44 +64,5 @@ module code_gen #(
       end
     end
   end
-
-  // G2 output stages of each PRN, counted from 0
-  function automatic logic [7:0] select_taps(input logic [5:0] number);
-    case (number)
-      6'd1:       select_taps = {4'd1, 4'd5};
-      6'd2:       select_taps = {4'd2, 4'd6};
-      6'd3:       select_taps = {4'd3, 4'd7};
-      6'd4:       select_taps = {4'd4, 4'd8};
-      6'd5:       select_taps = {4'd0, 4'd8};
-      6'd6:       select_taps = {4'd1, 4'd9};
-      6'd7:       select_taps = {4'd0, 4'd7};
-      6'd8:       select_taps = {4'd1, 4'd8};
-      6'd9:       select_taps = {4'd2, 4'd9};
-      6'd10:      select_taps = {4'd1, 4'd2};
-      6'd11:      select_taps = {4'd2, 4'd3};
-      6'd12:      select_taps = {4'd4, 4'd5};
-      6'd13:      select_taps = {4'd5, 4'd6};
-      6'd14:      select_taps = {4'd6, 4'd7};
-      6'd15:      select_taps = {4'd7, 4'd8};
-      6'd16:      select_taps = {4'd8, 4'd9};
-      6'd17:      select_taps = {4'd0, 4'd3};
-      6'd18:      select_taps = {4'd1, 4'd4};
-      6'd19:      select_taps = {4'd2, 4'd5};
-      6'd20:      select_taps = {4'd3, 4'd6};
-      6'd21:      select_taps = {4'd4, 4'd7};
-      6'd22:      select_taps = {4'd5, 4'd8};
-      6'd23:      select_taps = {4'd0, 4'd2};
-      6'd24:      select_taps = {4'd3, 4'd5};
-      6'd25:      select_taps = {4'd4, 4'd6};
-      6'd26:      select_taps = {4'd5, 4'd7};
-      6'd27:      select_taps = {4'd6, 4'd8};
-      6'd28:      select_taps = {4'd7, 4'd9};
-      6'd29:      select_taps = {4'd0, 4'd5};
-      6'd30:      select_taps = {4'd1, 4'd6};
-      6'd31:      select_taps = {4'd2, 4'd7};
-      6'd32:      select_taps = {4'd3, 4'd8};
-      default: select_taps = 8'd0;
-    endcase
-  endfunction
 
 endmodule
