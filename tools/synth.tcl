@@ -80,7 +80,13 @@ set summary [open $out/counts.txt w]
 dict for {name value} $count {
     puts $summary [format "%-24s %d" $name $value]
 }
-puts $summary [format "%-24s %d" registers [llength [all_registers -cells]]]
+set registers 0
+foreach cell [all_registers -cells] {
+    if {![get_property $cell is_macro]} {
+        incr registers
+    }
+}
+puts $summary [format "%-24s %d" registers $registers]
 dict for {name value} $area {
     puts $summary [format "%-24s %.1f" ${name}_area_um2 $value]
 }
