@@ -45,5 +45,12 @@ close $channel
 read_sdc $view_sdc
 source $platform/setRC.tcl
 
+# a trial clock tree, not saved: without it the unbuffered clock nets of the placed partition give
+# clock-to-output arcs of tens of nanoseconds
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -root_buf $cts_root_buffer -buf_list $cts_buffers
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib

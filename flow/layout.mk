@@ -92,7 +92,7 @@ check-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/pl
 
 # pictures of the placed levels, for the documents
 layout-pictures: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
-	DEF=build/vsm_partition/place/vsm_partition.def PNG=doc/vsm_partition_place.png WIDTH=450 \
+	DEF=build/vsm_partition/place/vsm_partition.def PNG=doc/vsm_partition_place.png WIDTH=320 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl
 	DEF=build/jamuna_vsm/place/jamuna_vsm.def PNG=doc/jamuna_vsm_place.png WIDTH=900 EXTRA_LEF=$(ABSTRACT)/vsm_partition.lef \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl

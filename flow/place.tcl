@@ -35,8 +35,8 @@ save_stage place
 set reports $build_dir/place/reports
 file mkdir $reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 20 > $reports/hold.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/hold.rpt
 report_design_area > $reports/area.rpt
 set cell_area 0.0
 set row_area 0.0
@@ -61,3 +61,12 @@ close $summary
 
 # congestion from a trial global route without the clock nets, which have no tree yet
 global_route -allow_congestion -skip_large_fanout_nets $trial_route_fanout -congestion_report_file $reports/congestion.rpt
+set congested 0
+if {[file exists $reports/congestion.rpt]} {
+  set channel [open $reports/congestion.rpt]
+  set congested [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+set summary [open $reports/summary.txt a]
+puts $summary "congested_gcell_edges $congested"
+close $summary

@@ -7,11 +7,18 @@ foreach lef [concat \
 }
 read_def $::env(DEF)
 
-# cells and macros over the supply straps, without signal wires
-save_image -width $::env(WIDTH) \
+# cell outlines, the srams and the top supply straps; signal wires and lower layers left out
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni {TopMetal1 TopMetal2}} {
+    lappend options -display_option [list Layers/[$layer getName] false]
+  }
+}
+save_image -width $::env(WIDTH) {*}$options \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {Tracks/Pref false} \
   -display_option {{Tracks/Non Pref} false} \
   -display_option {Misc/Instances/names true} \
+  -display_option {Misc/Instances/Pins false} \
   $::env(PNG)

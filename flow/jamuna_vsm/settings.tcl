@@ -4,12 +4,12 @@ lappend lef_files $abstract_dir/vsm_partition.lef
 lappend liberty_files $abstract_dir/vsm_partition_slow.lib
 set site_width 0.48
 set row_height 3.78
-set die_width 3455.32
-set die_height 1727.66
+set die_width 3501.64
+set die_height 1750.82
 set core_margin {2.88 3.78 2.88 3.78}
 set partition_names {u_part0 u_part1 u_part2 u_part3}
 set partition_edge_margin 5.0
-set partition_spacing 15.0
+set partition_spacing 17.0
 set partition_halo 10.0
 set pin_sides {
   west {smp_* trk_* epoch_strobe clk_adc rst_adc_n}
@@ -42,7 +42,7 @@ set scan_chains {clk_core 2 clk_adc 1 clk_ring 1}
 set scan_band 20.0
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
-set sync_first_stage {*meta*}
+set sync_first_stage {*/meta$*}
 
 # placement
 set signal_layers Metal2-Metal5

@@ -1,8 +1,8 @@
 # floorplan
 set site_width 0.48
 set row_height 3.78
-set die_width 850.08
-set die_height 1648.08
+set die_width 860.16
+set die_height 1530.90
 set core_margin {2.88 3.78 2.88 3.78}
 set sram_halo 2.0
 set sram_stack {
@@ -41,7 +41,7 @@ set scan_chains {clk_core 4}
 set scan_band 20.0
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
-set sync_first_stage {*meta*}
+set sync_first_stage {*/meta$*}
 
 # placement
 set signal_layers Metal2-Metal5
@@ -49,3 +49,10 @@ set place_density 0.70
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set setup_margin 0.05
 set trial_route_fanout 200
+
+# abstract
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
