@@ -8,16 +8,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# timing-driven placement from the stitched first placement
-global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
-
-# the legalizer takes a partial blockage as a full one, so these serve global placement only
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design

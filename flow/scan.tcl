@@ -3,8 +3,22 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage pdn
 set block [ord::get_db_block]
 
-# first placement, to stitch by location
-global_placement -density $place_density
+# global placement, timing driven; the chains are stitched by the places it gives
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
+
+# the legalizer takes a partial blockage as a full one, so these serve global placement only
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# legal places first, since global placement leaves some cells over the srams
+detailed_placement
 
 proc location {inst} {
   set box [$inst getBBox]
