@@ -25,6 +25,8 @@ SIN8 = np.array([1, 2, 2, 1, -1, -2, -2, -1], dtype=np.int64)
 
 ALL_ONES = 0x3FF
 
+RES_THRESH_RESET = 32
+
 TOP_RESET = {
     "ALARM_THRESH": 0x1000,
     "ALARM_CTRL": 0x2,
