@@ -408,6 +408,21 @@ if {$level eq "jamuna_vsm"} {
   }
 }
 
+# supply pins: the partition's TopMetal1 straps, the top's taps
+set expected_taps [expr {$level eq "jamuna_vsm" ? {VDD 5 VSS 6 VDD_MON 4} : {VDD 1 VSS 1}}]
+foreach {net least} $expected_taps {
+  set bterm [$block findBTerm $net]
+  set count [expr {$bterm eq "NULL" ? 0 : [llength [$bterm getBPins]]}]
+  set layers [expr {$bterm eq "NULL" ? {} : [pin_layer $bterm]}]
+  if {$level eq "jamuna_vsm" ? $count != $least : $count < $least} {
+    miss "supply pins of $net: $count on [join $layers {, }], $least expected"
+  } elseif {$layers ne [list $supply_layer]} {
+    miss "supply pins of $net on [join $layers {, }], not $supply_layer"
+  } else {
+    pass "supply pins of $net: $count on $supply_layer"
+  }
+}
+
 # scan chains: traced from each scan_in through scan data pins and buffers to a scan_out
 set registers_by_clock {}
 foreach clock [all_clocks] {

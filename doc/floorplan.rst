@@ -1,0 +1,446 @@
+Floorplan
+=========
+
+Jamuna-VSM is laid out at two levels. The partition (vsm_partition) is hardened once, with its six SRAMs, and
+placed four times in the top (jamuna_vsm) as a macro. The top's own cells fill a strip along the north edge of the
+die, above the row of partitions. Both levels are sized from the first synthesis for a utilization of 62%, counted
+as standard-cell area over the area that placement rows serve, on the scan-inserted netlist at placement. The
+sign-off command's utilization counts macros and partitions and is not this figure.
+
+The figures below come from the first synthesis of each level (TAPS = 8 in the partition) and from the placement
+runs listed in the runs table.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition's width follows from the SRAM stack: 784.48 um of epoch SRAM against the west edge of the core and
+the east corridor beside it. Its height then follows from the cell area at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells after synthesis (logic, buffers, ties)
+     - 25,184 (24,073, 1,109, 2), 3,889 registers
+   * - cell area after synthesis
+     - 394,916 um2
+   * - synthesis buffers, removed before placement
+     - -9,555 um2
+   * - scan flops (3,850 at 14.52 um2 and 39 at 21.77 um2 more each)
+     - +56,732 um2
+   * - repair at placement, measured (7.7%)
+     - +34,084 um2
+   * - cell area at placement
+     - 476,177 um2
+   * - row area for 62%
+     - 768,000 um2
+   * - area taken by the SRAMs, their halos and the rows they cut
+     - 533,661 um2
+   * - core
+     - 854.40 x 1523.34 um (1,780 sites by 403 rows)
+   * - outline (core margins of 2.88 um east and west, 3.78 um north and south)
+     - 860.16 x 1530.90 um
+
+The core width of 854.40 um leaves an east corridor of 69.92 um beside the epoch SRAMs. The corridor is wider than
+the planned 40 to 60 um because the top's die must stay 2:1 with both levels at 62% (see Top, Outline). The rows of
+the placed partition cover 767,881 um2 and hold 474,438 um2 of cells (61.8%).
+
+SRAM stack
+~~~~~~~~~~
+
+All six SRAMs sit against the west edge of the core. Their pins lie on the bottom edge of the macro, so an SRAM in
+R0 faces south and one in MX faces north. Each pin edge faces a channel of 43.76 um, or the tap region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - u_epoch0
+     - MX
+     - 2.88, 733.32
+     - the tap region, north
+   * - u_epoch1
+     - R0
+     - 2.88, 612.36
+     - channel A, south
+   * - u_epoch2
+     - MX
+     - 2.88, 449.82
+     - channel A, north
+   * - u_epoch3
+     - R0
+     - 2.88, 328.86
+     - channel B, south
+   * - u_map0
+     - R0
+     - 2.88, 166.32
+     - channel C, south
+   * - u_map1
+     - MX
+     - 2.88, 3.78
+     - channel C, north
+
+Pairs that turn their backs to each other (u_epoch0 over u_epoch1, u_epoch2 over u_epoch3) are 2.18 um apart,
+the rest of the row that the halos cut. Channel A lies between u_epoch1 and u_epoch2, channel B between u_epoch3
+and the back of u_map0, and channel C between the two map SRAMs. The map SRAMs are 596.48 um wide, so channels B
+and C open east onto a free area of 257.9 by 325 um, where power_rmw and peak_search can sit by the map pins.
+Above u_epoch0 the rows run unbroken to the north edge: the tap region lies directly on top of u_epoch0, and the
+interface band along the north edge directly on top of the tap region.
+
+Every SRAM has a halo of 2.0 um in which no row is made. During global placement the channels are capped at 60%
+density and the east corridor, beside the epoch SRAMs, at 50%, so that the wires into the channels and along the
+corridor keep their room. The legalizer would take such a partial blockage as a full one, so the blockages are
+removed before the first detailed placement.
+
+Pins
+~~~~
+
+All 167 signal pins are on the north edge, alternately on Metal2 and Metal4, 2.4 um apart, with 20 um kept free at
+each corner. The groups follow one another from west to east in the order in which part_port drives and reads
+them, with equal gaps between groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+   * - residual
+     - res_valid, res_data, res_epoch, res_gap, res_prn, res_freq
+     - 45
+   * - register bus
+     - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
+     - 75
+   * - clock and reset
+     - clk_core, rst_core_n
+     - 2
+   * - report
+     - rpt_valid, rpt_data, rpt_ready
+     - 34
+   * - status
+     - idle
+     - 1
+   * - scan
+     - scan_in, scan_out, scan_en, test_mode
+     - 10
+
+Signals route on Metal1 to Metal5. The supply grid holds TopMetal1.
+
+East corridor
+~~~~~~~~~~~~~
+
+An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
+whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
+The table counts, in the placed partition, the nets whose pins span each SRAM segment of the stack, against the
+corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The floorplan check
+prints this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment beside
+     - y (um)
+     - Width (um)
+     - Tracks
+     - Nets crossing
+     - Share
+   * - u_epoch0
+     - 733.3 to 852.1
+     - 69.9
+     - 290
+     - 354
+     - 122%
+   * - u_epoch1
+     - 612.4 to 731.1
+     - 69.9
+     - 290
+     - 338
+     - 117%
+   * - u_epoch2
+     - 449.8 to 568.6
+     - 69.9
+     - 290
+     - 238
+     - 82%
+   * - u_epoch3
+     - 328.9 to 447.6
+     - 69.9
+     - 290
+     - 213
+     - 73%
+   * - u_map0
+     - 166.3 to 285.1
+     - 257.9
+     - 1074
+     - 87
+     - 8%
+   * - u_map1
+     - 3.8 to 122.6
+     - 257.9
+     - 1074
+     - 0
+     - 0%
+
+The four epoch segments are over the limit. Beside u_epoch0, 164 of the crossing nets carry epoch read data
+between the pin registers of u_epoch1 to u_epoch3 and the word select in replay, about 100 more are repair
+buffers on the same paths, 37 belong to power_rmw and peak_search, 26 to mbist, 15 to the write side and 5 to the
+scan chains. The plan counts on one 64-bit read word crossing each segment. The RTL selects the word from all
+four pin registers in one step inside replay, so up to three words cross. A select that follows the stack (u_epoch3
+with u_epoch2 in channel A, then u_epoch1, then u_epoch0 at the tap region) would leave one word a segment.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Nets
+   * - Metal1
+     - rails of 0.44 um on every row
+     - VDD, VSS
+   * - Metal5
+     - straps of 2.0 um at a pitch of 15 um over each SRAM, joined to its Metal4 VDD!, VDDARRAY! and VSS! pins
+     - VDD, VSS
+   * - TopMetal1
+     - straps of 2.2 um at a pitch of 37.8 um over the whole partition, joined to the rails and to the Metal5
+       straps; these straps are the partition's supply pins
+     - VDD, VSS
+
+An SRAM's VDD! pins cover the lower 38.8 um of the macro and its VDDARRAY! pins the upper 73 um, so Metal5 straps
+of each net every 15 um cross both. VDD!, VDDARRAY! and VSS! are connected to VDD and VSS.
+
+Inside the partition the supply nets are named VDD and VSS. The top connects its switched supply, VDD_MON, to each
+partition's VDD pin and its ground to the VSS pin.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The four partitions lie in a row along the south edge, 5 um from the south, west and east edges of the die and
+17 um apart, and the die is twice as wide as it is tall. The width follows from the partitions and the height from
+the width. What is left above the partitions, less a halo of 10 um, is the north strip, which holds all of the
+top's rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells after synthesis (logic, buffers, ties)
+     - 19,214 (18,084, 1,128, 2), 4,467 registers
+   * - cell area after synthesis
+     - 351,374 um2
+   * - synthesis buffers, removed before placement
+     - -9,551 um2
+   * - scan flops (4,467 at 14.52 um2 more each)
+     - +64,839 um2
+   * - repair at placement, measured (6.6%)
+     - +26,669 um2
+   * - cell area at placement
+     - 433,331 um2
+   * - die width: 4 x 860.16 + 3 x 17 + 2 x 5
+     - 3501.64 um
+   * - die height: half the width
+     - 1750.82 um
+   * - partition row
+     - y from 5.0 to 1535.90 um
+   * - north strip: rows from 1546.02 to 1746.36 um
+     - 53 rows, 700,357 um2
+   * - utilization at placement
+     - 61.8%
+
+The three targets (a 2:1 die and 62% at both levels) fix the partition width for a given cell area: a narrower
+partition is taller, which leaves less strip and a fuller top. With the partition's 60 um corridor the strip would
+be 159 um tall and the top 79% full. A corridor of 70 um and a spacing of 17 um between partitions (15 um planned,
+30 um allowed) meet all three.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west, within the strip
+     - clk_adc, rst_adc_n, smp_i, smp_q, epoch_strobe, trk_valid, trk_ready, trk_data (77 pins)
+     - Metal3, Metal5
+   * - east, within the strip
+     - rpt_valid, rpt_ready, rpt_data (34 pins)
+     - Metal3, Metal5
+   * - north, 400 um about the centre
+     - clk_core, rst_core_n, clk_ring, rst_ring_n, ring_*, pwr_down_req, pwr_good, scan_in, scan_out, scan_en,
+       test_mode (66 pins)
+     - Metal2, Metal4
+
+Nothing can route past a partition in the 5 um beside it, so the west and east pins stay within the span of the
+strip.
+
+Power grid
+~~~~~~~~~~
+
+The strip has Metal1 rails, TopMetal1 straps of 2.2 um at 37.8 um and TopMetal2 straps of 4 um at 20 um, all on VDD
+and VSS. Over each partition TopMetal2 straps of the same width and pitch carry VDD_MON and VSS and are joined to
+the partition's TopMetal1 pins at every crossing. They continue across the 17 um channels, so that VDD_MON is one
+net in metal.
+
+Over the centre of each partition a TopMetal2 spine of 10 um joins each net's straps: VDD_MON 30 um west of the
+centre, VSS 30 um east of it. The other net's straps stop 4 um short of a spine. The VSS spine runs on north into
+the strip to the strip's last VSS strap. It is the only metal between the strip's ground and the partitions'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Net
+     - Place
+   * - 5
+     - VDD
+     - along the north edge, on the northmost VDD strap
+   * - 2
+     - VSS
+     - along the north edge, on the northmost VSS strap
+   * - 4
+     - VSS
+     - on the VSS spine at the centre of each partition
+   * - 4
+     - VDD_MON
+     - on the VDD_MON spine at the centre of each partition
+
+Each tap is a 10 um stretch of TopMetal2 and a supply pin of the block.
+
+Scan
+----
+
+Every flop is swapped for its scan twin right after the floorplan (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1 and likewise
+for the other sizes), with its scan enable on scan_en. This happens before the grid is built. Clock gates, clamps
+and the synchronizers' wiring stay as they are.
+
+The chains are stitched in the scan stage, on the legal places of the timing-driven placement. The flops of each
+clock are cut into strips side by side along the north edge, where the scan pins are, and each strip is walked
+away from its pin along one half and back along the other, in bands of 20 um. A chain never ends on the first
+stage of a synchronizer. The tie and buffer that the RTL puts on scan_out give way to the chain's last flop.
+scan_en reaches the scan enables through a tree of buffers with at most 8 loads a net. Where placement has not
+already buffered it (the partition's functional constraints hold scan_en at 0, and repair leaves such a net
+alone), the scan stage builds the tree from sg13g2_buf_4 by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+   * - partition
+     - scan_in[0] to scan_out[0] ... scan_in[3] to scan_out[3]
+     - clk_core
+     - 973, 973, 973, 970
+   * - top
+     - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
+     - clk_core
+     - 2,046, 2,045
+   * - top
+     - scan_in[2] to scan_out[2]
+     - clk_adc
+     - 97
+   * - top
+     - scan_in[3] to scan_out[3]
+     - clk_ring
+     - 279
+
+Partition abstract
+------------------
+
+The top reads each partition as a LEF abstract of the placed partition and as one Liberty view a corner (slow,
+typical, fast). Each view is written in a session of its own with only that corner's libraries loaded, from the
+functional constraints without their input driving cells. A clock tree is built in that session and not kept.
+Without it the unbuffered clock nets of the placed partition give clock-to-output arcs of 48 ns at the slow corner.
+The trial tree has an insertion delay of 2.2 to 3.0 ns at the slow corner, so the views are estimates until the
+partition's own tree is built.
+
+Placement results
+-----------------
+
+Timing is at slow_1p08V_125C with ideal clocks, 5% derates and 0.19 ns of setup uncertainty, from the functional
+constraints. Hold is reported as found, before any hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst slack (ns)
+     - Total negative slack (ns)
+     - Worst hold slack (ns)
+     - Utilization
+     - Congested gcell edges
+   * - partition
+     - 0.00
+     - 0.00
+     - -0.66
+     - 61.8%
+     - 4,923
+   * - top
+     - 1.53
+     - 0.00
+     - 0.20
+     - 61.8%
+     - 26
+
+The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
+time). Its hold misses are SRAM data inputs. The top's worst path runs from rpt_ready into the alarm unit's output
+registers. The congested gcell edges come from a trial global route of the placed design, without clock nets, and
+lie over the epoch SRAMs, where the crossing nets of the corridor table look for room.
+
+Pictures
+--------
+
+The pictures show the placed levels with their TopMetal1 and TopMetal2 grids. ``make layout-pictures`` draws them
+from the placed databases with the picture script.
+
+.. image:: vsm_partition_place.png
+   :alt: placed partition
+
+.. image:: jamuna_vsm_place.png
+   :alt: placed top
+
+Flow
+----
+
+Each level runs in four stages, one session each, and every stage writes its database and a DEF of it: floorplan
+(outline, tracks, macros, halos, blockages, pins and the scan swap), grid, scan (timing-driven global placement,
+legalization, stitching and the scan_en tree) and place (electrical and setup repair, detailed placement, reports and
+the trial global route). The partition then writes its abstract and its three views. A stage runs again only when
+the content of one of its inputs changes: its script, the level's settings, the constraints, the netlist or the
+database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels and ``make
+check-floorplan`` the floorplan check on both.
+
+Checks and open items
+---------------------
+
+The floorplan check holds the placed design and the flow's settings to the targets above: utilization over the
+rows within 1 point of 62%, the halos, pin edges and layers and the order of the partition's pin groups, SRAM
+orientation (R0 or MX) and the west edge, the channels faced by SRAM pins (30 um or more), the corridor width and
+its track table, the signal and supply layers, the top's 2:1 die and partition row, the chains traced from each
+scan_in to its scan_out with one clock each, and the scan_en tree. It exits non-zero on any miss.
+
+These targets are not met:
+
+* The east corridor is 69.9 um wide, over the planned 40 to 60 um, so that the die can be 2:1 with both levels at
+  62%.
+* The four epoch segments of the corridor carry 73% to 122% of their tracks, against 60%, and the trial global
+  route leaves 4,923 gcell edges over capacity, so the partition will not route as placed. The cause is the
+  one-step word select in the RTL (see East corridor).
+
+Static IR drop, routing, DRC and antennas are not run at placement.
