@@ -10,6 +10,10 @@ TOP_LAYOUT_NETLIST ?= build/jamuna_vsm/synth/synth.v
 ABSTRACT := build/vsm_partition/abstract
 ABSTRACT_CORNERS := slow typ fast
 
+# early sign-off reads the placed layouts
+PARTITION_EARLY := build/vsm_partition/place/vsm_partition.def
+TOP_EARLY := build/jamuna_vsm/place/jamuna_vsm.def
+
 layout-partition: build/vsm_partition/place/vsm_partition.odb abstract-partition
 layout-force:
 
@@ -67,6 +71,8 @@ build/$(1)/place/inputs.md5: build/$(1)/scan/$(1).odb layout-force
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.md5
 	$$(call layout_run,$(1),place,flow/place.tcl,$(3))
+
+build/$(1)/place/$(1).def: build/$(1)/place/$(1).odb ;
 endef
 
 $(eval $(call layout_level,vsm_partition,partition,$(PARTITION_LAYOUT_NETLIST),))
