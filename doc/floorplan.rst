@@ -46,7 +46,7 @@ the east corridor beside it. Its height then follows from the cell area at place
      - 860.16 x 1530.90 um
 
 The core width of 854.40 um leaves an east corridor of 69.92 um beside the epoch SRAMs. The corridor is wider than
-the planned 40 to 60 um because the top's die must stay 2:1 with both levels at 62% (see Top, Outline). The rows of
+the targeted 40 to 60 um because the top's die must stay 2:1 with both levels at 62% (see Top, Outline). The rows of
 the placed partition cover 767,881 um2 and hold 474,438 um2 of cells (61.8%).
 
 SRAM stack
@@ -191,7 +191,7 @@ prints this table.
 The four epoch segments are over the limit. Beside u_epoch0, 164 of the crossing nets carry epoch read data
 between the pin registers of u_epoch1 to u_epoch3 and the word select in replay, about 100 more are repair
 buffers on the same paths, 37 belong to power_rmw and peak_search, 26 to mbist, 15 to the write side and 5 to the
-scan chains. The plan counts on one 64-bit read word crossing each segment. The RTL selects the word from all
+scan chains. The corridor was sized for one 64-bit read word across each segment. The RTL selects the word from all
 four pin registers in one step inside replay, so up to three words cross. A select that follows the stack (u_epoch3
 with u_epoch2 in channel A, then u_epoch1, then u_epoch0 at the tap region) would leave one word a segment.
 
@@ -262,8 +262,8 @@ top's rows.
 
 The three targets (a 2:1 die and 62% at both levels) fix the partition width for a given cell area: a narrower
 partition is taller, which leaves less strip and a fuller top. With the partition's 60 um corridor the strip would
-be 159 um tall and the top 79% full. A corridor of 70 um and a spacing of 17 um between partitions (15 um planned,
-30 um allowed) meet all three.
+be 159 um tall and the top 79% full. A corridor of 70 um and a spacing of 17 um between partitions (15 um intended,
+30 um at most) meet all three.
 
 Pins
 ~~~~
@@ -437,7 +437,7 @@ scan_in to its scan_out with one clock each, and the scan_en tree. It exits non-
 
 These targets are not met:
 
-* The east corridor is 69.9 um wide, over the planned 40 to 60 um, so that the die can be 2:1 with both levels at
+* The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
 * The four epoch segments of the corridor carry 73% to 122% of their tracks, against 60%, and the trial global
   route leaves 4,923 gcell edges over capacity, so the partition will not route as placed. The cause is the

@@ -38,7 +38,7 @@ and 1542 um tall. The top's die is then 3455.32 um wide and, at 2:1, 1727.66 um 
      - 62.0%
 
 These are estimates from the areas of the first placement. The chosen outline placed at 62.0% and 61.9%. The
-corridor misses the planned 40 to 60 um by 10 um. At TAPS = 12 the same targets asked for a corridor of 118 um.
+corridor misses the targeted 40 to 60 um by 10 um. At TAPS = 12 the same targets asked for a corridor of 118 um.
 
 .. list-table::
    :header-rows: 1

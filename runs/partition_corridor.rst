@@ -17,7 +17,7 @@ the east corridor:
 Beside u_epoch0 the 354 nets are 164 of epoch read data and its select, about 100 repair buffers on the same paths,
 37 of power_rmw and peak_search, 26 of mbist, 15 of the write side and 5 of the scan chains. replay selects the
 read word from all four pin registers in one step (word3 from epoch_data[select2]), so the pin registers of
-u_epoch1 to u_epoch3 send up to three 64-bit words past u_epoch0, where the plan allows one. The fix lies in the
+u_epoch1 to u_epoch3 send up to three 64-bit words past u_epoch0, where the corridor was sized for one. The fix lies in the
 RTL: a select that follows the stack, with u_epoch2 and u_epoch3 merged by channel A, then u_epoch1, then u_epoch0
 at the tap region, registered where timing needs it. mbist's compare and the map side's pin registers can likewise
 stay beside their SRAMs.
