@@ -1,0 +1,70 @@
+{
+  "top": "vsm_partition",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.451,
+      "target_ns": 6.451
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "jamuna_vsm_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/jamuna_vsm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=strobe",
+      "+test=reset_core",
+      "+test=reset_adc",
+      "+test=reset_ring",
+      "+test=power",
+      "+test=untracked",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=ring",
+      "+test=idle_access",
+      "+test=prn32"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/vsm_partition.func.sdc",
+      "constraints/vsm_partition.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "map_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
