@@ -93,8 +93,13 @@ $(ABSTRACT)/vsm_partition_%.lib: $(ABSTRACT)/inputs.md5
 
 # floorplan and scan targets of the placed levels
 check-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
-	LEVEL=vsm_partition $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl
-	LEVEL=jamuna_vsm $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl
+	@status=0; \
+	for level in vsm_partition jamuna_vsm; do \
+	    LEVEL=$$level $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl \
+	        > build/$$level/place/check_floorplan.txt 2>&1 || status=1; \
+	    grep -E '^(pass|MISS|corridor|check_floorplan)' build/$$level/place/check_floorplan.txt; \
+	done; \
+	exit $$status
 
 # pictures of the placed levels, for the documents
 layout-pictures: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
