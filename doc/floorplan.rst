@@ -401,7 +401,7 @@ constraints. Hold is reported as found, before any hold repair.
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
 time). Its hold misses are SRAM data inputs. The top's worst path runs from rpt_ready into the alarm unit's output
 registers. The congested gcell edges come from a trial global route of the placed design, without clock nets, and
-lie over the epoch SRAMs, where the crossing nets of the corridor table look for room.
+4,101 of the partition's 4,923 lie over the SRAMs, where the crossing nets of the corridor table look for room.
 
 Pictures
 --------

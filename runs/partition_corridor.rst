@@ -3,7 +3,7 @@ Partition placement and the east corridor
 
 The partition placed on its final outline meets timing at placement, with slack 0.00 ns on the SRAM read paths,
 and holds 61.8% of its rows. The trial global route after placement, without clock nets, leaves 4,923 gcell edges
-over capacity, nearly all over the epoch SRAMs. The floorplan check counts the nets that must pass each epoch SRAM in
+over capacity, 4,101 of them over the SRAMs. The floorplan check counts the nets that must pass each epoch SRAM in
 the east corridor:
 
 ::
