@@ -578,8 +578,8 @@ Partition ports
      - monitored PRN, 1 to 32
    * - res_freq
      - in
-     - 32
-     - monitored satellite's carrier increment, 2^-32 cycle per sample
+     - 24
+     - monitored satellite's carrier increment, 2^-24 cycle per sample
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - 1 + 1 + 8 + 32

@@ -115,8 +115,8 @@ Residual pipeline (res_pipe)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each residual sample res_pipe builds, for partition p, the epoch flag (some enabled channel whose PRN equals
-TARGET[p] starts an epoch at this sample), res_prn (TARGET[p]) and res_freq (the frequency, shifted left by 8, of
-the lowest numbered enabled channel with that PRN; 0 if none). Sample, gap pulse and per-partition fields move west
+TARGET[p] starts an epoch at this sample), res_prn (TARGET[p]) and res_freq (the 24-bit frequency of the lowest
+numbered enabled channel with that PRN; 0 if none). Sample, gap pulse and per-partition fields move west
 to east through one register stage per partition, so partition p sees a sample p + 1 cycles after partition 0's
 stage is loaded.
 
@@ -144,7 +144,7 @@ With T taps, a map has P = 1536 / T passes and G = 96 / T delay groups. Pass p c
 delay bins b = (p mod G) * T + t for tap t = 0 to T - 1. Each pass reads words 0 to 1022 in order, one a cycle,
 and the next pass starts one cycle after the last read.
 
-* Doppler increment: ``F_f = res_freq + (f - 8) * DOPPLER_STEP`` modulo 2^32.
+* Doppler increment: ``F_f = 256 * res_freq + (f - 8) * DOPPLER_STEP`` modulo 2^32.
 * Carrier of sample k = 16w + j: ``phi_k = k * F_f`` modulo 2^32, sector ``q = phi_k[31:29]``.
 * Sample values: I = (1 - 2 * sign) * (magnitude ? 3 : 1), likewise Q.
 * Wipe-off: ``I' = I * COS8[q] + Q * SIN8[q]``, ``Q' = Q * COS8[q] - I * SIN8[q]`` with

@@ -1,5 +1,5 @@
 module part_ctrl #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic        clk_free,
   input  logic        clk,

@@ -1,5 +1,5 @@
 module power_rmw #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

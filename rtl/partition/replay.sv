@@ -1,5 +1,5 @@
 module replay #(
-  parameter int TAPS = 12,
+  parameter int TAPS = 8,
   localparam int GROUPS = (TAPS + 3) / 4
 ) (
   input  logic                         clk,

@@ -1,5 +1,5 @@
 module vsm_partition #(
-  parameter int TAPS = 12
+  parameter int TAPS = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -8,7 +8,7 @@ module vsm_partition #(
   input  logic        res_epoch,
   input  logic        res_gap,
   input  logic [5:0]  res_prn,
-  input  logic [31:0] res_freq,
+  input  logic [23:0] res_freq,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -139,7 +139,7 @@ module vsm_partition #(
   always_ff @(posedge clk_core) begin
     sample_data <= res_data;
     sample_prn  <= res_prn;
-    sample_freq <= res_freq;
+    sample_freq <= {res_freq, 8'd0};
   end
 
   // sram read data at the macro pins

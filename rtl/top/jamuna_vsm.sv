@@ -311,7 +311,7 @@ module jamuna_vsm (
   logic [3:0]       part_res_epoch;
   logic [3:0]       part_res_gap;
   logic [3:0][5:0]  part_res_prn;
-  logic [3:0][31:0] part_res_freq;
+  logic [3:0][23:0] part_res_freq;
   logic [3:0]       part_reg_req;
   logic [3:0]       part_reg_we;
   logic [3:0][7:0]  part_reg_addr;

@@ -42,7 +42,7 @@ module part_port (
   output logic        part_res_epoch,
   output logic        part_res_gap,
   output logic [5:0]  part_res_prn,
-  output logic [31:0] part_res_freq,
+  output logic [23:0] part_res_freq,
   output logic        part_reg_req,
   output logic        part_reg_we,
   output logic [7:0]  part_reg_addr,
@@ -309,7 +309,7 @@ module part_port (
   assign part_res_epoch = res_epoch_q && !input_hold;
   assign part_res_gap   = res_gap_q && !input_hold;
   assign part_res_prn   = res_prn_q & {6{!input_hold}};
-  assign part_res_freq  = {res_frequency_q, 8'd0} & {32{!input_hold}};
+  assign part_res_freq  = res_frequency_q & {24{!input_hold}};
   assign part_reg_req   = reg_req_q && !input_hold;
   assign part_reg_we    = reg_we_q && !input_hold;
   assign part_reg_addr  = reg_addr_q & {8{!input_hold}};
