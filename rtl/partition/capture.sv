@@ -5,14 +5,13 @@ module capture (
   input  logic             capturing,
   input  logic             sample_valid,
   input  logic             sample_epoch,
-  input  logic [3:0]       sample_data,
   input  logic [5:0]       sample_prn,
   input  logic [31:0]      sample_freq,
   output logic [5:0]       map_prn,
   output logic [31:0]      map_freq,
   output logic [3:0]       wr_men,
   output logic [7:0]       wr_addr,
-  output logic [1:0][63:0] wr_data,
+  output logic [2:0]       pack_shift,
   output logic             done
 );
 
@@ -47,14 +46,10 @@ module capture (
     end
   end
 
-  // one packer beside each pair of epoch memories
-  for (genvar pair = 0; pair < 2; pair++) begin : g_pack
-    always_ff @(posedge clk) begin
-      if (take & (index[13] == 1'(pair))) begin
-        wr_data[pair] <= {sample_data, wr_data[pair][63:4]};
-      end
-    end
-  end
+  // shift strobes of the packers: u_epoch0, then u_epoch1 and u_epoch2, then u_epoch3
+  assign pack_shift[0] = take & (index[13:12] == 2'd0);
+  assign pack_shift[1] = take & ((index[13:12] == 2'd1) | (index[13:12] == 2'd2));
+  assign pack_shift[2] = take & (index[13:12] == 2'd3);
 
   // satellite of this map
   always_ff @(posedge clk) begin

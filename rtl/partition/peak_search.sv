@@ -8,10 +8,9 @@ module peak_search (
   output logic [1:0]       men,
   output logic [7:0]       addr,
   input  logic [1:0][47:0] map_data,
-  output logic             done,
-  output logic [31:0]      peak0,
-  output logic [31:0]      peak1,
-  output logic [31:0]      map_sum
+  output logic             result_valid,
+  output logic             result_last,
+  output logic [31:0]      result_word
 );
 
   logic        scanning;
@@ -51,6 +50,7 @@ module peak_search (
   logic [6:0]  second_delay;
   logic [31:0] sum;
   logic        finish;
+  logic [1:0]  pending;
 
   // cells in map order, three lanes a word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,20 +174,30 @@ module peak_search (
     end
   end
 
-  // results of the last searched map
+  // results go north one word a cycle: rank 0, rank 1, then the sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak0   <= 32'd0;
-      peak1   <= 32'd0;
-      map_sum <= 32'd0;
-      done    <= 1'b0;
+      pending      <= 2'd0;
+      result_valid <= 1'b0;
+      result_last  <= 1'b0;
     end else begin
-      done <= finish & ~clear;
+      result_valid <= (finish & ~clear) | (pending != 2'd0);
+      result_last  <= pending == 2'd1;
       if (finish & ~clear) begin
-        peak0   <= {5'd0, best_bin, best_delay, best_power};
-        peak1   <= {4'd0, 1'b1, second_bin, second_delay, second_power};
-        map_sum <= sum;
+        pending <= 2'd2;
+      end else if (pending != 2'd0) begin
+        pending <= pending - 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish & ~clear) begin
+      result_word <= {5'd0, best_bin, best_delay, best_power};
+    end else if (pending == 2'd2) begin
+      result_word <= {4'd0, 1'b1, second_bin, second_delay, second_power};
+    end else begin
+      result_word <= sum;
     end
   end
 

@@ -10,7 +10,8 @@ module replay #(
   input  logic [31:0]                  step,
   output logic [3:0]                   rd_men,
   output logic [7:0]                   rd_addr,
-  input  logic [3:0][63:0]             epoch_data,
+  output logic [3:0]                   read_select,
+  input  logic [1:0][63:0]             read_word,
   output logic                         first_read,
   output logic                         done,
   output logic                         code_load,
@@ -53,18 +54,24 @@ module replay #(
   logic        first2;
   logic        last2;
   logic        map_first2;
+  logic        bin_last2;
   logic [6:0]  base2;
-  logic [1:0]  select2;
 
   logic        valid3;
   logic        first3;
   logic        last3;
-  logic [63:0] word3;
-  logic [15:0][2:0] sector3;
+  logic        map_first3;
+  logic [6:0]  base3;
 
+  logic        valid4;
+  logic        first4;
   logic        last4;
+  logic [63:0] word4;
+  logic [15:0][2:0] sector4;
+
   logic        last5;
   logic        last6;
+  logic        last7;
 
   logic [31:0] bin_freq;
   logic [31:0] freq1;
@@ -130,19 +137,23 @@ module replay #(
       valid1         <= 1'b0;
       valid2         <= 1'b0;
       valid3         <= 1'b0;
-      last4          <= 1'b0;
+      valid4         <= 1'b0;
       last5          <= 1'b0;
       last6          <= 1'b0;
+      last7          <= 1'b0;
       snapshot_ready <= 1'b0;
+      read_select    <= 4'd0;
     end else begin
       valid0         <= ~clear & ~start & (prime_q == 4'd0) & reading & (word != 10'd1023);
       valid1         <= valid0;
       valid2         <= valid1;
       valid3         <= valid2;
-      last4          <= valid3 & last3;
-      last5          <= last4;
+      valid4         <= valid3;
+      last5          <= valid4 & last4;
       last6          <= last5;
-      snapshot_ready <= last6;
+      last7          <= last6;
+      snapshot_ready <= last7;
+      read_select    <= 4'd1 << select1;
     end
   end
 
@@ -164,32 +175,37 @@ module replay #(
     first2     <= first1;
     last2      <= last1;
     map_first2 <= map_first1;
+    bin_last2  <= bin_last1;
     base2      <= base1;
-    select2    <= select1;
 
     first3     <= first2;
     last3      <= last2;
+    map_first3 <= map_first2;
+    base3      <= base2;
+
+    first4     <= first3;
+    last4      <= last3;
   end
 
   assign code_load = start;
-  assign code_step = valid2 & ~map_first2;
+  assign code_step = valid3 & ~map_first3;
 
   // carrier phase of sample j, word base plus j times the bin frequency
   always_ff @(posedge clk) begin
     if (start) begin
       bin_freq <= freq - (step << 3);
-    end else if (valid1 & first1 & bin_last1) begin
+    end else if (valid2 & first2 & bin_last2) begin
       bin_freq <= bin_freq + step;
     end
 
-    if (valid1 & first1) begin
+    if (valid2 & first2) begin
       freq1      <= bin_freq;
       freq3      <= bin_freq + (bin_freq << 1);
       freq5      <= bin_freq + (bin_freq << 2);
       freq7      <= (bin_freq << 3) - bin_freq;
       phase_low  <= 32'd0;
       phase_high <= bin_freq << 3;
-    end else if (valid1) begin
+    end else if (valid2) begin
       phase_low  <= phase_low + (freq1 << 4);
       phase_high <= phase_high + (freq1 << 4);
     end
@@ -204,12 +220,12 @@ module replay #(
   assign offset[6] = freq3 << 1;
   assign offset[7] = freq7;
 
-  // select the word and its carrier sectors
+  // the word arrives from the read-select stages already selected, u_epoch0's and the rest's apart
   always_ff @(posedge clk) begin
-    word3 <= epoch_data[select2];
+    word4 <= read_word[0] | read_word[1];
     for (int j = 0; j < 8; j++) begin
-      sector3[j]     <= 3'((phase_low + offset[j]) >> 29);
-      sector3[j + 8] <= 3'((phase_high + offset[j]) >> 29);
+      sector4[j]     <= 3'((phase_low + offset[j]) >> 29);
+      sector4[j + 8] <= 3'((phase_high + offset[j]) >> 29);
     end
   end
 
@@ -218,19 +234,19 @@ module replay #(
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     always_ff @(posedge clk) begin
       for (int j = 0; j < 16; j++) begin
-        wiped_i[group][j] <= 4'(wipe_i(word3[4*j +: 4], sector3[j]) >>> 1);
-        wiped_q[group][j] <= 4'(wipe_q(word3[4*j +: 4], sector3[j]) >>> 1);
+        wiped_i[group][j] <= 4'(wipe_i(word4[4*j +: 4], sector4[j]) >>> 1);
+        wiped_q[group][j] <= 4'(wipe_q(word4[4*j +: 4], sector4[j]) >>> 1);
       end
-      word_first[group] <= first3;
-      word_last[group]  <= last3;
-      group_base[group] <= base2;
+      word_first[group] <= first4;
+      word_last[group]  <= last4;
+      group_base[group] <= base3;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         word_valid[group] <= 1'b0;
       end else begin
-        word_valid[group] <= valid3;
+        word_valid[group] <= valid4;
       end
     end
   end

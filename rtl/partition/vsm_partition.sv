@@ -69,11 +69,14 @@ module vsm_partition #(
 
   logic [3:0]           capture_men;
   logic [7:0]           capture_addr;
-  logic [1:0][63:0]     capture_data;
+  logic [2:0]           pack_shift;
+  logic [3:0][63:0]     epoch_din;
   logic [3:0]           replay_men;
   logic [7:0]           replay_addr;
   logic [3:0][63:0]     epoch_dout;
   logic [3:0][63:0]     epoch_data;
+  logic [3:0]           read_select;
+  logic [1:0][63:0]     read_word;
 
   logic [1:0]           power_men;
   logic                 power_wen;
@@ -81,6 +84,8 @@ module vsm_partition #(
   logic [7:0]           power_addr;
   logic [47:0]          power_din;
   logic [47:0]          power_bm;
+  logic                 power_valid;
+  logic [15:0]          power;
   logic [1:0]           search_men;
   logic [7:0]           search_addr;
   logic [1:0][47:0]     map_dout;
@@ -92,6 +97,11 @@ module vsm_partition #(
   logic [5:0]           bist_ren;
   logic [5:0][7:0]      bist_addr;
   logic [5:0]           bist_value;
+  logic [3:0]           bist_group_done;
+
+  logic                 result_valid;
+  logic                 result_last;
+  logic [31:0]          result_word;
 
   logic [GROUPS-1:0][15:0][3:0] wiped_i;
   logic [GROUPS-1:0][15:0][3:0] wiped_q;
@@ -200,14 +210,13 @@ module vsm_partition #(
     .capturing   (capturing),
     .sample_valid(sample_valid),
     .sample_epoch(sample_epoch),
-    .sample_data (sample_data),
     .sample_prn  (sample_prn),
     .sample_freq (sample_freq),
     .map_prn     (map_prn),
     .map_freq    (map_freq),
     .wr_men      (capture_men),
     .wr_addr     (capture_addr),
-    .wr_data     (capture_data),
+    .pack_shift  (pack_shift),
     .done        (capture_done)
   );
 
@@ -222,7 +231,8 @@ module vsm_partition #(
     .step        (doppler_step),
     .rd_men      (replay_men),
     .rd_addr     (replay_addr),
-    .epoch_data  (epoch_data),
+    .read_select (read_select),
+    .read_word   (read_word),
     .first_read  (first_read),
     .done        (replay_done),
     .code_load   (code_load),
@@ -234,6 +244,50 @@ module vsm_partition #(
     .word_last   (word_last),
     .group_base  (group_base),
     .snapshot_ready  (snapshot_ready)
+  );
+
+  // packers beside the epoch memories: u_epoch0 in the tap region, u_epoch1 and u_epoch2 in channel A,
+  // u_epoch3 in channel B
+  capture_pack u_pack0 (
+    .clk   (clk_gated),
+    .shift (pack_shift[0]),
+    .sample(sample_data),
+    .word  (epoch_din[0])
+  );
+
+  capture_pack u_pack_a (
+    .clk   (clk_gated),
+    .shift (pack_shift[1]),
+    .sample(sample_data),
+    .word  (epoch_din[1])
+  );
+
+  assign epoch_din[2] = epoch_din[1];
+
+  capture_pack u_pack_b (
+    .clk   (clk_gated),
+    .shift (pack_shift[2]),
+    .sample(sample_data),
+    .word  (epoch_din[3])
+  );
+
+  // read select along the stack: u_epoch1 to u_epoch3 in channel A, u_epoch0 in the tap region
+  read_merge #(
+    .COUNT(3)
+  ) u_read_a (
+    .clk   (clk_gated),
+    .select(read_select[3:1]),
+    .data  (epoch_data[3:1]),
+    .word  (read_word[1])
+  );
+
+  read_merge #(
+    .COUNT(1)
+  ) u_read0 (
+    .clk   (clk_gated),
+    .select(read_select[0]),
+    .data  (epoch_data[0]),
+    .word  (read_word[0])
   );
 
   code_gen #(
@@ -265,26 +319,41 @@ module vsm_partition #(
     );
   end
 
-  power_rmw #(
+  power_calc #(
     .TAPS(TAPS)
-  ) u_power (
-    .clk       (clk_gated),
-    .rst_n     (rst_n),
-    .clear     (idle),
-    .map_start (replay_start),
+  ) u_power_calc (
+    .clk           (clk_gated),
+    .rst_n         (rst_n),
+    .clear         (idle),
+    .map_start     (replay_start),
     .snapshot_ready(snapshot_ready),
     .snapshot_i    (snapshot_i),
     .snapshot_q    (snapshot_q),
-    .shift     (power_shift),
-    .fresh     (fresh),
-    .men       (power_men),
-    .wen       (power_wen),
-    .ren       (power_ren),
-    .addr      (power_addr),
-    .din       (power_din),
-    .bm        (power_bm),
-    .map_data  (map_data),
-    .done      (map_done)
+    .shift         (power_shift),
+    .power_valid   (power_valid),
+    .power         (power)
+  );
+
+  // map side, east of the map memories
+  power_rmw #(
+    .TAPS(TAPS)
+  ) u_power (
+    .clk           (clk_gated),
+    .rst_n         (rst_n),
+    .clear         (idle),
+    .map_start     (replay_start),
+    .snapshot_ready(snapshot_ready),
+    .power_valid   (power_valid),
+    .power         (power),
+    .fresh         (fresh),
+    .men           (power_men),
+    .wen           (power_wen),
+    .ren           (power_ren),
+    .addr          (power_addr),
+    .din           (power_din),
+    .bm            (power_bm),
+    .map_data      (map_data),
+    .done          (map_done)
   );
 
   peak_search u_search (
@@ -297,6 +366,18 @@ module vsm_partition #(
     .men         (search_men),
     .addr        (search_addr),
     .map_data    (map_data),
+    .result_valid(result_valid),
+    .result_last (result_last),
+    .result_word (result_word)
+  );
+
+  search_result u_result (
+    .clk         (clk_gated),
+    .rst_n       (rst_n),
+    .clear       (idle),
+    .result_valid(result_valid),
+    .result_last (result_last),
+    .result_word (result_word),
     .done        (search_done),
     .peak0       (peak0),
     .peak1       (peak1),
@@ -317,23 +398,106 @@ module vsm_partition #(
     .done     (report_done)
   );
 
-  mbist u_mbist (
+  // memory test, one march per group of memories that share a channel
+  mbist_group #(
+    .WIDTH(64),
+    .COUNT(1),
+    .FIRST(0)
+  ) u_bist0 (
     .clk       (clk_gated),
     .rst_n     (rst_n),
     .clear     (idle),
     .start     (bist_start),
     .fault     (fault),
-    .epoch_data(epoch_data),
-    .map_data  (map_data),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_value(bist_value),
-    .done      (bist_done),
-    .fail      (bist_fail)
+    .data      (epoch_data[0]),
+    .bist_en   (bist_en[0]),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
+    .bist_addr (bist_addr[0]),
+    .bist_value(bist_value[0]),
+    .done      (bist_group_done[0]),
+    .fail      (bist_fail[0])
   );
+
+  mbist_group #(
+    .WIDTH(64),
+    .COUNT(2),
+    .FIRST(1)
+  ) u_bist_a (
+    .clk       (clk_gated),
+    .rst_n     (rst_n),
+    .clear     (idle),
+    .start     (bist_start),
+    .fault     (fault),
+    .data      (epoch_data[2:1]),
+    .bist_en   (bist_en[1]),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_value(bist_value[1]),
+    .done      (bist_group_done[1]),
+    .fail      (bist_fail[2:1])
+  );
+
+  mbist_group #(
+    .WIDTH(64),
+    .COUNT(1),
+    .FIRST(3)
+  ) u_bist_b (
+    .clk       (clk_gated),
+    .rst_n     (rst_n),
+    .clear     (idle),
+    .start     (bist_start),
+    .fault     (fault),
+    .data      (epoch_data[3]),
+    .bist_en   (bist_en[3]),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_value(bist_value[3]),
+    .done      (bist_group_done[2]),
+    .fail      (bist_fail[3])
+  );
+
+  mbist_group #(
+    .WIDTH(48),
+    .COUNT(2),
+    .FIRST(4)
+  ) u_bist_c (
+    .clk       (clk_gated),
+    .rst_n     (rst_n),
+    .clear     (idle),
+    .start     (bist_start),
+    .fault     (fault),
+    .data      (map_data),
+    .bist_en   (bist_en[4]),
+    .bist_men  (bist_men[4]),
+    .bist_wen  (bist_wen[4]),
+    .bist_ren  (bist_ren[4]),
+    .bist_addr (bist_addr[4]),
+    .bist_value(bist_value[4]),
+    .done      (bist_group_done[3]),
+    .fail      (bist_fail[5:4])
+  );
+
+  assign bist_done = &bist_group_done;
+
+  // both memories of a group share its port registers
+  assign bist_en[2]    = bist_en[1];
+  assign bist_men[2]   = bist_men[1];
+  assign bist_wen[2]   = bist_wen[1];
+  assign bist_ren[2]   = bist_ren[1];
+  assign bist_addr[2]  = bist_addr[1];
+  assign bist_value[2] = bist_value[1];
+  assign bist_en[5]    = bist_en[4];
+  assign bist_men[5]   = bist_men[4];
+  assign bist_wen[5]   = bist_wen[4];
+  assign bist_ren[5]   = bist_ren[4];
+  assign bist_addr[5]  = bist_addr[4];
+  assign bist_value[5] = bist_value[4];
 
   // epoch memories
   sram_256x64 u_epoch0 (
@@ -342,7 +506,7 @@ module vsm_partition #(
     .wen      (capture_men[0]),
     .ren      (replay_men[0]),
     .addr     (capture_addr | replay_addr),
-    .din      (capture_data[0]),
+    .din      (epoch_din[0]),
     .bm       ({64{1'b1}}),
     .dout     (epoch_dout[0]),
     .bist_en  (bist_en[0]),
@@ -360,7 +524,7 @@ module vsm_partition #(
     .wen      (capture_men[1]),
     .ren      (replay_men[1]),
     .addr     (capture_addr | replay_addr),
-    .din      (capture_data[0]),
+    .din      (epoch_din[1]),
     .bm       ({64{1'b1}}),
     .dout     (epoch_dout[1]),
     .bist_en  (bist_en[1]),
@@ -378,7 +542,7 @@ module vsm_partition #(
     .wen      (capture_men[2]),
     .ren      (replay_men[2]),
     .addr     (capture_addr | replay_addr),
-    .din      (capture_data[1]),
+    .din      (epoch_din[2]),
     .bm       ({64{1'b1}}),
     .dout     (epoch_dout[2]),
     .bist_en  (bist_en[2]),
@@ -396,7 +560,7 @@ module vsm_partition #(
     .wen      (capture_men[3]),
     .ren      (replay_men[3]),
     .addr     (capture_addr | replay_addr),
-    .din      (capture_data[1]),
+    .din      (epoch_din[3]),
     .bm       ({64{1'b1}}),
     .dout     (epoch_dout[3]),
     .bist_en  (bist_en[3]),
