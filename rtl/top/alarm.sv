@@ -26,7 +26,8 @@ module alarm (
 
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (|report_valid || held_valid || filtered_valid || rpt_valid || alarm_sent),
+    .enable     (|report_valid || held_valid || filtered_valid || rpt_valid || behind_count != 2'd0
+                 || alarm_sent),
     .test_enable(test_mode),
     .gclk       (gated_clk)
   );
@@ -134,6 +135,7 @@ module alarm (
   logic [1:0]        behind_read;
   logic [1:0]        behind_write;
   logic              behind_take;
+  logic              direct;
   logic              behind_put;
 
   assign behind_head = behind_read == 2'd0 ? behind[0] : behind_read == 2'd1 ? behind[1] : behind[2];
@@ -141,8 +143,9 @@ module alarm (
   assign head_free = !rpt_valid || pop;
   assign behind_take = head_free && behind_count != 2'd0;
 
-  // a new word goes behind whenever the head is taken, popped or not
-  assign behind_put = filtered_valid && (rpt_valid || behind_count != 2'd0);
+  // a new word goes straight to the port register when nothing waits ahead of it
+  assign direct = filtered_valid && head_free && behind_count == 2'd0;
+  assign behind_put = filtered_valid && !direct;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,9 +158,12 @@ module alarm (
       if (behind_take) begin
         rpt_valid <= 1'b1;
         rpt_data  <= behind_head;
+      end else if (direct) begin
+        rpt_valid <= 1'b1;
+        rpt_data  <= filtered_word;
       end else if (head_free) begin
-        rpt_valid <= filtered_valid && !behind_put;
-        rpt_data  <= filtered_valid && !behind_put ? filtered_word : 32'd0;
+        rpt_valid <= 1'b0;
+        rpt_data  <= '0;
       end
 
       if (behind_take) begin
