@@ -39,6 +39,7 @@ module ring_bridge (
   // node and handshake resets
   logic crossing_rst_n;
   logic ring_rst_n;
+  logic node_rst_n;
   logic ring_side_rst_n;
   logic core_side_rst_n;
 
@@ -49,6 +50,15 @@ module ring_bridge (
     .rst_in_n (rst_ring_n),
     .test_mode(test_mode),
     .rst_out_n(ring_rst_n)
+  );
+
+  // The node leaves reset two ring cycles after its input framing, which by then knows whether a frame is
+  // under way. Such a frame is dropped whole, and one that starts later passes whole.
+  rst_sync u_node_reset (
+    .clk      (clk_ring),
+    .rst_in_n (ring_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(node_rst_n)
   );
 
   rst_sync u_ring_side_reset (
@@ -172,8 +182,8 @@ module ring_bridge (
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk_ring or negedge node_rst_n) begin
+    if (!node_rst_n) begin
       route       <= ROUTE_DROP;
       toward_node <= 1'b0;
       reply_busy  <= 1'b0;
@@ -259,8 +269,8 @@ module ring_bridge (
 
   assign answer_last = ring_out_frame && source == SOURCE_ANSWER && out_index == 3'd6;
 
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk_ring or negedge node_rst_n) begin
+    if (!node_rst_n) begin
       ring_out_frame <= 1'b0;
       ring_out_data  <= '0;
       out_index      <= '0;
@@ -327,8 +337,8 @@ module ring_bridge (
   end
 
   // pending request and its answer
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk_ring or negedge node_rst_n) begin
+    if (!node_rst_n) begin
       pending      <= 1'b0;
       waiting      <= 1'b0;
       answer_ready <= 1'b0;
