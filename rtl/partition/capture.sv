@@ -5,13 +5,15 @@ module capture (
   input  logic             capturing,
   input  logic             sample_valid,
   input  logic             sample_epoch,
+  input  logic [3:0]       sample_data,
   input  logic [5:0]       sample_prn,
   input  logic [31:0]      sample_freq,
   output logic [5:0]       map_prn,
   output logic [31:0]      map_freq,
   output logic [3:0]       wr_men,
   output logic [7:0]       wr_addr,
-  output logic [2:0]       pack_shift,
+  output logic [3:0]       wr_nibble,
+  output logic [3:0]       wr_sample,
   output logic             done
 );
 
@@ -24,32 +26,33 @@ module capture (
   assign take          = begin_capture | (capturing & sample_valid);
   assign index         = begin_capture ? 14'd0 : count;
 
-  // sample count and write strobes
+  // each sample is written into its own nibble of the word under the bit mask, so that only the sample and
+  // its nibble index travel to the memories
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count   <= 14'd0;
-      wr_men  <= 4'd0;
-      wr_addr <= 8'd0;
-      done    <= 1'b0;
+      count     <= 14'd0;
+      wr_men    <= 4'd0;
+      wr_addr   <= 8'd0;
+      wr_nibble <= 4'd0;
+      done      <= 1'b0;
     end else begin
-      wr_men  <= 4'd0;
-      wr_addr <= 8'd0;
-      done    <= 1'b0;
+      wr_men    <= 4'd0;
+      wr_addr   <= 8'd0;
+      wr_nibble <= 4'd0;
+      done      <= 1'b0;
       if (take) begin
-        count <= index + 14'd1;
-        if (index[3:0] == 4'd15) begin
-          wr_men  <= 4'd1 << index[13:12];
-          wr_addr <= index[11:4];
-          done    <= index[13:4] == 10'd1022;
-        end
+        count     <= index + 14'd1;
+        wr_men    <= 4'd1 << index[13:12];
+        wr_addr   <= index[11:4];
+        wr_nibble <= index[3:0];
+        done      <= index == 14'h3FEF;
       end
     end
   end
 
-  // shift strobes of the packers: u_epoch0, then u_epoch1 and u_epoch2, then u_epoch3
-  assign pack_shift[0] = take & (index[13:12] == 2'd0);
-  assign pack_shift[1] = take & ((index[13:12] == 2'd1) | (index[13:12] == 2'd2));
-  assign pack_shift[2] = take & (index[13:12] == 2'd3);
+  always_ff @(posedge clk) begin
+    wr_sample <= sample_data;
+  end
 
   // satellite of this map
   always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ module peak_search (
   output logic [7:0]       addr,
   input  logic [1:0][47:0] map_data,
   output logic             result_valid,
-  output logic             result_last,
+  output logic [1:0]       result_index,
   output logic [31:0]      result_word
 );
 
@@ -50,7 +50,6 @@ module peak_search (
   logic [6:0]  second_delay;
   logic [31:0] sum;
   logic        finish;
-  logic [1:0]  pending;
 
   // cells in map order, three lanes a word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,28 +176,26 @@ module peak_search (
   // results go north one word a cycle: rank 0, rank 1, then the sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending      <= 2'd0;
       result_valid <= 1'b0;
-      result_last  <= 1'b0;
+      result_index <= 2'd0;
     end else begin
-      result_valid <= (finish & ~clear) | (pending != 2'd0);
-      result_last  <= pending == 2'd1;
       if (finish & ~clear) begin
-        pending <= 2'd2;
-      end else if (pending != 2'd0) begin
-        pending <= pending - 2'd1;
+        result_valid <= 1'b1;
+        result_index <= 2'd0;
+      end else if (result_valid & (result_index != 2'd2)) begin
+        result_index <= result_index + 2'd1;
+      end else begin
+        result_valid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish & ~clear) begin
-      result_word <= {5'd0, best_bin, best_delay, best_power};
-    end else if (pending == 2'd2) begin
-      result_word <= {4'd0, 1'b1, second_bin, second_delay, second_power};
-    end else begin
-      result_word <= sum;
-    end
+  always_comb begin
+    case (result_index)
+      2'd0:    result_word = {5'd0, best_bin, best_delay, best_power};
+      2'd1:    result_word = {4'd0, 1'b1, second_bin, second_delay, second_power};
+      default: result_word = sum;
+    endcase
   end
 
 endmodule

@@ -33,7 +33,6 @@ module power_rmw #(
   logic [1:0]  cell_lane;
   logic [1:0]  lane;
   logic [4:0]  write_index;
-  logic [15:0] power_held;
   logic [15:0] old_value;
   logic [16:0] total;
   logic [15:0] new_value;
@@ -109,8 +108,7 @@ module power_rmw #(
 
   always_ff @(posedge clk) begin
     if (power_valid) begin
-      lane       <= cell_lane;
-      power_held <= power;
+      lane <= cell_lane;
     end
   end
 
@@ -122,8 +120,9 @@ module power_rmw #(
     endcase
   end
 
-  assign total     = {1'b0, old_value} + {1'b0, power_held};
-  assign new_value = fresh ? power_held : (total[16] ? 16'hFFFF : total[15:0]);
+  // power stays in its register in power_calc for the four cycles of one update
+  assign total     = {1'b0, old_value} + {1'b0, power};
+  assign new_value = fresh ? power : (total[16] ? 16'hFFFF : total[15:0]);
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin

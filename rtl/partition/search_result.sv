@@ -3,7 +3,7 @@ module search_result (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        result_valid,
-  input  logic        result_last,
+  input  logic [1:0]  result_index,
   input  logic [31:0] result_word,
   output logic        done,
   output logic [31:0] peak0,
@@ -11,15 +11,7 @@ module search_result (
   output logic [31:0] map_sum
 );
 
-  logic [1:0][31:0] staged;
-
-  // the first two words wait here, so that all three registers change together with the last
-  always_ff @(posedge clk) begin
-    if (result_valid & ~result_last) begin
-      staged <= {result_word, staged[1]};
-    end
-  end
-
+  // a sequence once started is taken whole, and only its end waits for clear low
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak0   <= 32'd0;
@@ -27,11 +19,13 @@ module search_result (
       map_sum <= 32'd0;
       done    <= 1'b0;
     end else begin
-      done <= result_valid & result_last & ~clear;
-      if (result_valid & result_last & ~clear) begin
-        peak0   <= staged[0];
-        peak1   <= staged[1];
-        map_sum <= result_word;
+      done <= result_valid & (result_index == 2'd2) & ~clear;
+      if (result_valid) begin
+        case (result_index)
+          2'd0:    peak0 <= result_word;
+          2'd1:    peak1 <= result_word;
+          default: map_sum <= result_word;
+        endcase
       end
     end
   end

@@ -69,8 +69,9 @@ module vsm_partition #(
 
   logic [3:0]           capture_men;
   logic [7:0]           capture_addr;
-  logic [2:0]           pack_shift;
-  logic [3:0][63:0]     epoch_din;
+  logic [3:0]           capture_nibble;
+  logic [3:0]           capture_sample;
+  logic [63:0]          capture_mask;
   logic [3:0]           replay_men;
   logic [7:0]           replay_addr;
   logic [3:0][63:0]     epoch_dout;
@@ -97,10 +98,9 @@ module vsm_partition #(
   logic [5:0]           bist_ren;
   logic [5:0][7:0]      bist_addr;
   logic [5:0]           bist_value;
-  logic [3:0]           bist_group_done;
 
   logic                 result_valid;
-  logic                 result_last;
+  logic [1:0]           result_index;
   logic [31:0]          result_word;
 
   logic [GROUPS-1:0][15:0][3:0] wiped_i;
@@ -210,13 +210,15 @@ module vsm_partition #(
     .capturing   (capturing),
     .sample_valid(sample_valid),
     .sample_epoch(sample_epoch),
+    .sample_data (sample_data),
     .sample_prn  (sample_prn),
     .sample_freq (sample_freq),
     .map_prn     (map_prn),
     .map_freq    (map_freq),
     .wr_men      (capture_men),
     .wr_addr     (capture_addr),
-    .pack_shift  (pack_shift),
+    .wr_nibble   (capture_nibble),
+    .wr_sample   (capture_sample),
     .done        (capture_done)
   );
 
@@ -246,30 +248,9 @@ module vsm_partition #(
     .snapshot_ready  (snapshot_ready)
   );
 
-  // packers beside the epoch memories: u_epoch0 in the tap region, u_epoch1 and u_epoch2 in channel A,
-  // u_epoch3 in channel B
-  capture_pack u_pack0 (
-    .clk   (clk_gated),
-    .shift (pack_shift[0]),
-    .sample(sample_data),
-    .word  (epoch_din[0])
-  );
-
-  capture_pack u_pack_a (
-    .clk   (clk_gated),
-    .shift (pack_shift[1]),
-    .sample(sample_data),
-    .word  (epoch_din[1])
-  );
-
-  assign epoch_din[2] = epoch_din[1];
-
-  capture_pack u_pack_b (
-    .clk   (clk_gated),
-    .shift (pack_shift[2]),
-    .sample(sample_data),
-    .word  (epoch_din[3])
-  );
+  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_mask
+    assign capture_mask[4*nibble +: 4] = {4{capture_nibble == 4'(nibble)}};
+  end
 
   // read select along the stack: u_epoch1 to u_epoch3 in channel A, u_epoch0 in the tap region
   read_merge #(
@@ -367,7 +348,7 @@ module vsm_partition #(
     .addr        (search_addr),
     .map_data    (map_data),
     .result_valid(result_valid),
-    .result_last (result_last),
+    .result_index(result_index),
     .result_word (result_word)
   );
 
@@ -376,7 +357,7 @@ module vsm_partition #(
     .rst_n       (rst_n),
     .clear       (idle),
     .result_valid(result_valid),
-    .result_last (result_last),
+    .result_index(result_index),
     .result_word (result_word),
     .done        (search_done),
     .peak0       (peak0),
@@ -398,106 +379,23 @@ module vsm_partition #(
     .done     (report_done)
   );
 
-  // memory test, one march per group of memories that share a channel
-  mbist_group #(
-    .WIDTH(64),
-    .COUNT(1),
-    .FIRST(0)
-  ) u_bist0 (
+  mbist u_mbist (
     .clk       (clk_gated),
     .rst_n     (rst_n),
     .clear     (idle),
     .start     (bist_start),
     .fault     (fault),
-    .data      (epoch_data[0]),
-    .bist_en   (bist_en[0]),
-    .bist_men  (bist_men[0]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_value(bist_value[0]),
-    .done      (bist_group_done[0]),
-    .fail      (bist_fail[0])
+    .epoch_data(epoch_data),
+    .map_data  (map_data),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_value(bist_value),
+    .done      (bist_done),
+    .fail      (bist_fail)
   );
-
-  mbist_group #(
-    .WIDTH(64),
-    .COUNT(2),
-    .FIRST(1)
-  ) u_bist_a (
-    .clk       (clk_gated),
-    .rst_n     (rst_n),
-    .clear     (idle),
-    .start     (bist_start),
-    .fault     (fault),
-    .data      (epoch_data[2:1]),
-    .bist_en   (bist_en[1]),
-    .bist_men  (bist_men[1]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_value(bist_value[1]),
-    .done      (bist_group_done[1]),
-    .fail      (bist_fail[2:1])
-  );
-
-  mbist_group #(
-    .WIDTH(64),
-    .COUNT(1),
-    .FIRST(3)
-  ) u_bist_b (
-    .clk       (clk_gated),
-    .rst_n     (rst_n),
-    .clear     (idle),
-    .start     (bist_start),
-    .fault     (fault),
-    .data      (epoch_data[3]),
-    .bist_en   (bist_en[3]),
-    .bist_men  (bist_men[3]),
-    .bist_wen  (bist_wen[3]),
-    .bist_ren  (bist_ren[3]),
-    .bist_addr (bist_addr[3]),
-    .bist_value(bist_value[3]),
-    .done      (bist_group_done[2]),
-    .fail      (bist_fail[3])
-  );
-
-  mbist_group #(
-    .WIDTH(48),
-    .COUNT(2),
-    .FIRST(4)
-  ) u_bist_c (
-    .clk       (clk_gated),
-    .rst_n     (rst_n),
-    .clear     (idle),
-    .start     (bist_start),
-    .fault     (fault),
-    .data      (map_data),
-    .bist_en   (bist_en[4]),
-    .bist_men  (bist_men[4]),
-    .bist_wen  (bist_wen[4]),
-    .bist_ren  (bist_ren[4]),
-    .bist_addr (bist_addr[4]),
-    .bist_value(bist_value[4]),
-    .done      (bist_group_done[3]),
-    .fail      (bist_fail[5:4])
-  );
-
-  assign bist_done = &bist_group_done;
-
-  // both memories of a group share its port registers
-  assign bist_en[2]    = bist_en[1];
-  assign bist_men[2]   = bist_men[1];
-  assign bist_wen[2]   = bist_wen[1];
-  assign bist_ren[2]   = bist_ren[1];
-  assign bist_addr[2]  = bist_addr[1];
-  assign bist_value[2] = bist_value[1];
-  assign bist_en[5]    = bist_en[4];
-  assign bist_men[5]   = bist_men[4];
-  assign bist_wen[5]   = bist_wen[4];
-  assign bist_ren[5]   = bist_ren[4];
-  assign bist_addr[5]  = bist_addr[4];
-  assign bist_value[5] = bist_value[4];
 
   // epoch memories
   sram_256x64 u_epoch0 (
@@ -506,8 +404,8 @@ module vsm_partition #(
     .wen      (capture_men[0]),
     .ren      (replay_men[0]),
     .addr     (capture_addr | replay_addr),
-    .din      (epoch_din[0]),
-    .bm       ({64{1'b1}}),
+    .din      ({16{capture_sample}}),
+    .bm       (capture_mask),
     .dout     (epoch_dout[0]),
     .bist_en  (bist_en[0]),
     .bist_men (bist_men[0]),
@@ -524,8 +422,8 @@ module vsm_partition #(
     .wen      (capture_men[1]),
     .ren      (replay_men[1]),
     .addr     (capture_addr | replay_addr),
-    .din      (epoch_din[1]),
-    .bm       ({64{1'b1}}),
+    .din      ({16{capture_sample}}),
+    .bm       (capture_mask),
     .dout     (epoch_dout[1]),
     .bist_en  (bist_en[1]),
     .bist_men (bist_men[1]),
@@ -542,8 +440,8 @@ module vsm_partition #(
     .wen      (capture_men[2]),
     .ren      (replay_men[2]),
     .addr     (capture_addr | replay_addr),
-    .din      (epoch_din[2]),
-    .bm       ({64{1'b1}}),
+    .din      ({16{capture_sample}}),
+    .bm       (capture_mask),
     .dout     (epoch_dout[2]),
     .bist_en  (bist_en[2]),
     .bist_men (bist_men[2]),
@@ -560,8 +458,8 @@ module vsm_partition #(
     .wen      (capture_men[3]),
     .ren      (replay_men[3]),
     .addr     (capture_addr | replay_addr),
-    .din      (epoch_din[3]),
-    .bm       ({64{1'b1}}),
+    .din      ({16{capture_sample}}),
+    .bm       (capture_mask),
     .dout     (epoch_dout[3]),
     .bist_en  (bist_en[3]),
     .bist_men (bist_men[3]),
