@@ -135,8 +135,9 @@ module alarm (
   logic [1:0]        behind_read;
   logic [1:0]        behind_write;
   logic              behind_take;
-  logic              direct;
   logic              behind_put;
+  logic              head_next_valid;
+  logic [31:0]       head_next_data;
 
   assign behind_head = behind_read == 2'd0 ? behind[0] : behind_read == 2'd1 ? behind[1] : behind[2];
   assign pop = rpt_valid && rpt_ready;
@@ -144,8 +145,9 @@ module alarm (
   assign behind_take = head_free && behind_count != 2'd0;
 
   // a new word goes straight to the port register when nothing waits ahead of it
-  assign direct = filtered_valid && head_free && behind_count == 2'd0;
-  assign behind_put = filtered_valid && !direct;
+  assign behind_put = filtered_valid && !(head_free && behind_count == 2'd0);
+  assign head_next_valid = behind_count != 2'd0 || filtered_valid;
+  assign head_next_data = behind_count != 2'd0 ? behind_head : filtered_valid ? filtered_word : 32'd0;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,15 +157,9 @@ module alarm (
       behind_write <= '0;
       behind_count <= '0;
     end else begin
-      if (behind_take) begin
-        rpt_valid <= 1'b1;
-        rpt_data  <= behind_head;
-      end else if (direct) begin
-        rpt_valid <= 1'b1;
-        rpt_data  <= filtered_word;
-      end else if (head_free) begin
-        rpt_valid <= 1'b0;
-        rpt_data  <= '0;
+      if (head_free) begin
+        rpt_valid <= head_next_valid;
+        rpt_data  <= head_next_data;
       end
 
       if (behind_take) begin
@@ -176,8 +172,10 @@ module alarm (
     end
   end
 
+  // A new word comes only while at most two entries wait, so the entry at the write pointer is free. The word
+  // is written there whether or not it stays, which keeps rpt_ready off the write enables.
   always_ff @(posedge gated_clk) begin
-    if (behind_put) begin
+    if (filtered_valid) begin
       behind[behind_write] <= filtered_word;
     end
   end
