@@ -115,21 +115,15 @@ module part_port (
     .data_out(scan_out)
   );
 
-  // idle status stays on the ungated clock to see the partition wake up
-  logic idle;
   logic clamp_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle       <= 1'b0;
       clamp_seen <= 1'b0;
     end else begin
-      idle       <= clamped_idle;
       clamp_seen <= clamp_pass;
     end
   end
-
-  assign busy = clamp_seen && !idle;
 
   // own registers behind a root gate
   logic        port_clk;
@@ -139,16 +133,14 @@ module part_port (
   logic        res_valid_q;
   logic        res_gap_q;
   logic        reg_req_q;
-  logic        ack_q;
-  logic        rpt_valid_q;
-  logic [3:0]  buffer_valid;
   logic        port_enable;
 
+  // The gate stays open while the clamps are open, because the partition outputs are sampled every cycle and
+  // an enable taken from them would be unknown in the cycles before a supply loss closes the clamps.
   assign port_enable = res_valid || res_gap || res_valid_q || res_gap_q
                     || access_req || outstanding || reg_req_q || answer_valid
                     || aborting != abort_sent
-                    || busy || ack_q || rpt_valid_q || buffer_valid[0]
-                    || clamp_pass != clamp_seen;
+                    || clamp_pass || clamp_seen;
 
   clock_gate u_port_gate (
     .clk        (clk),
@@ -156,6 +148,48 @@ module part_port (
     .test_enable(test_mode),
     .gclk       (port_clk)
   );
+
+  // Partition outputs pass QUALIFY stages, the first at the clamps, and the stages empty when the clamps close.
+  // After a sudden supply loss the clamps close two cycles after the first unknown sample (pwr_good's
+  // synchronizer, then pwr_ctrl), three if the synchronizer resolves late, so no such sample leaves the stages.
+  localparam int QUALIFY = 5;
+
+  logic [QUALIFY-1:0]       rpt_stage_valid;
+  logic [QUALIFY-1:0][31:0] rpt_stage_data;
+  logic [QUALIFY-1:0]       ack_stage;
+  logic [QUALIFY-1:0]       busy_stage;
+  logic [31:0]              rdata_q;
+  logic                     rpt_qualified;
+  logic [31:0]              rpt_qualified_data;
+  logic                     ack_qualified;
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_stage_valid <= '0;
+      ack_stage       <= '0;
+      busy_stage      <= '0;
+    end else if (!clamp_pass) begin
+      rpt_stage_valid <= '0;
+      ack_stage       <= '0;
+      busy_stage      <= '0;
+    end else begin
+      rpt_stage_valid <= {rpt_stage_valid[QUALIFY-2:0], clamped_rpt_valid};
+      ack_stage       <= {ack_stage[QUALIFY-2:0], clamped_ack};
+      busy_stage      <= {busy_stage[QUALIFY-2:0], !clamped_idle};
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    rpt_stage_data <= {rpt_stage_data[QUALIFY-2:0], clamped_rpt_data};
+    if (clamped_ack) begin
+      rdata_q <= clamped_rdata;
+    end
+  end
+
+  assign rpt_qualified = rpt_stage_valid[QUALIFY-1];
+  assign rpt_qualified_data = rpt_stage_data[QUALIFY-1];
+  assign ack_qualified = ack_stage[QUALIFY-1];
+  assign busy = busy_stage[QUALIFY-1];
 
   // residual boundary registers
   logic [3:0]  res_data_q;
@@ -188,7 +222,6 @@ module part_port (
   logic        reg_we_q;
   logic [7:0]  reg_addr_q;
   logic [31:0] reg_wdata_q;
-  logic [31:0] rdata_q;
 
   assign forward = access_req && power_on && !outstanding;
   assign refuse = access_req && !forward;
@@ -200,12 +233,10 @@ module part_port (
       outstanding  <= 1'b0;
       internal     <= 1'b0;
       abort_sent   <= 1'b0;
-      ack_q        <= 1'b0;
       answer_valid <= 1'b0;
       answer_error <= 1'b0;
     end else begin
       reg_req_q    <= forward || issue_abort;
-      ack_q        <= clamped_ack;
       answer_valid <= 1'b0;
       answer_error <= 1'b0;
 
@@ -218,10 +249,10 @@ module part_port (
       if (forward || issue_abort) begin
         outstanding <= 1'b1;
         internal    <= issue_abort;
-      end else if (outstanding && (ack_q || !clamp_pass)) begin
+      end else if (outstanding && (ack_qualified || !clamp_pass)) begin
         outstanding  <= 1'b0;
         answer_valid <= !internal;
-        answer_error <= !ack_q;
+        answer_error <= !ack_qualified;
       end
 
       if (refuse) begin
@@ -232,7 +263,6 @@ module part_port (
   end
 
   always_ff @(posedge port_clk) begin
-    rdata_q <= clamped_rdata;
     if (forward) begin
       reg_we_q    <= access_we;
       reg_addr_q  <= access_addr;
@@ -242,58 +272,60 @@ module part_port (
       reg_addr_q  <= 8'h00;
       reg_wdata_q <= CTRL_ABORT;
     end
-    if (outstanding && ack_q && !internal) begin
+    if (outstanding && ack_qualified && !internal) begin
       answer_data <= rdata_q;
     end else begin
       answer_data <= '0;
     end
   end
 
-  assign quiet = abort_sent && !outstanding && idle;
+  assign quiet = abort_sent && !outstanding && !busy;
 
-  // report buffer of four words, ready to the partition only while empty
-  logic [31:0]      rpt_data_q;
+  // report buffer of four words, ready to the partition only while it and the stages are empty
   logic             rpt_ready_q;
+  logic [3:0]       buffer_valid;
   logic [3:0][31:0] buffer;
   logic [3:0]       valid_next;
   logic [3:0][31:0] buffer_next;
-  logic             slot_taken;
+  logic [3:0]       kept_valid;
+  logic [3:0][31:0] kept;
+  logic [3:0]       shifted_valid;
+  logic [3:0][31:0] shifted;
 
+  // Entries fill from 0 and a new word goes to the first free one. Both outcomes are built, with and without a
+  // pop, so that the late pop from the alarm unit only selects between them.
   always_comb begin
-    valid_next  = buffer_valid;
-    buffer_next = buffer;
-    if (report_pop) begin
-      valid_next  = {1'b0, buffer_valid[3:1]};
-      buffer_next = {32'd0, buffer[3:1]};
-    end
-    slot_taken = 1'b0;
     for (int entry = 0; entry < 4; entry++) begin
-      if (rpt_valid_q && !valid_next[entry] && !slot_taken) begin
-        valid_next[entry]  = 1'b1;
-        buffer_next[entry] = rpt_data_q;
-        slot_taken         = 1'b1;
-      end
+      logic below_valid;
+      logic above_valid;
+      logic [31:0] above;
+
+      below_valid = entry == 0 || buffer_valid[entry - 1];
+      above_valid = entry < 3 && buffer_valid[entry + 1];
+      above = entry < 3 ? buffer[entry + 1] : 32'd0;
+
+      kept_valid[entry] = buffer_valid[entry] || rpt_qualified && below_valid;
+      kept[entry] = buffer_valid[entry] ? buffer[entry] : rpt_qualified && below_valid ? rpt_qualified_data : 32'd0;
+      shifted_valid[entry] = above_valid || rpt_qualified && buffer_valid[entry];
+      shifted[entry] = above_valid ? above : rpt_qualified && buffer_valid[entry] ? rpt_qualified_data : 32'd0;
     end
+    valid_next = report_pop ? shifted_valid : kept_valid;
+    buffer_next = report_pop ? shifted : kept;
   end
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rpt_valid_q  <= 1'b0;
-      rpt_data_q   <= '0;
       rpt_ready_q  <= 1'b1;
       buffer_valid <= '0;
       buffer       <= '0;
     end else begin
-      rpt_valid_q <= clamped_rpt_valid;
-      rpt_data_q  <= clamped_rpt_data;
-
       // words in the buffer are dropped when the clamps close
       if (!clamp_pass) begin
         rpt_ready_q  <= 1'b1;
         buffer_valid <= '0;
         buffer       <= '0;
       end else begin
-        rpt_ready_q  <= valid_next == 4'd0 && !clamped_rpt_valid;
+        rpt_ready_q  <= valid_next == 4'd0 && rpt_stage_valid[QUALIFY-2:0] == '0 && !clamped_rpt_valid;
         buffer_valid <= valid_next;
         buffer       <= buffer_next;
       end
