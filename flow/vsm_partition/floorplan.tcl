@@ -32,6 +32,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set srams [find_macros RM_IHPSG13_*]
 set y $core_y0
 set sram_boxes {}
+set sram_orients {}
 foreach {name orient gap} $sram_stack {
   set matches {}
   foreach inst $srams {
@@ -51,6 +52,7 @@ foreach {name orient gap} $sram_stack {
   place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   lappend sram_boxes [list $name $core_x0 $y [expr {$core_x0 + $width}] [expr {$y + $height}]]
+  dict set sram_orients $name $orient
   set y [expr {$y + $height}]
 }
 if {[llength $srams] != [llength $sram_boxes]} {
@@ -117,5 +119,36 @@ foreach names $pin_groups_found {
 }
 
 source $flow_dir/scan_swap.tcl
+
+# the read select and memory test of a channel are kept in its middle rows, so that their words leave the
+# corridor alone; the rows along the sram edges stay open to the pin registers and the buffers that repair adds,
+# which a group's region would keep out. The groups follow the scan swap, which makes every flop anew.
+set block [ord::get_db_block]
+foreach {group_name sram patterns} $channel_groups {
+  set index [lsearch -index 0 $sram_boxes $sram]
+  lassign [lindex $sram_boxes $index] - - y0 - y1
+  if {[dict get $sram_orients $sram] eq "MX"} {
+    set channel_y0 [expr {$y1 + $sram_halo}]
+    set channel_y1 [expr {[lindex $sram_boxes [expr {$index + 1}] 2] - $sram_halo}]
+  } else {
+    set channel_y0 [expr {[lindex $sram_boxes [expr {$index - 1}] 4] + $sram_halo}]
+    set channel_y1 [expr {$y0 - $sram_halo}]
+  }
+  set margin [expr {$channel_edge_rows * $row_height}]
+  set region [odb::dbRegion_create $block $group_name]
+  odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu [expr {$channel_y0 + $margin}]] \
+    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu [expr {$channel_y1 - $margin}]]
+  set group [odb::dbGroup_create $region $group_name]
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "placement group $group_name: no instance matches $pattern"
+    }
+    foreach cell $cells {
+      $group addInst [sta::sta_to_db_inst $cell]
+    }
+  }
+  puts "placement group $group_name: [llength [$group getInsts]] instances"
+}
 
 save_stage floorplan

@@ -14,6 +14,11 @@ set sram_stack {
   u_epoch0 MX 0
 }
 set channel_density 60
+set channel_groups {
+  channel_a u_epoch1 {u_read_a/* u_mbist/u_group_a/*}
+  channel_b u_epoch3 {u_mbist/u_group_b/*}
+}
+set channel_edge_rows 3
 set corridor_density 50
 set pin_groups {
   {res_*}
