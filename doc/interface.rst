@@ -330,6 +330,9 @@ and its answer is inserted later. Only one request to this block may be outstand
      - answered with error set and data 0, inserted like any answer
    * - ring reset
      - the pass buffer and any pending request are dropped; ring_out_frame is low while in reset
+   * - frame under way when the ring reset ends
+     - the node is ready at the fourth clk_ring edge after rst_ring_n rises. A frame whose first byte arrived
+       before then is dropped whole, and every later frame passes whole
 
 The ring master may keep at most one request to this block outstanding and must leave one idle cycle between
 frames. With these rules the pass buffer holds at most eight bytes. A register access costs about 2 us from the
@@ -535,6 +538,12 @@ state to IDLE in at most 4 cycles and drops a held report; an abort and a start 
 
 Register access through part_port
 ---------------------------------
+
+part_port uses a partition's outputs (report words, register answers and idle) only after they have passed five
+core cycles of its own stages with the clamps open. Whatever is in those stages when the clamps close is dropped,
+because a partition that loses its supply drives unknown values until pwr_ctrl has seen pwr_good fall. An access
+still waiting then is answered with an error and data 0. rpt_ready to the partition stays low while any word is in
+the stages.
 
 part_port forwards an access to its partition only while pwr_ctrl is in ON. A partition that is not in ON counts
 as idle for scu and for power-down. The abort that pwr_ctrl sends is a write of 0x2 to CTRL, which also clears

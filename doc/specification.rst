@@ -183,7 +183,7 @@ Alarm filter
 ------------
 
 The alarm unit takes words from the four part_port buffers in round-robin order, one a cycle, into a 4-word FIFO
-that drives rpt_. For partition p a persistence count is kept. A rank 0 word sets the count to 0 on an error or
+that drives rpt_. A word reaches rpt_ one cycle after the filter when nothing is ahead of it. For partition p a persistence count is kept. A rank 0 word sets the count to 0 on an error or
 power below ALARM_THRESH, else increments it up to 15; the map is in alarm when the count is at least the
 persistence (at least 1). A rank 0 word is sent with the alarm bit when its map is in alarm. A rank 1 word is sent
 with the alarm bit when its map is in alarm and its power is at least ALARM_THRESH. Error words are always sent.
