@@ -94,6 +94,18 @@ and C open east onto a free area of 257.9 by 325 um, where power_rmw and peak_se
 Above u_epoch0 the rows run unbroken to the north edge: the tap region lies directly on top of u_epoch0, and the
 interface band along the north edge directly on top of the tap region.
 
+The partition's datapath follows the stack. Each SRAM's read data is registered at its pins. The epoch read word
+is selected in two registered stages, u_read_a in channel A for u_epoch1 to u_epoch3 and u_read0 beside the pins
+of u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
+epoch SRAMs, which write it under the bit mask. The memory test has its port registers and compares in a group
+for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each 16-bit power
+result south to power_rmw, and peak_search sends its results north one word a cycle to search_result.
+
+Placement by itself put u_read_a and the compares of channels A and B by the tap region, so two placement groups
+hold them in the middle rows of their channel (u_read_a and u_mbist/u_group_a in channel A, u_mbist/u_group_b in
+channel B). Three rows along each SRAM edge stay outside a group's region, because placement keeps every other
+cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins must sit there.
+
 Every SRAM has a halo of 2.0 um in which no row is made. During global placement the channels are capped at 60%
 density and the east corridor, beside the epoch SRAMs, at 50%, so that the wires into the channels and along the
 corridor keep their room. The legalizer would take such a partial blockage as a full one, so the blockages are
@@ -155,32 +167,32 @@ prints this table.
      - 733.3 to 852.1
      - 69.9
      - 290
-     - 354
-     - 122%
+     - 299
+     - 103%
    * - u_epoch1
      - 612.4 to 731.1
      - 69.9
      - 290
-     - 338
-     - 117%
+     - 318
+     - 110%
    * - u_epoch2
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 238
-     - 82%
+     - 228
+     - 79%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 213
-     - 73%
+     - 220
+     - 76%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
      - 1074
-     - 87
-     - 8%
+     - 42
+     - 4%
    * - u_map1
      - 3.8 to 122.6
      - 257.9
@@ -188,12 +200,12 @@ prints this table.
      - 0
      - 0%
 
-The four epoch segments are over the limit. Beside u_epoch0, 164 of the crossing nets carry epoch read data
-between the pin registers of u_epoch1 to u_epoch3 and the word select in replay, about 100 more are repair
-buffers on the same paths, 37 belong to power_rmw and peak_search, 26 to mbist, 15 to the write side and 5 to the
-scan chains. The corridor was sized for one 64-bit read word across each segment. The RTL selects the word from all
-four pin registers in one step inside replay, so up to three words cross. A select that follows the stack (u_epoch3
-with u_epoch2 in channel A, then u_epoch1, then u_epoch0 at the tap region) would leave one word a segment.
+The four epoch segments are still over the limit, although one read word now crosses each. Beside u_epoch0 the
+299 nets are 110 repair buffers, 61 of the selected read word, 32 of the power stream, 22 of epoch read data,
+18 of u_epoch1's read data, 17 of the search, 15 of the memory test and 24 control, reset and scan lines. Of the
+repair buffers, 20 carry the tie-high net of the SRAMs' constant pins (A_DLY and the BIST bit mask) from one tie
+cell near u_map1 to all six SRAMs, and 18 carry u_epoch1 read data to pin registers that found no room in the edge
+rows of channel A. The rest lie on the SRAM address and control trees and on the power stream.
 
 Power grid
 ~~~~~~~~~~
@@ -386,11 +398,11 @@ constraints. Hold is reported as found, before any hold repair.
      - Utilization
      - Congested gcell edges
    * - partition
-     - 0.00
-     - 0.00
-     - -0.66
-     - 61.8%
-     - 4,923
+     - -0.01
+     - -0.01
+     - -0.59
+     - 61.5%
+     - 3,487
    * - top
      - 1.53
      - 0.00
@@ -401,7 +413,7 @@ constraints. Hold is reported as found, before any hold repair.
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
 time). Its hold misses are SRAM data inputs. The top's worst path runs from rpt_ready into the alarm unit's output
 registers. The congested gcell edges come from a trial global route of the placed design, without clock nets, and
-4,101 of the partition's 4,923 lie over the SRAMs, where the crossing nets of the corridor table look for room.
+2,209 of the partition's 3,487 lie over the SRAMs, where the crossing nets of the corridor table look for room.
 
 Pictures
 --------
@@ -439,8 +451,9 @@ These targets are not met:
 
 * The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
-* The four epoch segments of the corridor carry 73% to 122% of their tracks, against 60%, and the trial global
-  route leaves 4,923 gcell edges over capacity, so the partition will not route as placed. The cause is the
-  one-step word select in the RTL (see East corridor).
+* The four epoch segments of the corridor carry 76% to 110% of their tracks, against 60%, and the trial global
+  route leaves 3,487 gcell edges over capacity, so the partition will not route as placed. The read word no
+  longer crosses more than once. Repair buffers on the tie-high net and the SRAM address and control trees, the
+  power stream and u_epoch1's pin registers pushed out of channel A make up the rest (see East corridor).
 
 Static IR drop, routing, DRC and antennas are not run at placement.

@@ -129,6 +129,26 @@ placement rows.
      - not routed
      - 432,856 (61.8%)
      - floorplan check
+   * - 12
+     - partition, datapath along the SRAM stack
+     - place
+     - 0.002
+     - 0.000
+     - -0.599
+     - 3,091
+     - not routed
+     - 471,056 (61.3%)
+     - partition datapath
+   * - 13
+     - partition, datapath along the SRAM stack, channel groups
+     - place
+     - -0.011
+     - -0.011
+     - -0.588
+     - 3,487
+     - not routed
+     - 472,261 (61.5%)
+     - partition datapath
 
 Records:
 
@@ -137,6 +157,7 @@ Records:
 * Outline from the first synthesis (runs 5 to 9)
 * Partition placement and the east corridor (runs 8 and 10)
 * Floorplan check on a bad input (runs 10 and 11)
+* Partition datapath along the SRAM stack (runs 12 and 13)
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
