@@ -1,0 +1,109 @@
+Scan shift simulation
+=====================
+
+The scan shift check flushes a pattern through every chain of each level in shift mode: test_mode and scan_en
+high, every reset released and a 25 MHz clock (40 ns) on every clock port. The sign-off command does not trace
+chains, so this check is the only one that shows a chain shifting end to end.
+
+The driver ``scripts/scan_shift/run`` takes the top and partition netlists (``--top`` and ``--partition``, a
+Verilog netlist or a database, from which the router writes the netlist). It defaults to the placed databases
+and can be pointed at the final netlists. It then does the following for the partition alone and for the top with
+the four partitions' netlists in place:
+
+* traces each chain in the netlist (``chains.py``) from scan_out back to scan_in through the scan flops' SCD
+  pins, buffers and inverters. At the top it follows the clamp and the input gate of each partition chain into
+  the partition's netlist. A chain that ends anywhere but on its own scan_in, or a scan flop on no chain,
+  fails.
+* simulates the netlist with the kit's cell and SRAM models read in place (FUNCTIONAL defined, specify blocks
+  off). It shifts 0011 repeated with a run of seven ones from cycle 18 into every scan_in, for the longest
+  chain plus 89 cycles. From cycle L on, scan_out of a chain of L flops must show the input of cycle 0 onwards
+  exactly. Any other value, an unknown one included, is a miss.
+* fails unless 4 chains (partition) and 20 chains (top) are traced and every simulation prints its pass line
+  and exits 0.
+
+The simulator command is taken from SIMULATOR, else from the tools include, which has none yet. It was given
+in the environment with three threads. Both levels take 5 s together.
+
+Results
+-------
+
+The netlists were written from the placed databases of both levels in ``build/`` at the time of this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Traced length (flops)
+     - Marker seen after (cycles)
+     - Result
+   * - partition
+     - scan_in[0] to scan_out[0] ... [3]
+     - 983, 983, 983, 983
+     - 983, 983, 983, 983
+     - pass
+   * - top, clk_core
+     - scan_in[0], scan_in[1]
+     - 2,302, 2,301
+     - 2,302, 2,301
+     - pass
+   * - top, clk_adc
+     - scan_in[2]
+     - 97
+     - 97
+     - pass
+   * - top, clk_ring
+     - scan_in[3]
+     - 281
+     - 281
+     - pass
+   * - top, partitions 0 to 3
+     - scan_in[4] to scan_in[19]
+     - 983 each
+     - 983 each
+     - pass
+
+The four top chains hold 4,981 flops and the partition chains 3,932, every scan flop of each level. The lengths
+differ from those of the floorplan document, which were counted on an earlier synthesis.
+
+::
+
+   $ SIMULATOR="<simulator> --threads 3" scripts/scan_shift/run
+     SCAN chain 0: length 2302, marker after 2302 cycles, 89 bits compared
+     SCAN chain 9: length 983, marker after 983 cycles, 1408 bits compared
+     SCAN PASS 20 chains, 2391 shift cycles
+   SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths
+
+Failures on bad input
+---------------------
+
+A copy of the partition netlist with the first flop of chain 2 cut from scan_in[2] (its SCD tied to 0) fails at
+both levels, in the trace and in the simulation::
+
+   $ scripts/scan_shift/run --partition build/checks/scan_shift/broken/vsm_partition.v \
+       --work build/checks/scan_shift/broken_partition
+     CHAIN 2 broken after 983 flops: net 1'b0 has no driver
+   SCAN FAIL: partition, 3 of 4 chains traced
+     SCAN FAIL chain 2: length 0, marker after -1 cycles, 1028 misses (982 unknown), first at cycle 0
+     CHAIN 6 broken after 983 flops: in u_part0: net 1'b0 has no driver
+   SCAN FAIL: top, 16 of 20 chains traced
+     SCAN FAIL 8 of 20 chains
+
+A copy of the top netlist with the enable of one scan_out clamp tied low (u_port1, bit 1, which carries
+scan_out[9]) passes the trace, since the clamp's data input still leads to the partition, and fails in the
+simulation::
+
+   $ scripts/scan_shift/run --top build/checks/scan_shift/broken/jamuna_vsm.v --work build/checks/scan_shift/broken_clamp
+     SCAN FAIL chain 9: length 983, marker after -1 cycles, 707 misses (0 unknown), first at cycle 985
+   SCAN FAIL: top shift (exit 1), see build/checks/scan_shift/broken_clamp/top.log
+
+All three exit 1, and so do a missing simulator command and a missing input::
+
+   SCAN FAIL: no simulator command (SIMULATOR, or SIMULATOR in tools/tools.mk)
+   NETLIST FAIL: build/nothing.odb is missing
+
+Not checked
+-----------
+
+The simulation has no delays, so it shows connectivity and order, not shift timing, which the shift mode's
+timing covers. Capture cycles, and chains on the routed and final netlists, are not run yet.
