@@ -2,7 +2,8 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 PNR := laypnr -exit -no_splash
 SYNTH_THREADS := 4
-EQUIV_THREADS := 4
+# the certificate checker runs beside the search, so three threads keep a run within four cores
+EQUIV_THREADS := 3
 
 # synthesize OUT,TOP,FILES,SDC,RESETS,PARAMETERS,BLACKBOXES
 define synthesize
