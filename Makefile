@@ -67,6 +67,7 @@ equiv-partition: build/vsm_partition/equiv/passed
 
 build/vsm_partition/equiv/passed: build/vsm_partition/$(PARTITION_NETLIST)
 	mkdir -p $(@D)
+	rm -f $@
 	$(call reference,$(@D),vsm_partition,build/vsm_partition/synth/files.f,$(PARTITION_PARAMETERS),)
 	$(call equivalence,vsm_partition,vsm_partition,$(PARTITION_NETLIST),synth/stages,clk_core,$(PARTITION_EQUIV_OPTIONS))
 	touch $@
@@ -75,6 +76,7 @@ equiv-top: build/jamuna_vsm/equiv/passed
 
 build/jamuna_vsm/equiv/passed: build/jamuna_vsm/$(TOP_NETLIST)
 	mkdir -p $(@D)
+	rm -f $@
 	$(call reference,$(@D),jamuna_vsm,build/jamuna_vsm/synth/files.f,,vsm_partition)
 	$(call equivalence,jamuna_vsm,jamuna_vsm,$(TOP_NETLIST),synth/stages,clk_core clk_adc clk_ring,"control_rule: off")
 	touch $@
