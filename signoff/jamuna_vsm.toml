@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/jamuna_vsm/synth/synth.v"
-def = "build/jamuna_vsm/final/jamuna_vsm.def"
+def = "build/jamuna_vsm/route/jamuna_vsm.def"
 gds = "build/jamuna_vsm/final/jamuna_vsm.gds"
 
 [[mode]]

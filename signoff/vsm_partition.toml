@@ -3,8 +3,8 @@ design = "designs/vsm_partition.json"
 
 [files]
 synth = "build/vsm_partition/synth/synth.v"
-def = "build/vsm_partition/final.def"
-gds = "build/vsm_partition/final.gds"
+def = "build/vsm_partition/route/vsm_partition.def"
+gds = "build/vsm_partition/final/vsm_partition.gds"
 
 [[mode]]
 name = "func"
