@@ -75,6 +75,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during layout, so the netlists are compared in functional mode"
 
+[[allow]]
+what = "unread_input"
+names = ["trk_data[0]"]
+reason = "bit 0 of a tracking update is reserved and written 0, so nothing reads it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
