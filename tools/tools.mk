@@ -15,20 +15,27 @@ define synthesize
 	cat $(1)/counts.txt
 endef
 
-# reference OUT,TOP,FILES,PARAMETERS,BLACKBOXES
+# reference OUT,TOP,FILES,PARAMETERS,BLACKBOXES,REMOVED OUTPUTS
 define reference
 	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBERTY)) $(addprefix --blackbox ,$(5)) \
-	    $(addprefix -G ,$(4)) --findings $(1)/ref.findings -o $(1)/ref.v -f $(3) > $(1)/ref.log 2>&1 \
-	    || { tail -n 20 $(1)/ref.log; exit 1; }
+	    $(addprefix -G ,$(4)) $(addprefix --remove-port ,$(6)) --findings $(1)/ref.findings -o $(1)/ref.v \
+	    -f $(3) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 endef
 
-# equivalence LEVEL,TOP,NETLIST,STAGES,CLOCKS,OPTIONS: paths below build/LEVEL, which is the working folder
+# layout_netlist DATABASE,NETLIST
+define layout_netlist
+	DATABASE=$(1) NETLIST=$(2) $(PNR) scripts/scan_shift/write_netlist.tcl > $(2).log 2>&1 \
+	    || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# equivalence LEVEL,FOLDER,TOP,NETLIST,STAGES,CLOCKS,OPTIONS: paths below build/LEVEL, the working folder
 define equivalence
-	sed -e 's|@TOP@|$(2)|' -e 's|@NETLIST@|$(3)|' -e 's|@STAGES@|$(4)|' \
+	sed -e 's|@FOLDER@|$(2)|g' -e 's|@TOP@|$(3)|' -e 's|@NETLIST@|$(4)|' \
+	    $(if $(5),-e 's|@STAGES@|$(5)|',-e '/@STAGES@/d') \
 	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBERTY),'$(lib)',)|" -e 's|,]|]|' \
-	    -e "s|@CLOCKS@|$(foreach clock,$(5),'$(clock)',)|" -e 's|,]|]|' \
-	    -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml.in > build/$(1)/equiv/job.yaml
-	printf '%s\n' $(6) >> build/$(1)/equiv/job.yaml
-	cd "$$(realpath build/$(1))" && $(EQCHECK) --config equiv/job.yaml > equiv/result.txt 2>&1; \
-	    status=$$?; tail -n 5 equiv/result.txt; exit $$status
+	    -e "s|@CLOCKS@|$(foreach clock,$(6),'$(clock)',)|" -e 's|,]|]|' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml.in > build/$(1)/$(2)/job.yaml
+	printf '%s\n' $(7) >> build/$(1)/$(2)/job.yaml
+	cd "$$(realpath build/$(1))" && $(EQCHECK) --config $(2)/job.yaml > $(2)/result.txt 2>&1; \
+	    status=$$?; tail -n 5 $(2)/result.txt; exit $$status
 endef
