@@ -1,6 +1,6 @@
 .DELETE_ON_ERROR:
-.PHONY: synth-partition synth-top equiv-partition equiv-top early-partition early-top \
-        function-partition function-top ci FORCE
+.PHONY: synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
+        early-partition early-top function-partition function-top ci FORCE
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -45,6 +45,7 @@ TOP_SYNTH ?= build/jamuna_vsm/synth
 TOP_FILES = $(call design_files,design.json)
 TOP_SDC := constraints/jamuna_vsm.func.sdc constraints/jamuna_vsm.common.sdc
 TOP_RESETS := rst_core_n rst_adc_n rst_ring_n
+TOP_CLOCKS := clk_core clk_adc clk_ring
 
 synth-top: $(TOP_SYNTH)/synth.v
 
@@ -59,26 +60,52 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.md5
 # the partition is compared in functional operation, with test_mode and scan_en low, because rst_sync's test
 # mux is built of gates that could pulse the reset while test_mode changes; the top has three clocks, so
 # pulses on its clocks and resets are left to the crossing check
-PARTITION_NETLIST ?= synth/synth.v
 PARTITION_EQUIV_OPTIONS := "constants: {test_mode: 0, scan_en: 0}"
-TOP_NETLIST ?= synth/synth.v
+TOP_EQUIV_OPTIONS := "control_rule: off"
 
 equiv-partition: build/vsm_partition/equiv/passed
 
-build/vsm_partition/equiv/passed: build/vsm_partition/$(PARTITION_NETLIST)
-	mkdir -p $(@D)
+build/vsm_partition/equiv/passed: build/vsm_partition/synth/synth.v
 	rm -f $@
-	$(call reference,$(@D),vsm_partition,build/vsm_partition/synth/files.f,$(PARTITION_PARAMETERS),)
-	$(call equivalence,vsm_partition,vsm_partition,$(PARTITION_NETLIST),synth/stages,clk_core,$(PARTITION_EQUIV_OPTIONS))
+	mkdir -p $(@D)
+	$(call reference,$(@D),vsm_partition,build/vsm_partition/synth/files.f,$(PARTITION_PARAMETERS),,)
+	$(call equivalence,vsm_partition,equiv,vsm_partition,synth/synth.v,synth/stages,clk_core,$(PARTITION_EQUIV_OPTIONS))
 	touch $@
 
 equiv-top: build/jamuna_vsm/equiv/passed
 
-build/jamuna_vsm/equiv/passed: build/jamuna_vsm/$(TOP_NETLIST)
-	mkdir -p $(@D)
+build/jamuna_vsm/equiv/passed: build/jamuna_vsm/synth/synth.v
 	rm -f $@
-	$(call reference,$(@D),jamuna_vsm,build/jamuna_vsm/synth/files.f,,vsm_partition)
-	$(call equivalence,jamuna_vsm,jamuna_vsm,$(TOP_NETLIST),synth/stages,clk_core clk_adc clk_ring,"control_rule: off")
+	mkdir -p $(@D)
+	$(call reference,$(@D),jamuna_vsm,build/jamuna_vsm/synth/files.f,,vsm_partition,)
+	$(call equivalence,jamuna_vsm,equiv,jamuna_vsm,synth/synth.v,synth/stages,$(TOP_CLOCKS),$(TOP_EQUIV_OPTIONS))
+	touch $@
+
+# equivalence of the layout's netlist with the rtl: scan chains are stitched there, so scan_en is held low and
+# scan_out, which the rtl ties to 0, is taken off both designs
+PARTITION_LAYOUT_DATABASE ?= build/vsm_partition/place/vsm_partition.odb
+TOP_LAYOUT_DATABASE ?= build/jamuna_vsm/place/jamuna_vsm.odb
+
+equiv-layout-partition: build/vsm_partition/equiv_layout/passed
+
+build/vsm_partition/equiv_layout/passed: $(PARTITION_LAYOUT_DATABASE) build/vsm_partition/synth/synth.v
+	rm -f $@
+	mkdir -p $(@D)
+	$(call layout_netlist,$<,$(@D)/layout.v)
+	python3 tools/without_outputs.py $(@D)/layout.v $(@D)/netlist.v vsm_partition scan_out
+	$(call reference,$(@D),vsm_partition,build/vsm_partition/synth/files.f,$(PARTITION_PARAMETERS),,scan_out)
+	$(call equivalence,vsm_partition,equiv_layout,vsm_partition,equiv_layout/netlist.v,,clk_core,$(PARTITION_EQUIV_OPTIONS))
+	touch $@
+
+equiv-layout-top: build/jamuna_vsm/equiv_layout/passed
+
+build/jamuna_vsm/equiv_layout/passed: $(TOP_LAYOUT_DATABASE) build/jamuna_vsm/synth/synth.v
+	rm -f $@
+	mkdir -p $(@D)
+	$(call layout_netlist,$<,$(@D)/layout.v)
+	python3 tools/without_outputs.py $(@D)/layout.v $(@D)/netlist.v jamuna_vsm scan_out
+	$(call reference,$(@D),jamuna_vsm,build/jamuna_vsm/synth/files.f,,vsm_partition,scan_out)
+	$(call equivalence,jamuna_vsm,equiv_layout,jamuna_vsm,equiv_layout/netlist.v,,$(TOP_CLOCKS),$(TOP_EQUIV_OPTIONS) "constants: {scan_en: 0}")
 	touch $@
 
 # early sign-off of constraints, on the netlist until a placed layout exists
