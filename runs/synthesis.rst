@@ -134,8 +134,11 @@ NOR2 swapped for a NAND2 ended without a proof, and the target failed.
    * - Check
      - vsm_partition
      - jamuna_vsm
-   * - equivalence with the RTL
+   * - equivalence of the synthesized netlist with the RTL
      - equal
+     - equal
+   * - equivalence of the placed netlist with the RTL
+     - refused (undriven net)
      - equal
    * - ``signoff run --only lock,design``
      - pass
@@ -151,12 +154,15 @@ NOR2 swapped for a NAND2 ended without a proof, and the target failed.
      - 15 of 15 items (func, monoff, shift)
 
 The eight endpoints of the placed partition are the D pins of ``sample_freq[7:0]``. The pin stage registers
-``{res_freq, 8'd0}``, and synthesis keeps the constant flops with the other registers, so once scan is stitched
-they have no timing start::
+``{res_freq, 8'd0}``, and synthesis keeps the eight constant flops with the other registers. Their D pins share
+the tie-low net of scan_out, which the RTL ties to 0, and after scan stitching that net has no driver::
 
     fail endpoints/func: 8 endpoints are unconstrained: sample_freq[0]$_DFF_P_/D, sample_freq[1]$_DFF_P_/D, ...
 
-They stand in the pending list until the pin stage registers only the 24 bits of res_freq.
+The equivalence of the placed partition's netlist with the RTL stops at the same net (undriven and compared).
+With the net tied to 0 in a scratch copy, the placed netlist proved equal in 7 s. The placed top's netlist is
+equal to the RTL as it stands. The endpoints stand in the pending list until the net is driven again, or the pin
+stage registers only the 24 bits of res_freq.
 
 The structure check on the synthesized netlists finds the scan outputs constant and the scan inputs unread, on
 the partition and on the top's own chains, which lasts only until the chains are stitched. At the top it also
