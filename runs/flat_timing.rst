@@ -1,0 +1,138 @@
+Flat timing across the hierarchy
+================================
+
+The top reads each partition through its Liberty view, so its own timing leaves out every path inside a
+partition and takes the boundary from the view. The flat timing check times the whole block in one session
+instead: the top's netlist with the partition's netlist linked into u_part0 to u_part3, each level's parasitics
+read onto its own nets (the partition's once for each instance, with ``read_spef -path``), and the top's
+constraints of each mode. It reports the worst setup and hold slack of each mode (func, monoff, shift) at the
+slow (slow_1p08V_125C) and fast (fast_1p32V_m40C, SRAMs fast_1p32V_m55C) corners, the worst path, and the worst
+path across the boundary each way, from a top register to a partition register (into) and back (out).
+
+The driver ``scripts/flat_timing/run`` takes the two levels with ``--top`` and ``--partition``, a Verilog netlist
+or a database, from which the router writes the netlist. Once the levels are routed, ``--top-spef`` and
+``--partition-spef`` give their extracted parasitics, and the clocks are then propagated. Without them the
+driver estimates each level's parasitics from the placement and keeps the clocks ideal. The timing itself runs in
+the router, three threads, one session for each mode, about 5 s each.
+
+The check fails if a netlist, DEF or SPEF is missing, if any session stops, if reading, linking or the
+constraints give a warning or an error, if the flat design has more drivers without parasitics than the levels'
+own files, or if a corner times no path. It does not fail on slack, which is reported.
+
+Placement estimate
+------------------
+
+The router's own estimate (``estimate_parasitics -placement``) leaves 1,645 of the partition's nets and 1,535 of
+the top's with no wire at all. Among them are long nets, such as the partition's net10, whose driver and loads lie
+up to 290 um apart: it gets 0 pF of wire in the router, and 0.06 pF in OpenROAD from the DEF of the same
+database. The placement estimate is therefore made in OpenROAD from each level's DEF and written as a SPEF,
+which leaves 13 drivers of the top without wires (clock and test ports) and none in the partition. The netlists
+still come from the router's databases, whose net names the SPEF files share.
+
+Results
+-------
+
+Placed databases of both levels in ``build/`` at the time of this run, estimated parasitics, ideal clocks, 5%
+derates and the specified uncertainties. The partitions' clock trees are not built yet, so hold is as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Into partitions, setup / hold (ns)
+     - Out of partitions, setup / hold (ns)
+   * - func
+     - slow
+     - 0.024
+     - -0.588
+     - 1.019 / 0.634
+     - 1.804 / 0.725
+   * - func
+     - fast
+     - 1.965
+     - -0.241
+     - 4.061 / 0.233
+     - 4.225 / 0.267
+   * - monoff
+     - slow
+     - 0.916
+     - 0.195
+     - no path
+     - no path
+   * - monoff
+     - fast
+     - 2.204
+     - 0.049
+     - no path
+     - no path
+   * - shift
+     - slow
+     - 1.181
+     - -0.588
+     - 35.717 / 0.634
+     - 35.385 / 0.726
+   * - shift
+     - fast
+     - 3.822
+     - -0.240
+     - 38.016 / 0.233
+     - 37.783 / 0.267
+
+The worst setup path at the slow corner in func runs inside partition 0, from u_epoch1's read data to its pin
+register (0.024 ns). The worst hold paths of func and shift end on u_map1's bit mask in partition 0 (-0.588 ns
+slow, -0.241 ns fast), as in the partition alone before hold repair. The worst path into the partitions in func
+runs from pwr_ctrl's clamp_open through the scan input gate of part_port to a partition's scan data pin, and the
+worst path out from the partition's idle register to part_port's first stage. In monoff the clamps and the
+partition clock gates are held shut, so no path crosses the boundary.
+
+::
+
+   $ scripts/flat_timing/run
+   flat: top parasitics estimated from build/jamuna_vsm/place/jamuna_vsm.def, 13 drivers without wires
+   flat: partition parasitics estimated from build/vsm_partition/place/vsm_partition.def, 0 drivers without wires
+   flat: func, 4 nets with no driver: first u_part0/net_scan_out_0_.
+   TIMING func slow setup worst 0.024 total 0.000
+   WORST func slow setup 0.024 u_part0/u_epoch1/u_macro/A_DOUT[24] u_part0/epoch_data[88]$_DFF_P_/D
+   BOUNDARY func slow setup into 1.019 u_pwr_ctrl/clamp_open$_DFFE_PN0P_/Q u_part2/u_code/tap_b[1]$_DFFE_PP_/SCD
+   TIMING func slow hold worst -0.588 total -333.507
+   WORST func slow hold -0.588 u_part0/u_power/bm[0]$_DFFE_PP_/Q u_part0/u_map1/u_macro/A_BM[0]
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with ideal clocks, estimated parasitics
+
+Undriven net in the partition
+-----------------------------
+
+Each partition has one net that nothing drives, net_scan_out_0_ in the netlist and scan_out[0] in the
+database, which feeds the D pins of sample_freq[7:0]. Synthesis ties those bits low with the tie cell that also
+holds scan_out at 0. Once the synthesis buffers are gone, the floorplan database has one net named scan_out[0]
+with the four scan_out ports, the tie cell and the eight D pins. The scan stage gives each port to its chain's
+last flop and deletes the port's driver, which is that tie cell, so the eight D pins are left floating. The flat
+session reports the four copies (STA-9702). The functional
+effect shows in the workload simulation of the idle power check.
+
+Failure on bad input
+--------------------
+
+A copy of the partition's SPEF cut off after 6 MB stops every mode::
+
+   $ scripts/flat_timing/run --top build/checks/flat_timing/netlists/jamuna_vsm.v \
+       --partition build/checks/flat_timing/netlists/vsm_partition.v \
+       --top-spef build/checks/flat_timing/jamuna_vsm.spef --partition-spef build/checks/flat_timing/broken/vsm_partition.spef \
+       --work build/checks/flat_timing/broken/run
+   [ERROR STA-1670] build/checks/flat_timing/broken/vsm_partition.spef line 158425, syntax error at the end of the file.
+   FLAT FAIL: func timing stopped, see build/checks/flat_timing/broken/run/func.log
+   FLAT FAIL: monoff timing stopped, see build/checks/flat_timing/broken/run/monoff.log
+   FLAT FAIL: shift timing stopped, see build/checks/flat_timing/broken/run/shift.log
+
+The top's SPEF given as the partition's fails the same way (STA-1644), and a missing input stops the driver
+before any session (``NETLIST FAIL: build/vsm_partition/final.v is missing``). All exit 1.
+
+Not checked
+-----------
+
+No level is routed, so the parasitics are estimates and the clocks ideal. These figures are estimates until each
+level's extracted SPEF is read with propagated clocks. Hold is not repaired at placement. The typical corner and
+crosstalk are not timed, and the partitions' own constraints (their port budgets) do not apply in the flat
+session, which times the boundary as it is.
