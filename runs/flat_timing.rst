@@ -127,7 +127,11 @@ A copy of the partition's SPEF cut off after 6 MB stops every mode::
    FLAT FAIL: shift timing stopped, see build/checks/flat_timing/broken/run/shift.log
 
 The top's SPEF given as the partition's fails the same way (STA-1644), and a missing input stops the driver
-before any session (``NETLIST FAIL: build/vsm_partition/final.v is missing``). All exit 1.
+before any session. All exit 1::
+
+   $ scripts/flat_timing/run --partition build/vsm_partition/final.v
+   NETLIST FAIL: build/vsm_partition/final.v is missing
+   FLAT FAIL: no partition netlist
 
 Not checked
 -----------
