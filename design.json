@@ -38,7 +38,7 @@
   "model": "model/reference.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "vsm_partition"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/jamuna_vsm.func.sdc", "constraints/jamuna_vsm.shift.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/jamuna_vsm.func.sdc"]},
   "goal": {"figure": "map_pass_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

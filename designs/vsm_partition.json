@@ -54,10 +54,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/layout.mk",
-    "sdc": [
-      "constraints/vsm_partition.func.sdc",
-      "constraints/vsm_partition.shift.sdc"
-    ]
+    "sdc": ["constraints/vsm_partition.func.sdc"]
   },
   "goal": {
     "figure": "map_pass_cycles",

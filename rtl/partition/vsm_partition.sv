@@ -36,7 +36,7 @@ module vsm_partition #(
   logic        sample_gap;
   logic [3:0]  sample_data;
   logic [5:0]  sample_prn;
-  logic [31:0] sample_freq;
+  logic [23:0] sample_freq;
 
   logic        armed;
   logic        capturing;
@@ -62,7 +62,7 @@ module vsm_partition #(
   logic [2:0]  fault;
 
   logic [5:0]  map_prn;
-  logic [31:0] map_freq;
+  logic [23:0] map_freq;
   logic [31:0] map_sum;
   logic [31:0] peak0;
   logic [31:0] peak1;
@@ -149,7 +149,7 @@ module vsm_partition #(
   always_ff @(posedge clk_core) begin
     sample_data <= res_data;
     sample_prn  <= res_prn;
-    sample_freq <= {res_freq, 8'd0};
+    sample_freq <= res_freq;
   end
 
   // sram read data at the macro pins
@@ -229,7 +229,7 @@ module vsm_partition #(
     .rst_n       (rst_n),
     .clear       (idle),
     .start       (replay_start),
-    .freq        (map_freq),
+    .freq        ({map_freq, 8'd0}),
     .step        (doppler_step),
     .rd_men      (replay_men),
     .rd_addr     (replay_addr),
