@@ -1,6 +1,6 @@
 .DELETE_ON_ERROR:
 .PHONY: synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
-        early-partition early-top function-partition function-top ci FORCE
+        early-partition early-top function-partition function-top ci ci-floorplan FORCE
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -118,10 +118,20 @@ early-partition: $(PARTITION_EARLY)
 early-top: $(TOP_EARLY)
 	signoff run signoff/jamuna_vsm.toml --early $< -j $(SIGNOFF_CORES)
 
+# lock, design, testbench, coverage and mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function-partition:
-	signoff run signoff/vsm_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/vsm_partition.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES)
 
 function-top:
-	signoff run signoff/jamuna_vsm.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/jamuna_vsm.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES)
 
-ci: function-partition function-top early-partition early-top equiv-partition equiv-top
+# floorplan and scan targets of the placed levels, with misses that signoff/pending lists allowed
+ci-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
+	-$(MAKE) --no-print-directory check-floorplan
+	python3 scripts/listed_misses.py floorplan build/vsm_partition/place/check_floorplan.txt \
+	    build/jamuna_vsm/place/check_floorplan.txt
+
+ci: function-partition function-top early-partition early-top ci-floorplan \
+    equiv-partition equiv-top equiv-layout-partition equiv-layout-top
