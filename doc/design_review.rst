@@ -146,3 +146,45 @@ Second review
      - Frames are eight bytes with at least one idle cycle between them. The node buffers passing frames while an
        answer is inserted, and answers a second request in place with the busy flag.
      - bench run ring
+
+Changes found during implementation
+-----------------------------------
+
+These changes to the plan came from runs, not from a review. Each row gives the run that showed the failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IM-1
+     - When VDD_MON and pwr_good fell together, the partition drove unknown values for the cycles before pwr_ctrl
+       saw pwr_good low. An unknown report word entered the alarm FIFO and rpt_ stayed unknown.
+     - serious
+     - part_port passes partition outputs through five stages that empty when the clamps close.
+     - four-state simulation, sudden supply loss (runs/fourstate.rst)
+   * - IM-2
+     - The last report word of a burst stayed in the alarm FIFO until another word arrived.
+     - serious
+     - The FIFO presents its head as soon as it holds a word.
+     - bench runs workload and prn32
+   * - IM-3
+     - A frame that began in the first ring cycle after rst_ring_n rose left the node as a six-byte fragment.
+     - serious
+     - The node is ready at the fourth clk_ring edge after the release and drops a frame under way whole.
+     - bench run reset_ring
+   * - IM-4
+     - A 2:1 die with both levels at 62% leaves no partition narrow enough for a corridor of 40 to 60 um.
+     - minor
+     - The corridor is 69.9 um, and the partitions stand 17 um apart. The derivation is in the floorplan document.
+     - floorplan check (listed miss)
+   * - IM-5
+     - The top drove the low byte of res_freq at 0, so 32 partition pins and their flops were constant and the
+       timing check found them unconstrained.
+     - minor
+     - res_freq carries the 24 bits of the NCO word, and the partition appends the zero byte.
+     - early sign-off of the top
