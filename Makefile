@@ -115,7 +115,7 @@ TOP_EARLY ?= $(TOP_SYNTH)/synth.v
 early-partition: $(PARTITION_EARLY)
 	signoff run signoff/vsm_partition.toml --early $< -j $(SIGNOFF_CORES)
 
-early-top: $(TOP_EARLY)
+early-top: $(TOP_EARLY) abstract-partition
 	signoff run signoff/jamuna_vsm.toml --early $< -j $(SIGNOFF_CORES)
 
 # lock, design, testbench, coverage and mutants
