@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/back_end.tcl
 
 set corner $::env(CORNER)
 set abstract_dir $build_dir/abstract
 file mkdir $abstract_dir
-read_db $build_dir/place/$level.odb
+read_db $build_dir/final.odb
 
 if {$corner eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
@@ -11,13 +12,10 @@ if {$corner eq "lef"} {
 }
 
 # one corner in this session, so that no other corner's delays reach the view
-set corner_libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C}
-  typ  {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C}
-}
-foreach library [dict get $corner_libraries $corner] {
-  read_liberty $platform/lib/$library.lib
+set corners [list $corner]
+define_corners $corner
+foreach file [corner_files $corner] {
+  read_liberty -corner $corner $file
 }
 
 # the view is written without input driving cells, which would count the slow library's buffer into every arc
@@ -38,19 +36,19 @@ proc flatten_sdc {file} {
   close $channel
   return $text
 }
-set view_sdc $abstract_dir/${level}_view.sdc
+file mkdir $abstract_dir/$corner
+set view_sdc $abstract_dir/$corner/${level}_view.sdc
 set channel [open $view_sdc w]
 puts -nonewline $channel [flatten_sdc $::env(SDC)]
 close $channel
-read_sdc $view_sdc
+set ::env(SDC) $view_sdc
+read_sdc_on_tree
 source $platform/setRC.tcl
 
-# a trial clock tree, not saved: without it the unbuffered clock nets of the placed partition give
-# clock-to-output arcs of tens of nanoseconds
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -root_buf $cts_root_buffer -buf_list $cts_buffers
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# the routed partition's own tree and extracted wires
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $abstract_dir/$corner/$level.spef
+scale_spef $abstract_dir/$corner/$level.spef $abstract_dir/$corner/${level}_$corner.spef \
+  [dict get $corner_capacitance $corner]
+read_spef $abstract_dir/$corner/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib

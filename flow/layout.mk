@@ -1,9 +1,11 @@
 .PHONY: layout-partition layout-top abstract-partition check-floorplan layout-pictures layout-force \
-        $(foreach stage,floorplan pdn scan place,$(stage)-partition $(stage)-top)
+        handoff-partition handoff-top \
+        $(foreach stage,floorplan pdn scan place refine cts grt route finish eco,$(stage)-partition $(stage)-top)
 
 LAYOUT_THREADS := 8
 OPENROAD ?= openroad
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE ?= python3
 
 PARTITION_LAYOUT_NETLIST ?= build/vsm_partition/synth/synth.v
 TOP_LAYOUT_NETLIST ?= build/jamuna_vsm/synth/synth.v
@@ -14,12 +16,12 @@ ABSTRACT_CORNERS := slow typ fast
 PARTITION_EARLY := build/vsm_partition/place/vsm_partition.def
 TOP_EARLY := build/jamuna_vsm/place/jamuna_vsm.def
 
-layout-partition: build/vsm_partition/place/vsm_partition.odb abstract-partition
+layout-partition: build/vsm_partition/final.gds abstract-partition
 layout-force:
 
 # one eight-thread run at a time
 .NOTPARALLEL: layout-partition layout-top abstract-partition
-layout-top: build/jamuna_vsm/place/jamuna_vsm.odb
+layout-top: build/jamuna_vsm/final.gds
 
 # content stamp of a stage's inputs: rewritten, and the stage redone, only when the md5 changes
 define layout_stamp
@@ -40,19 +42,30 @@ define layout_run
 	echo "$$(( $$(date +%s) - start ))" > build/$(1)/$(2)/runtime_s
 endef
 
+# stage inputs shared by the stages from refinement on
+BACK_END_SCRIPTS := flow/setup.tcl flow/back_end.tcl
+
 # level LEVEL,SHORT,NETLIST,EXTRA INPUTS
 define layout_level
 floorplan-$(2): build/$(1)/floorplan/$(1).odb
 pdn-$(2): build/$(1)/pdn/$(1).odb
 scan-$(2): build/$(1)/scan/$(1).odb
 place-$(2): build/$(1)/place/$(1).odb
+refine-$(2): build/$(1)/refine/$(1).odb
+cts-$(2): build/$(1)/cts/$(1).odb
+grt-$(2): build/$(1)/grt/$(1).odb
+route-$(2): build/$(1)/route/check.txt
+finish-$(2): build/$(1)/finish/$(1).odb
+eco-$(2): build/$(1)/final.odb
 
 build/$(1)/floorplan/inputs.md5: $(3) $(4) layout-force
 	$$(call layout_stamp,$(3) $(4) constraints/$(1).func.sdc constraints/$(1).common.sdc flow/setup.tcl \
-	    flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl)
+	    flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl flow/regions.tcl)
 
+# the outline, then the module regions that guide global placement
 build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.md5
 	$$(call layout_run,$(1),floorplan,flow/$(1)/floorplan.tcl,$(3))
+	$$(call layout_run,$(1),floorplan/regions,flow/regions.tcl,$(3))
 
 build/$(1)/pdn/inputs.md5: build/$(1)/floorplan/$(1).odb layout-force
 	$$(call layout_stamp,$$< constraints/$(1).func.sdc flow/setup.tcl flow/$(1)/settings.tcl flow/$(1)/pdn.tcl)
@@ -73,17 +86,86 @@ build/$(1)/place/$(1).odb: build/$(1)/place/inputs.md5
 	$$(call layout_run,$(1),place,flow/place.tcl,$(3))
 
 build/$(1)/place/$(1).def: build/$(1)/place/$(1).odb ;
+
+# back end: each stage reads the database of the one before, with every corner's libraries
+$(1)_BACK_END_INPUTS = constraints/$(1).func.sdc constraints/$(1).common.sdc $(BACK_END_SCRIPTS) \
+    flow/$(1)/settings.tcl $(4)
+
+build/$(1)/refine/inputs.md5: build/$(1)/place/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/refine.tcl flow/sram_pins.tcl flow/ties.tcl flow/scan_reorder.tcl)
+
+build/$(1)/refine/$(1).odb: build/$(1)/refine/inputs.md5
+	$$(call layout_run,$(1),refine,flow/refine.tcl,$(3))
+
+build/$(1)/cts/inputs.md5: build/$(1)/refine/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/cts.tcl)
+
+build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.md5
+	$$(call layout_run,$(1),cts,flow/cts.tcl,$(3))
+
+build/$(1)/grt/inputs.md5: build/$(1)/cts/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/grt.tcl flow/block_antennas.tcl)
+
+build/$(1)/grt/$(1).odb: build/$(1)/grt/inputs.md5
+	$$(call layout_run,$(1),grt,flow/grt.tcl,$(3))
+
+build/$(1)/route/inputs.md5: build/$(1)/grt/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/route.tcl)
+
+build/$(1)/route/$(1).odb: build/$(1)/route/inputs.md5
+	$$(call layout_run,$(1),route,flow/route.tcl,$(3))
+
+# router violations and slack after detailed routing, in the form that the CI reads
+build/$(1)/route/check.txt: build/$(1)/route/$(1).odb flow/check_route.py
+	python3 flow/check_route.py $(1) build/$(1)/route > $$@.new; status=$$$$?; cat $$@.new; mv $$@.new $$@; \
+	    test $$$$status -ne 2
+
+build/$(1)/finish/inputs.md5: build/$(1)/route/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/finish.tcl)
+
+build/$(1)/finish/$(1).odb: build/$(1)/finish/inputs.md5
+	$$(call layout_run,$(1),finish,flow/finish.tcl,$(3))
+
+# ECO_PARASITICS may name a folder of sign-off's SPEF files, one a corner
+build/$(1)/eco/inputs.md5: build/$(1)/finish/$(1).odb layout-force
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/eco.tcl $$(wildcard $$(ECO_PARASITICS)/*.spef))
+
+build/$(1)/final.odb: build/$(1)/eco/inputs.md5
+	$$(call layout_run,$(1),eco,flow/eco.tcl,$(3),ECO_PARASITICS=$$(ECO_PARASITICS))
+
+build/$(1)/final.def: build/$(1)/final.odb ;
 endef
 
 $(eval $(call layout_level,vsm_partition,partition,$(PARTITION_LAYOUT_NETLIST),))
-$(eval $(call layout_level,jamuna_vsm,top,$(TOP_LAYOUT_NETLIST),$(ABSTRACT)/vsm_partition.lef $(ABSTRACT)/vsm_partition_slow.lib))
+$(eval $(call layout_level,jamuna_vsm,top,$(TOP_LAYOUT_NETLIST),$(ABSTRACT)/vsm_partition.lef \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib)))
+
+# gds: the final DEF with the kit's cells and srams, and at the top the partition's own gds
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+    $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# gds LEVEL,EXTRA LEF,EXTRA GDS
+define layout_gds
+	$(PYTHON_EXE) flow/gds.py --def build/$(1)/final.def --top $(1) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(KIT_LEF) $(2) --gds $(KIT_GDS) $(3) --out $@.new > build/$(1)/eco/gds.log 2>&1 \
+	    || { cat build/$(1)/eco/gds.log; exit 1; }
+	mv $@.new $@
+endef
+
+build/vsm_partition/final.gds: build/vsm_partition/final.def flow/gds.py
+	$(call layout_gds,vsm_partition,,)
+
+build/jamuna_vsm/final.gds: build/jamuna_vsm/final.def flow/gds.py build/vsm_partition/final.gds
+	$(call layout_gds,jamuna_vsm,$(ABSTRACT)/vsm_partition.lef,build/vsm_partition/final.gds)
 
 # partition abstract: its LEF, and one timing view a session so that no corner leaks into another
 abstract-partition: $(ABSTRACT)/vsm_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib)
 
-$(ABSTRACT)/inputs.md5: build/vsm_partition/place/vsm_partition.odb layout-force
+$(ABSTRACT)/inputs.md5: build/vsm_partition/final.odb layout-force
 	$(call layout_stamp,$< constraints/vsm_partition.func.sdc constraints/vsm_partition.common.sdc \
-	    flow/setup.tcl flow/vsm_partition/settings.tcl flow/abstract.tcl)
+	    $(BACK_END_SCRIPTS) flow/vsm_partition/settings.tcl flow/abstract.tcl)
 
 $(ABSTRACT)/vsm_partition.lef: $(ABSTRACT)/inputs.md5
 	$(call layout_run,vsm_partition,abstract/lef,flow/abstract.tcl,$(PARTITION_LAYOUT_NETLIST),CORNER=lef)
@@ -101,9 +183,31 @@ check-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/pl
 	done; \
 	exit $$status
 
-# pictures of the placed levels, for the documents
-layout-pictures: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
-	DEF=build/vsm_partition/place/vsm_partition.def PNG=doc/vsm_partition_place.png WIDTH=320 \
+# hand-off views of each level: gds, netlist, constraints and parasitics, and the partition's abstract
+HANDOFF := build/handoff
+
+handoff-partition: build/vsm_partition/final.gds abstract-partition
+	$(call layout_handoff,vsm_partition)
+	cp $(ABSTRACT)/vsm_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib) \
+	    $(HANDOFF)/vsm_partition/
+
+handoff-top: build/jamuna_vsm/final.gds
+	$(call layout_handoff,jamuna_vsm)
+
+# handoff LEVEL
+define layout_handoff
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(LAYOUT_THREADS) SDC=constraints/$(1).func.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl > build/$(1)/eco/handoff.log 2>&1 \
+	    || { tail -n 20 build/$(1)/eco/handoff.log; exit 1; }
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	ls $(HANDOFF)/$(1)
+endef
+
+# pictures of the final levels, for the documents
+layout-pictures: build/vsm_partition/final.def build/jamuna_vsm/final.def
+	DEF=build/vsm_partition/final.def PNG=doc/vsm_partition.png WIDTH=320 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl
-	DEF=build/jamuna_vsm/place/jamuna_vsm.def PNG=doc/jamuna_vsm_place.png WIDTH=900 EXTRA_LEF=$(ABSTRACT)/vsm_partition.lef \
+	DEF=build/jamuna_vsm/final.def PNG=doc/jamuna_vsm.png WIDTH=900 EXTRA_LEF=$(ABSTRACT)/vsm_partition.lef \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl

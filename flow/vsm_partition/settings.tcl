@@ -10,7 +10,7 @@ set sram_stack {
   u_map0   R0 40
   u_epoch3 R0 40
   u_epoch2 MX 0
-  u_epoch1 R0 40
+  u_epoch1 R0 52
   u_epoch0 MX 0
 }
 set channel_density 60
@@ -32,6 +32,15 @@ set pin_layers {Metal2 Metal4}
 set pin_pitch 2.4
 set pin_edge_margin 20.0
 
+# module regions for global placement: the power calculation by the taps that feed it, power update and peak
+# search beside the map srams that they read and write
+set module_regions {
+  map_side {east_of u_map0 below u_epoch3} {u_power/* u_search/* u_mbist/u_group_c/*}
+  power    {above u_epoch0}                {u_power_calc/* u_power_calc/*/*}
+}
+set module_region_sizes {power {300 270}}
+set keepouts {}
+
 # grid
 set rail_width 0.44
 set strap_width 2.2
@@ -49,15 +58,36 @@ set scan_fanout 8
 set sync_first_stage {*/meta$*}
 
 # placement
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set place_density 0.70
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set setup_margin 0.05
 set trial_route_fanout 200
 
-# abstract
+# refinement
+set shared_input_fanout 4
+set tie_fanout 8
+set tie_band 20.0
+set scan_reorder_passes 2
+set scan_reorder_window 200
+
+# clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-set cts_buffer_distance 100
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew 0.15
+
+# repair from the tree on
+set slew_margin 10
+set cap_margin 10
+set hold_margin 0.1
+
+# global route
+set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and finish
+set route_iterations 64
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

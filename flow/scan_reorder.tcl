@@ -1,0 +1,187 @@
+# scan chains reordered on the refined places
+# Each chain keeps its flops, its ports and its last flop, which the scan stage chose so that no chain ends on a
+# synchronizer's first stage. The flops between are walked again from the scan input, each time to the nearest
+# flop left, and the walk is then shortened by reversing stretches of it.
+set block [ord::get_db_block]
+
+# scan data pins that a net reaches through buffers and pairs of inverters, which repair may have added
+proc scan_loads {net {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      if {$inverted} {
+        error "[$inst getName] takes its scan data inverted"
+      }
+      lappend found $iterm
+    } elseif {[string match sg13g2_buf_* $master_name]} {
+      lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master_name]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    }
+  }
+  return $found
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# flops of one chain, from its scan input to its scan output
+proc trace_chain {bit} {
+  set port [$::block findBTerm "scan_in\[$bit\]"]
+  set head [$port getNet]
+  set flops {}
+  set net $head
+  while 1 {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set flop [[lindex $loads 0] getInst]
+    if {$flop in $flops} {
+      error "scan chain $bit closes on itself at [$flop getName]"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      error "scan chain $bit stops at [$flop getName], whose Q has no net"
+    }
+  }
+  set out [$::block findBTerm "scan_out\[$bit\]"]
+  if {[$out getNet] ne $net} {
+    error "scan chain $bit does not reach scan_out\[$bit\] after [llength $flops] flops"
+  }
+  list $head $flops
+}
+
+# nearest neighbour from the input, then reversals of stretches that shorten the walk
+proc order_flops {start flops last} {
+  set points {}
+  foreach flop $flops {
+    lappend points [list $flop [centre $flop]]
+  }
+  set here $start
+  set order {}
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      set gap [distance $here [lindex $point 1]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    lappend order [lindex $points $best]
+    set here [lindex $points $best 1]
+    set points [lreplace $points $best $best]
+  }
+  set walk [concat [list [list start $start]] $order [list [list $last [centre $last]]]]
+  set count [llength $walk]
+  for {set pass 0} {$pass < $::scan_reorder_passes} {incr pass} {
+    set gained 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set a [lindex $walk $i 1]
+      set b [lindex $walk [expr {$i + 1}] 1]
+      set limit [expr {min($count - 1, $i + $::scan_reorder_window)}]
+      for {set j [expr {$i + 2}]} {$j < $limit} {incr j} {
+        set c [lindex $walk $j 1]
+        set d [lindex $walk [expr {$j + 1}] 1]
+        if {[distance $a $c] + [distance $b $d] < [distance $a $b] + [distance $c $d] - 1} {
+          set walk [concat [lrange $walk 0 $i] [lreverse [lrange $walk [expr {$i + 1}] $j]] [lrange $walk [expr {$j + 1}] end]]
+          set b [lindex $walk [expr {$i + 1}] 1]
+          incr gained
+        }
+      }
+    }
+    if {$gained == 0} {
+      break
+    }
+  }
+  lmap point [lrange $walk 1 end-1] {lindex $point 0}
+}
+
+proc walk_length {start flops} {
+  set length 0.0
+  set here $start
+  foreach flop $flops {
+    set length [expr {$length + [distance $here [centre $flop]]}]
+    set here [centre $flop]
+  }
+  return $length
+}
+
+# the scan data pin of each flop is joined anew; nets and buffers that served only the old order go
+proc restitch {head flops} {
+  set previous $head
+  foreach flop $flops {
+    set pin [$flop findITerm SCD]
+    set old [$pin getNet]
+    if {$old ne $previous} {
+      $pin disconnect
+      $pin connect $previous
+    }
+    set previous [[$flop findITerm Q] getNet]
+  }
+}
+
+proc remove_dangling {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$::block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master_name]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master_name]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $removed
+}
+
+set bit 0
+while {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {
+  lassign [trace_chain $bit] head flops
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  set box [$port getBBox]
+  set start [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set last [lindex $flops end]
+  set before [walk_length $start $flops]
+  set middle [order_flops $start [lrange $flops 0 end-1] $last]
+  set ordered [concat $middle [list $last]]
+  restitch $head $ordered
+  puts [format "scan reorder: chain %d, %d flops, %.0f um of walk before, %.0f after" $bit [llength $flops] \
+    [ord::dbu_to_microns [expr {round($before)}]] [ord::dbu_to_microns [expr {round([walk_length $start $ordered])}]]]
+  incr bit
+}
+puts "scan reorder: [remove_dangling] buffers and inverters left without loads removed"
