@@ -42,7 +42,7 @@ proc net_signatures {} {
 lassign [misses] setup hold slews caps
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slews $caps]
 set changed_nets 0
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+if {$setup < $setup_margin || $hold < 0 || $slews > 0} {
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental

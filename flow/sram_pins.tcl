@@ -1,16 +1,19 @@
 # read-data registers go back to their sram pins
 # Global placement leaves some read-data registers on the far side of an sram, where placement repair then
 # buffers the wire from the pin through the corridor. Each register that an sram output feeds, directly or
-# through buffers, is put at that pin without the buffers; the legalizer then finds the nearest free row.
+# through buffers and inverter pairs, is put at that pin without them; the legalizer then finds the nearest
+# free row.
 set block [ord::get_db_block]
 
 proc is_sram_pin {iterm} {
   string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]
 }
 
-proc sram_source {iterm buffers_name} {
-  upvar 1 $buffers_name buffers
+# the sram output behind a pin, through buffers and pairs of inverters that each drive only the next
+proc sram_source {iterm chain_name} {
+  upvar 1 $chain_name chain
   set net [$iterm getNet]
+  set inverted 0
   while {$net ne "NULL"} {
     set driver ""
     foreach other [$net getITerms] {
@@ -24,42 +27,65 @@ proc sram_source {iterm buffers_name} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if {[string match RM_IHPSG13_* $master_name]} {
-      return $driver
+      return [expr {$inverted ? "" : $driver}]
     }
-    if {![string match sg13g2_buf_* $master_name] || [llength [$net getITerms]] > 2} {
+    if {![regexp {^sg13g2_(buf|inv)_} $master_name] || [llength [$net getITerms]] > 2} {
       return ""
     }
-    lappend buffers [$inst getName]
+    if {[string match sg13g2_inv_* $master_name]} {
+      set inverted [expr {!$inverted}]
+    }
+    lappend chain $inst
     set net [[$inst findITerm A] getNet]
   }
   return ""
 }
 
-set moves {}
-set buffers {}
+set registers {}
 foreach inst [$block getInsts] {
-  set data [$inst findITerm D]
-  if {$data eq "NULL" || [$inst isFixed]} {
-    continue
-  }
-  set chain {}
-  set pin [sram_source $data chain]
-  if {$pin ne ""} {
-    set box [$pin getBBox]
-    lappend moves [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend buffers {*}$chain
+  if {[$inst findITerm D] ne "NULL" && ![$inst isFixed]} {
+    lappend registers $inst
   }
 }
 
-# remove_buffers with no names would strip every buffer in the design
-if {[llength $buffers] > 0} {
-  remove_buffers {*}$buffers
+set moved 0
+set removed 0
+foreach inst $registers {
+  set data [$inst findITerm D]
+  set chain {}
+  set pin [sram_source $data chain]
+  if {$pin eq ""} {
+    continue
+  }
+
+  # the register takes the sram output straight, at the pin
+  set nets {}
+  foreach cell $chain {
+    lappend nets [[$cell findITerm A] getNet]
+  }
+  lappend nets [$data getNet]
+  $data disconnect
+  foreach cell $chain {
+    odb::dbInst_destroy $cell
+    incr removed
+  }
+  set read_net [$pin getNet]
+  foreach net $nets {
+    if {$net ne $read_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $data connect $read_net
+
+  # the kit's Liberty limits an sram output to 6.4e-14 pF, which no wire meets: left free, repair strings
+  # buffers on every read path trying, so each read net stays as it is from here on
+  $read_net setDoNotTouch 1
+  set box [$pin getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr moved
 }
-foreach move $moves {
-  lassign $move inst x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-}
-puts "sram pins: [llength $moves] read-data registers at their pins, [llength $buffers] buffers removed"
+puts "sram pins: $moved read-data registers at their pins, $removed buffers and inverters removed"
 
 # a gate that feeds several srams from inputs that fan out anyway gets one copy beside each sram
 # The write mask is decoded once from the nibble index and sent to all four epoch srams. One copy of each
