@@ -1,10 +1,13 @@
 include = "signoff/jamuna_vsm.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/jamuna_vsm"
+
 [files]
 synth = "build/jamuna_vsm/synth/synth.v"
-def = "build/jamuna_vsm/route/jamuna_vsm.def"
-gds = "build/jamuna_vsm/final/jamuna_vsm.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

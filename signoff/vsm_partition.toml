@@ -1,10 +1,13 @@
 include = "signoff/vsm_partition.limits.toml"
 design = "designs/vsm_partition.json"
 
+[vars]
+layout = "build/vsm_partition"
+
 [files]
 synth = "build/vsm_partition/synth/synth.v"
-def = "build/vsm_partition/route/vsm_partition.def"
-gds = "build/vsm_partition/final/vsm_partition.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
