@@ -16,10 +16,26 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   extract_for_timing eco
 }
 
+# pins over their capacitance limit, but for sram outputs, whose limit no wire meets
+proc capacitance_misses {} {
+  report_check_types -max_capacitance -violators > $::reports/capacitance.rpt
+  set channel [open $::reports/capacitance.rpt]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        incr count
+      }
+    }
+  }
+  close $channel
+  return $count
+}
+
 proc misses {} {
-  set slews [sta::max_slew_violation_count]
-  set caps [sta::max_capacitance_violation_count]
-  list [worst_slack -max -corner slow] [worst_slack -min -corner fast] $slews $caps
+  list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [sta::max_slew_violation_count] \
+    [capacitance_misses]
 }
 
 # each net's pins, with the master and place of their instances
@@ -39,10 +55,15 @@ proc net_signatures {} {
   return $signatures
 }
 
-lassign [misses] setup hold slews caps
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $setup $hold $slews $caps]
+# rounds of repair on extracted wires, each routed and extracted again, until nothing is left or the rounds run out
 set changed_nets 0
-if {$setup < $setup_margin || $hold < 0 || $slews > 0} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign [misses] setup hold slews caps
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    $round $setup $hold $slews $caps]
+  if {$setup >= $setup_margin && $hold >= $hold_margin / 2 && $slews == 0 && $caps == 0} {
+    break
+  }
   set before [net_signatures]
   remove_fillers
   global_route -start_incremental

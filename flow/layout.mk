@@ -205,9 +205,12 @@ define layout_handoff
 	ls $(HANDOFF)/$(1)
 endef
 
-# pictures of the final levels, for the documents
-layout-pictures: build/vsm_partition/final.def build/jamuna_vsm/final.def
-	DEF=build/vsm_partition/final.def PNG=doc/vsm_partition.png WIDTH=320 \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl
-	DEF=build/jamuna_vsm/final.def PNG=doc/jamuna_vsm.png WIDTH=900 EXTRA_LEF=$(ABSTRACT)/vsm_partition.lef \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl
+# pictures of the final levels, for the documents: cells coloured by unit, in the order given, macros dark grey
+PARTITION_PICTURE_UNITS := g_tap* u_replay* u_power_calc* u_ctrl* u_search* u_power/* u_read* u_mbist*
+TOP_PICTURE_UNITS := u_scu* u_trk_intake* u_res_pipe* u_port* u_ring_bridge* u_alarm* u_reg_decode* u_smp_cdc* u_pwr_ctrl*
+
+layout-pictures: build/vsm_partition/final.def build/jamuna_vsm/final.def scripts/picture.py
+	$(PYTHON_EXE) scripts/picture.py --def build/vsm_partition/final.def --lef $(KIT_LEF) \
+	    --units $(foreach unit,$(PARTITION_PICTURE_UNITS),'$(unit)') --width 320 --out doc/vsm_partition.png
+	$(PYTHON_EXE) scripts/picture.py --def build/jamuna_vsm/final.def --lef $(KIT_LEF) $(ABSTRACT)/vsm_partition.lef \
+	    --units $(foreach unit,$(TOP_PICTURE_UNITS),'$(unit)') --width 900 --out doc/jamuna_vsm.png

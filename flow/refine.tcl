@@ -22,6 +22,32 @@ source $flow_dir/ties.tcl
 detailed_placement
 
 source $flow_dir/scan_reorder.tcl
+
+# a buffer at every port but the clocks'; inputs under case analysis get theirs one at a time
+buffer_ports
+set clock_ports [lmap source [get_property [get_clocks *] sources] {get_full_name $source}]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$port getName] in $clock_ports} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered && [$port getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[regsub -all {[][]} [$port getName] _]
+    incr port_buffers
+  } elseif {$unbuffered && [llength [$net getITerms]] == 1} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[regsub -all {[][]} [$port getName] _]
+    incr port_buffers
+  }
+}
+puts "ports: $port_buffers buffers added after buffer_ports"
+detailed_placement
 check_placement
 
 save_stage refine

@@ -27,6 +27,22 @@ proc scan_loads {net {inverted 0}} {
   return $found
 }
 
+# whether a net reaches another through buffers alone, as a scan output behind its port buffer
+proc reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[reaches [[$inst findITerm X] getNet] $target]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -58,7 +74,7 @@ proc trace_chain {bit} {
     }
   }
   set out [$::block findBTerm "scan_out\[$bit\]"]
-  if {[$out getNet] ne $net} {
+  if {[llength $flops] > 0 && ![reaches $net [$out getNet]]} {
     error "scan chain $bit does not reach scan_out\[$bit\] after [llength $flops] flops"
   }
   list $head $flops
@@ -172,6 +188,11 @@ proc remove_dangling {} {
 set bit 0
 while {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {
   lassign [trace_chain $bit] head flops
+  if {[llength $flops] == 0} {
+    # the chain runs through a hardened block, which keeps its own order
+    incr bit
+    continue
+  }
   set port [$block findBTerm "scan_in\[$bit\]"]
   set box [$port getBBox]
   set start [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]

@@ -96,7 +96,7 @@ foreach tie $ties {
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
       set name tie_${value}_$created
       set inst [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_net]
       [$inst findITerm $port] connect $tie_net
       foreach entry $group {
         [lindex $entry 3] connect $tie_net

@@ -23,6 +23,9 @@ set pin_groups {
 set pin_layers {west {Metal3 Metal5} east {Metal3 Metal5} north {Metal2 Metal4}}
 set pin_pitch 1.26
 set north_pin_span 400.0
+set module_regions {}
+set module_region_sizes {}
+set keepouts {}
 
 # grid
 set rail_width 0.44
@@ -45,8 +48,40 @@ set scan_fanout 8
 set sync_first_stage {*/meta$*}
 
 # placement
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set place_density 0.70
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set setup_margin 0.05
 set trial_route_fanout 200
+
+# refinement
+set block_views [list $abstract_dir/vsm_partition]
+set block_view_master vsm_partition
+set shared_input_fanout 4
+set tie_fanout 8
+set tie_band 20.0
+set port_buffer sg13g2_buf_4
+set scan_reorder_passes 2
+set scan_reorder_window 200
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew 0.15
+
+# repair from the tree on
+set slew_margin 10
+set cap_margin 20
+set hold_margin 0.1
+
+# global route
+set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route and finish
+set route_iterations 64
+set eco_rounds 3
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

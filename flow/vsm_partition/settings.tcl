@@ -68,6 +68,7 @@ set trial_route_fanout 200
 set shared_input_fanout 4
 set tie_fanout 8
 set tie_band 20.0
+set port_buffer sg13g2_buf_4
 set scan_reorder_passes 2
 set scan_reorder_window 200
 
@@ -80,7 +81,7 @@ set cts_max_skew 0.15
 
 # repair from the tree on
 set slew_margin 10
-set cap_margin 10
+set cap_margin 20
 set hold_margin 0.1
 
 # global route
@@ -90,4 +91,5 @@ set antenna_margin 10
 
 # detailed route and finish
 set route_iterations 64
+set eco_rounds 3
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
