@@ -25,7 +25,12 @@ source $flow_dir/scan_reorder.tcl
 
 # a buffer at every port but the clocks'; inputs under case analysis get theirs one at a time
 buffer_ports
-set clock_ports [lmap source [get_property [get_clocks *] sources] {get_full_name $source}]
+set clock_ports {}
+foreach clock [get_clocks *] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set port_buffers 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
