@@ -53,7 +53,8 @@ SRAM stack
 ~~~~~~~~~~
 
 All six SRAMs sit against the west edge of the core. Their pins lie on the bottom edge of the macro, so an SRAM in
-R0 faces south and one in MX faces north. Each pin edge faces a channel of 43.76 um, or the tap region.
+R0 faces south and one in MX faces north. Each pin edge faces a channel, 55.10 um wide for channel A and 43.76 um
+for channels B and C, or the tap region.
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +65,11 @@ R0 faces south and one in MX faces north. Each pin edge faces a channel of 43.76
      - Pins face
    * - u_epoch0
      - MX
-     - 2.88, 733.32
+     - 2.88, 744.66
      - the tap region, north
    * - u_epoch1
      - R0
-     - 2.88, 612.36
+     - 2.88, 623.70
      - channel A, south
    * - u_epoch2
      - MX
@@ -104,7 +105,14 @@ result south to power_rmw, and peak_search sends its results north one word a cy
 Placement by itself put u_read_a and the compares of channels A and B by the tap region, so two placement groups
 hold them in the middle rows of their channel (u_read_a and u_mbist/u_group_a in channel A, u_mbist/u_group_b in
 channel B). Three rows along each SRAM edge stay outside a group's region, because placement keeps every other
-cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins must sit there.
+cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins must sit there. A
+region's box is trimmed to whole rows, since the legalizer gives a row that the box cuts to the region too. Channel
+A is wider than the others so that its region and three rows on each side fit.
+
+Two more regions hold units for global placement only: u_power_calc in 300 by 270 um against the east edge above
+u_epoch0, by the taps whose results it reads, and u_power, u_search and u_mbist/u_group_c in the free area east of
+the map SRAMs. Placed freely, u_power_calc went south into that area and its 320 input bits crossed the stack. The
+refinement stage removes both regions, so that clock and repair buffers can sit among their cells.
 
 Every SRAM has a halo of 2.0 um in which no row is made. During global placement the channels are capped at 60%
 density and the east corridor, beside the epoch SRAMs, at 50%, so that the wires into the channels and along the
@@ -164,35 +172,35 @@ prints this table.
      - Nets crossing
      - Share
    * - u_epoch0
-     - 733.3 to 852.1
+     - 744.7 to 863.4
      - 69.9
      - 290
-     - 299
-     - 103%
+     - 215
+     - 74%
    * - u_epoch1
-     - 612.4 to 731.1
+     - 623.7 to 742.5
      - 69.9
      - 290
-     - 318
-     - 110%
+     - 221
+     - 76%
    * - u_epoch2
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 228
-     - 79%
+     - 184
+     - 63%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 220
-     - 76%
+     - 180
+     - 62%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
      - 1074
-     - 42
-     - 4%
+     - 67
+     - 6%
    * - u_map1
      - 3.8 to 122.6
      - 257.9
@@ -200,12 +208,10 @@ prints this table.
      - 0
      - 0%
 
-The four epoch segments are still over the limit, although one read word now crosses each. Beside u_epoch0 the
-299 nets are 110 repair buffers, 61 of the selected read word, 32 of the power stream, 22 of epoch read data,
-18 of u_epoch1's read data, 17 of the search, 15 of the memory test and 24 control, reset and scan lines. Of the
-repair buffers, 20 carry the tie-high net of the SRAMs' constant pins (A_DLY and the BIST bit mask) from one tie
-cell near u_map1 to all six SRAMs, and 18 carry u_epoch1 read data to pin registers that found no room in the edge
-rows of channel A. The rest lie on the SRAM address and control trees and on the power stream.
+The four epoch segments are still over the limit. Beside u_epoch0 the selected read word takes 64 nets, the search
+results 35 and the power result 17; the rest are the SRAMs' address, write data and control, the memory test, and
+scan and reset lines. The refinement stage after placement (see Routing) brings the four segments to 194, 204, 181
+and 177 nets, or 67%, 70%, 62% and 61% of the tracks, and the partition routes.
 
 Power grid
 ~~~~~~~~~~
@@ -372,16 +378,6 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
      - clk_ring
      - 279
 
-Partition abstract
-------------------
-
-The top reads each partition as a LEF abstract of the placed partition and as one Liberty view a corner (slow,
-typical, fast). Each view is written in a session of its own with only that corner's libraries loaded, from the
-functional constraints without their input driving cells. A clock tree is built in that session and not kept.
-Without it the unbuffered clock nets of the placed partition give clock-to-output arcs of 48 ns at the slow corner.
-The trial tree has an insertion delay of 2.2 to 3.0 ns at the slow corner, so the views are estimates until the
-partition's own tree is built.
-
 Placement results
 -----------------
 
@@ -398,45 +394,240 @@ constraints. Hold is reported as found, before any hold repair.
      - Utilization
      - Congested gcell edges
    * - partition
-     - -0.01
-     - -0.01
-     - -0.59
-     - 61.5%
-     - 3,487
+     - 0.01
+     - 0.00
+     - -0.56
+     - 61.4%
+     - 2,183
    * - top
-     - 1.53
+     - 0.86
      - 0.00
      - 0.20
-     - 61.8%
-     - 26
+     - 67.3%
+     - 13
 
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
-time). Its hold misses are SRAM data inputs. The top's worst path runs from rpt_ready into the alarm unit's output
-registers. The congested gcell edges come from a trial global route of the placed design, without clock nets, and
-2,209 of the partition's 3,487 lie over the SRAMs, where the crossing nets of the corridor table look for room.
+time). Its hold misses are SRAM data inputs. The congested gcell edges come from a trial global route of the placed
+design, without clock nets.
+
+Refinement
+----------
+
+Placement leaves work that is cheaper to do on legal places than to steer in global placement. A refinement stage
+after placement does it, in this order:
+
+* Each register that an SRAM output feeds is put at that pin, without the buffers and inverter pairs that
+  placement repair put in front of it. The SRAM Liberty limits A_DOUT to 6.4e-14 pF, which no wire meets, so
+  repair would otherwise string buffers on every read path; the read nets are kept from further repair.
+* A gate that feeds several SRAMs from inputs with a fanout of 4 or more is copied once for each SRAM and placed by
+  its pins. This splits the write-mask decoder, which the RTL shares between the four epoch SRAMs, so that only its
+  inputs cross the corridor.
+* Every tie net is rebuilt from its end loads with one tie cell for at most eight of them, in place of the single
+  tie cell and buffer tree that placement repair made for 3,223 reset pins and SRAM constant pins.
+* The scan chains are reordered on the new places: each keeps its flops, ports and last flop, and is walked from
+  its input to the nearest flop left, then shortened by reversing stretches. A chain that runs through a hardened
+  block is left to it.
+* Every port but the clocks gets a buffer, also inputs that case analysis holds.
+
+Clock tree
+----------
+
+Each clock gets a tree below its root gates, which stay the only idle gating: the tree builder copies no gate. Leaves
+drive at most eight sinks within 50 um (Liberty's fanout limit of 8 holds on clock nets too), the root is
+sg13g2_buf_16, and the tree uses sg13g2_buf_4, 8 and 16. The tree's own skew is bounded at 0.15 ns. After the tree
+the constraints are read again with the tree marked as built, so that port budgets count from the mean clock
+arrival, and repair then meets slew, capacitance (with 20% of each limit in hand), setup (0.05 ns in hand) and hold
+at both corners. Hold is repaired to 0.1 ns at the fast corner, as the SRAM inputs need about 0.35 ns of hold there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sinks
+     - Latency at the slow corner (ns)
+     - Skew of the tree (ns)
+   * - partition
+     - clk_core
+     - 3,928
+     - 1.60 to 1.75
+     - 0.15
+   * - top
+     - clk_core
+     - 4,607
+     - 0.74 to 2.55
+     - 0.13 at the registers
+   * - top
+     - clk_adc
+     - 97
+     - 0.46 to 0.48
+     - 0.02
+   * - top
+     - clk_ring
+     - 281
+     - 0.79 to 0.81
+     - 0.01
+
+The top's clk_core tree counts each partition's own tree at the partition's clock pin, from the clock tree path in
+the partition's timing views, and reaches those pins about 1.7 ns before its own registers. part_port's boundary
+registers and the partitions' registers are then clocked together.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5 at both levels; the partition's grid holds TopMetal1 and the top adds TopMetal2.
+The global route reduces the capacity of Metal2 and Metal3 by 30% and of Metal4 and Metal5 by 15%, and is judged on
+its overflow before any repair. Repair on the global routes follows at both corners, then antenna repair with
+sg13g2_antennanp diodes and 10% margin on the ratios. At the top, a diode is placed beside each partition input and
+beside each gate that a partition output drives before the global route, because the partitions' LEF abstract gives
+the router no view of the wire inside them.
+
+The detailed route runs to zero violations, and antennas that it leaves get diodes and a second pass. Fill is
+sg13g2_fill_1 and sg13g2_fill_2 only, because the decap cells break Metal1 spacing. An ECO stage then repairs on
+extracted wires, or on sign-off's parasitics when a folder of them is given, whatever setup, hold, slew and
+capacitance is left: it reroutes the nets whose pins changed, fills again and extracts again, for up to three rounds.
+It writes final.odb and final.def, and the GDS is merged from the final DEF with the kit's cell and SRAM GDS, and at
+the top with the partition's GDS. The partition's pins are drawn on the metal layers themselves, so the top's wires
+meet them without a copy to another datatype.
+
+Extraction uses the kit's nominal rules, with capacitance 12% higher at the slow corner and 12% lower at the fast
+one.
+
+Partition abstract
+------------------
+
+The top reads each partition as a LEF abstract of the final partition and as one Liberty view a corner (slow,
+typical, fast). Each view is written in a session of its own with only that corner's libraries loaded, from the
+functional constraints without their input driving cells, on the partition's own tree and its extracted wires. The
+slow view gives a clock tree path of 1.65 to 2.14 ns, by the edge at the clock pin.
+
+Layout results
+--------------
+
+Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C, on extracted wires from the detailed route on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Overflow
+     - Router violations
+   * - partition
+     - clock tree
+     - 0.338
+     - 0.100
+     - 
+     - 
+   * - partition
+     - global route
+     - 0.181
+     - 0.100
+     - 549
+     - 
+   * - partition
+     - detailed route
+     - 0.050
+     - 0.076
+     - 
+     - 0
+   * - partition
+     - ECO
+     - 0.061
+     - 0.140
+     - 
+     - 0
+   * - top
+     - clock tree
+     - 0.537
+     - 0.102
+     - 
+     - 
+   * - top
+     - global route
+     - 0.655
+     - 0.099
+     - 15
+     - 
+   * - top
+     - detailed route
+     - 0.424
+     - 0.109
+     - 
+     - 0
+   * - top
+     - ECO
+     - 0.424
+     - 0.109
+     - 
+     - 0
+
+The partition's global route still overflows on 549 gcell edges, most of them in the corridor beside u_epoch0 and
+u_epoch1 and at the east end of channels A and C, but the detailed route closes.
 
 Pictures
 --------
 
-The pictures show the placed levels with their TopMetal1 and TopMetal2 grids. ``make layout-pictures`` draws them
-from the placed databases with the picture script.
+The pictures show the final levels, filler cells and wires left out. Macros are dark grey, cells outside the named
+units light grey. ``make layout-pictures`` draws them from the final DEF files.
 
-.. image:: vsm_partition_place.png
-   :alt: placed partition
+.. list-table::
+   :header-rows: 1
 
-.. image:: jamuna_vsm_place.png
-   :alt: placed top
+   * - Colour
+     - Partition
+     - Top
+   * - red
+     - taps
+     - u_scu
+   * - green
+     - u_replay
+     - u_trk_intake
+   * - yellow
+     - u_power_calc
+     - u_res_pipe
+   * - blue
+     - u_ctrl
+     - part_port (u_port0 to u_port3)
+   * - orange
+     - u_search
+     - u_ring_bridge
+   * - purple
+     - u_power
+     - u_alarm
+   * - cyan
+     - u_read_a, u_read0
+     - u_reg_decode
+   * - magenta
+     - u_mbist
+     - u_smp_cdc
+   * - lime
+     - 
+     - u_pwr_ctrl
+
+.. image:: vsm_partition.png
+   :alt: final partition
+
+.. image:: jamuna_vsm.png
+   :alt: final top
 
 Flow
 ----
 
-Each level runs in four stages, one session each, and every stage writes its database and a DEF of it: floorplan
-(outline, tracks, macros, halos, blockages, pins and the scan swap), grid, scan (timing-driven global placement,
-legalization, stitching and the scan_en tree) and place (electrical and setup repair, detailed placement, reports and
-the trial global route). The partition then writes its abstract and its three views. A stage runs again only when
-the content of one of its inputs changes: its script, the level's settings, the constraints, the netlist or the
-database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels and ``make
-check-floorplan`` the floorplan check on both.
+Each level runs in stages, one session each, and every stage writes its database and a DEF of it under
+build/LEVEL/STAGE: floorplan (outline, tracks, macros, halos, blockages, pins, the scan swap and the regions for
+global placement), grid, scan (timing-driven global placement, legalization, stitching and the scan_en tree), place
+(electrical and setup repair, detailed placement, reports and the trial global route), refine, cts, grt (global
+route, repair and antennas), route (detailed route), finish (fill) and eco, which writes final.odb and final.def; the
+GDS follows. The partition then writes its abstract and its three views from the final database. A stage runs again
+only when the content of one of its inputs changes: its scripts, the level's settings, the constraints, the netlist
+or the database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels, ``make
+route-partition`` and ``make route-top`` run them to the detailed route and print its violation count and slack,
+``make handoff-partition`` and ``make handoff-top`` write the hand-off views to build/handoff/LEVEL, and ``make
+check-floorplan`` runs the floorplan check on both. Options that only the team's router takes, such as the bound on
+the tree's skew, come from a hook file that the tools' make include names.
 
 Checks and open items
 ---------------------
@@ -451,9 +642,8 @@ These targets are not met:
 
 * The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
-* The four epoch segments of the corridor carry 76% to 110% of their tracks, against 60%, and the trial global
-  route leaves 3,487 gcell edges over capacity, so the partition will not route as placed. The read word no
-  longer crosses more than once. Repair buffers on the tie-high net and the SRAM address and control trees, the
-  power stream and u_epoch1's pin registers pushed out of channel A make up the rest (see East corridor).
+* The four epoch segments of the corridor carry 62% to 76% of their tracks at placement, against 60%, and 61% to
+  70% after refinement. The partition routes, with 549 gcell edges over capacity at global route.
+* The top's utilization at placement is 67.3%, from its own netlist, against 62%.
 
-Static IR drop, routing, DRC and antennas are not run at placement.
+Static IR drop, DRC and LVS of the merged GDS were not run with the layout.

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Layout runs to placement, at slow_1p08V_125C with ideal clocks. Overflow is the number of gcell edges over
-capacity in a trial global route of the placed design without its clock nets. Nothing is routed yet, so no run has
-a DRC count. Area is the standard-cell area at placement, and the utilization beside it counts that area over the
-placement rows.
+Layout runs. Runs 1 to 13 end at placement, at slow_1p08V_125C with ideal clocks; their overflow is the number of
+gcell edges over capacity in a trial global route of the placed design without its clock nets, and their hold is
+from before any hold repair. From run 14 on, WNS and TNS are at the slow corner and hold at the fast corner, at the
+stage named, and the overflow is that of the global route after the clock tree. DRC is the router's violation count
+after detailed routing. Area is the standard-cell area at the stage named, fillers aside, and the utilization beside
+it counts that area over the placement rows.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +151,126 @@ placement rows.
      - not routed
      - 472,261 (61.5%)
      - partition datapath
+   * - 14
+     - partition, synthesis of run 13, placement of run 13
+     - detailed route, stopped
+     - -0.431
+     - -4.305
+     - 0.100
+     - 4,469
+     - 3,007
+     - 493,281 (64.2%)
+     - partition routing
+   * - 15
+     - partition, tie cells in clusters
+     - global route
+     - -0.550
+     - -7.265
+     - 0.100
+     - 3,568
+     - not routed
+     - 491,107 (64.0%)
+     - partition routing
+   * - 16
+     - partition, and module regions
+     - global route
+     - -0.798
+     - -14.430
+     - 0.063
+     - 3,380
+     - not routed
+     - 495,663 (64.5%)
+     - partition routing
+   * - 17
+     - partition, and read registers at their pins
+     - global route
+     - -0.591
+     - -3.887
+     - 0.007
+     - 1,743
+     - not routed
+     - 492,599 (64.1%)
+     - partition routing
+   * - 18
+     - partition, and shared gates copied, chains reordered
+     - global route
+     - -0.577
+     - -2.056
+     - -0.000
+     - 1,260
+     - not routed
+     - 492,630 (64.2%)
+     - partition routing
+   * - 19
+     - partition, run 18 with the corridor free of cells
+     - global route
+     - -1.048
+     - -25.752
+     - -0.006
+     - 2,149
+     - not routed
+     - 492,102 (64.1%)
+     - partition routing
+   * - 20
+     - partition, run 18 with Metal1 for signals
+     - detailed route
+     - -0.937
+     - -13.149
+     - 0.043
+     - 1,146
+     - 0
+     - 491,730 (64.0%)
+     - partition routing
+   * - 21
+     - partition, new synthesis, channel A of 55.1 um
+     - ECO
+     - -0.005
+     - -0.005
+     - 0.136
+     - 899
+     - 0
+     - 494,711 (64.4%)
+     - partition routing
+   * - 22
+     - partition, read nets straight from the SRAMs
+     - ECO
+     - 0.158
+     - 0.000
+     - 0.144
+     - 601
+     - 0
+     - 490,137 (63.8%)
+     - partition routing
+   * - 23
+     - partition, port buffers, ECO in rounds
+     - ECO
+     - 0.061
+     - 0.000
+     - 0.140
+     - 549
+     - 0
+     - 490,668 (63.9%)
+     - partition routing
+   * - 24
+     - top, views of run 22
+     - ECO
+     - 0.751
+     - 0.000
+     - 0.109
+     - 12
+     - 0
+     - 505,788 (72.2%)
+     - top on the routed views
+   * - 25
+     - top, views of run 23, port buffers
+     - ECO
+     - 0.424
+     - 0.000
+     - 0.109
+     - 15
+     - 0
+     - 503,924 (72.0%)
+     - top on the routed views
 
 Records:
 
@@ -158,7 +280,37 @@ Records:
 * Partition placement and the east corridor (runs 8 and 10)
 * Floorplan check on a bad input (runs 10 and 11)
 * Partition datapath along the SRAM stack (runs 12 and 13)
+* Partition routing (runs 14 to 23), with the route check on a bad input
+* Top on the partition's routed views (runs 24 and 25)
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
-0, 0, 3 and 3 s.
+0, 0, 3 and 3 s. From placement to the final database, runs 23 and 25 took these times in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Refine
+     - Clock tree
+     - Global route
+     - Detailed route
+     - Fill
+     - ECO
+     - GDS
+   * - partition
+     - 1
+     - 9
+     - 16
+     - 29
+     - 4
+     - 12
+     - 3
+   * - top
+     - 1
+     - 6
+     - 4
+     - 9
+     - 3
+     - 3
+     - 4
