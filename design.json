@@ -28,7 +28,7 @@
       "+test=power",
       "+test=untracked",
       "+test=backpressure",
-      "+test=bist",
+      "+test=bist +sram_fault_ns=300000 +sram64_coupling=c949 +sram48_stuck=c5",
       "+test=ring",
       "+test=idle_access",
       "+test=prn32"

@@ -1344,8 +1344,23 @@ module jamuna_vsm_tb;
   task automatic run_bist();
     logic [31:0] value;
     int fault [4];
+    real planted_ns;
+    int planted;
+    logic [5:0] failing;
 
     watchdog_ns = 900000.0;
+    planted_ns = 0.0;
+    void'($value$plusargs("sram_fault_ns=%f", planted_ns));
+    failing = '0;
+    if ($value$plusargs("sram64_stuck=%h", planted) || $value$plusargs("sram64_coupling=%h", planted)) begin
+      failing[3:0] = '1;
+    end
+    if ($value$plusargs("sram48_stuck=%h", planted) || $value$plusargs("sram48_coupling=%h", planted)) begin
+      failing[5:4] = '1;
+    end
+    if (failing == '0 || planted_ns == 0.0) begin
+      miss("no planted SRAM faults given (+sram_fault_ns with +sram64_ or +sram48_ faults)");
+    end
     bring_up();
     for (int round = 0; round < 7; round++) begin
       for (int partition = 0; partition < 4; partition++) begin
@@ -1361,6 +1376,22 @@ module jamuna_vsm_tb;
         if (value[6]) begin
           miss($sformatf("partition %0d map valid after BIST", partition));
         end
+      end
+    end
+
+    // planted faults, found by every partition
+    if ($realtime >= planted_ns) begin
+      miss($sformatf("clean rounds still running at %0.0f ns, when the planted faults appear", planted_ns));
+    end
+    wait_until(planted_ns + 1000.0);
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_write(part_address(partition, CTRL), 32'h10);
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      wait_partition_idle(partition, 100000.0, value);
+      if (value[13:7] !== {failing, 1'b1}) begin
+        miss($sformatf("partition %0d BIST with planted SRAM faults: STATUS %h, expected fail bits %h %s", partition,
+                       value, failing, "(the bench's SRAM models must stand in for the macros)"));
       end
     end
     if (reports.size() != 0) miss("report word from BIST");
