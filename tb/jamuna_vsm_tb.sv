@@ -1401,6 +1401,7 @@ module jamuna_vsm_tb;
     logic [63:0] answer;
     bit answered;
     logic [63:0] frame;
+    logic [7:0] unmapped_pages [7] = '{8'h05, 8'h06, 8'h07, 8'h08, 8'h10, 8'h44, 8'hFF};
 
     watchdog_ns = 400000.0;
     bring_up(1'b0);
@@ -1460,6 +1461,30 @@ module jamuna_vsm_tb;
     reg_expect(part_address(2, CTRL), '1, 32'hEC, "CTRL read-write bits");
     reg_expect(part_address(2, STATUS), '1, 32'h0, "STATUS unchanged by CTRL settings");
     reg_write(part_address(2, CTRL), 32'h0);
+
+    // distinct values in every partition, then accesses to pages that reach none
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_write(part_address(partition, DOPPLER_STEP), 32'h0004_0000 + 32'h111 * partition);
+      reg_write(part_address(partition, TIMEOUT), 32'd1000 + partition);
+      reg_write(part_address(partition, SHIFT), 32'd20 + partition);
+    end
+    reg_write(PWR_FILTER, 32'h3C);
+    foreach (unmapped_pages[index]) begin
+      for (int offset = 2; offset <= 9; offset++) begin
+        reg_expect({unmapped_pages[index], 8'(offset)}, '1, 32'h0, "unlisted address");
+      end
+      reg_write({unmapped_pages[index], DOPPLER_STEP}, 32'hDEAD_0000 | 32'(unmapped_pages[index]));
+      reg_write({unmapped_pages[index], SHIFT}, 32'h11);
+    end
+    for (int partition = 0; partition < 4; partition++) begin
+      reg_expect(part_address(partition, DOPPLER_STEP), '1, 32'h0004_0000 + 32'h111 * partition,
+                 $sformatf("partition %0d DOPPLER_STEP after writes to unlisted pages", partition));
+      reg_expect(part_address(partition, TIMEOUT), '1, 32'd1000 + partition,
+                 $sformatf("partition %0d TIMEOUT", partition));
+      reg_expect(part_address(partition, SHIFT), '1, 32'd20 + partition,
+                 $sformatf("partition %0d SHIFT after writes to unlisted pages", partition));
+    end
+    reg_expect(PWR_FILTER, '1, 32'h3C, "PWR_FILTER after writes to unlisted pages");
 
     // frames for other nodes leave one cycle later, and answers for this node pass, all unchanged
     pass_frame(64'h10_00_0001_1122_3344, 1'b1);
