@@ -964,6 +964,47 @@ module jamuna_vsm_tb;
     reg_expect(part_address(0, TIMEOUT), '1, 32'd310000, "partition TIMEOUT after the core reset");
     reg_expect(part_address(0, STATUS), '1, 32'd0, "partition STATUS after the core reset");
     reg_expect(SCU_STATUS, 32'h7, 32'h4, "gap seen, cancellation stopped after the core reset");
+
+    // In test mode the reset bypasses its synchronizer, so a pulse between two edges resets the core with no
+    // edge inside it. An update accepted at the edge before the pulse must be gone after it.
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #1;
+    accepted_before = accepted_updates;
+    trk_valid = 1'b1;
+    trk_data = update_word(2, 1'b1, 11, 40, epoch_after(40), 24'h400123, 8'h20);
+    do begin
+      @(posedge clk_core);
+    end while (trk_ready !== 1'b1);
+    #1.5;
+    rst_core_n = 1'b0;
+    #1.5;
+    rst_core_n = 1'b1;
+    trk_valid = 1'b0;
+    trk_data = 64'd0;
+    repeat (4) @(posedge clk_core);
+    #1;
+    test_mode = 1'b0;
+    if (accepted_updates != accepted_before + 1) begin
+      miss("update before the test mode reset not accepted");
+    end
+
+    // the ring side answers with an error until it sees the core side up again
+    #2000;
+    wait_power_state(POWER_ON, 20000.0);
+    reg_write(SCU_STATUS, 32'h4);
+    reg_write(TARGET, 32'd11);
+    reg_write(part_address(0, TIMEOUT), 32'd3000);
+    reg_write(part_address(0, CTRL), 32'h1);
+    unexpected_reports = 1'b0;
+    reports.delete();
+    strobe_marking(0);
+    wait_commit();
+    wait_until(mark_time + 25000.0);
+    reg_expect(part_address(0, STATUS), 32'h3F, 32'h10, "partition 0 timed out after the test mode reset");
+    if (reports.size() != 1 || reports[0] !== 32'h1000_0000) begin
+      miss($sformatf("%0d report words after the test mode reset, expected the error word alone", reports.size()));
+    end
   endtask
 
   task automatic run_reset_adc();
