@@ -122,6 +122,7 @@ module jamuna_vsm_tb;
   real         last_core_edge = 0.0;
   real         last_adc_edge = 0.0;
   bit          output_checks = 1'b0;
+  bit          power_cycling = 1'b0;
   bit          unexpected_reports = 1'b1;
   longint      vector_start = 0;
 
@@ -229,14 +230,17 @@ module jamuna_vsm_tb;
         miss($sformatf("unknown value on a core output: trk_ready %b rpt_valid %b rpt_data %h pwr_down_req %b",
                        trk_ready, rpt_valid, rpt_data, pwr_down_req));
       end
-      if (scan_out[19:4] !== 16'd0) begin
+      if (test_mode === 1'b0 && scan_out[19:4] !== 16'd0) begin
         miss($sformatf("partition scan_out %h is not 0 with test_mode low", scan_out[19:4]));
+      end
+      if (!power_cycling && pwr_down_req !== 1'b0) begin
+        miss("pwr_down_req high with no power-down commanded");
       end
     end
 
     if (rst_core_n !== 1'b1) begin
-      if (output_checks && (trk_ready !== 1'b0 || rpt_valid !== 1'b0)) begin
-        miss("trk_ready or rpt_valid high during the core reset");
+      if (output_checks && (trk_ready !== 1'b0 || rpt_valid !== 1'b0 || rpt_data !== 32'd0)) begin
+        miss("trk_ready, rpt_valid or rpt_data not 0 during the core reset");
       end
       ready_after_accept = 1'b0;
       report_held = 1'b0;
@@ -298,8 +302,8 @@ module jamuna_vsm_tb;
     end
 
     if (rst_ring_n !== 1'b1) begin
-      if (output_checks && ring_out_frame !== 1'b0) begin
-        miss("ring_out_frame high during the ring reset");
+      if (output_checks && (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)) begin
+        miss("ring_out_frame or ring_out_data not 0 during the ring reset");
       end
       out_count = 0;
       if (answer_wanted) begin
@@ -1168,6 +1172,7 @@ module jamuna_vsm_tb;
     reg_expect(part_address(1, STATUS), 32'hF, STATE_ARMED, "partition 1 armed before the power-down");
     supply_follow = 1'b0;
     pwr_good = 1'b1;
+    power_cycling = 1'b1;
 
     // power-down, pwr_good falling late
     reg_write(PWR_CMD, 32'h1);
@@ -1289,6 +1294,7 @@ module jamuna_vsm_tb;
     if (reports.size() != 0) miss("report word accepted while rpt_ready was low");
 
     // power-down with rpt_ready held low
+    power_cycling = 1'b1;
     reg_write(PWR_CMD, 32'h1);
     wait_power_state(POWER_OFF, 30000.0);
     ready_mode = READY_HIGH;
