@@ -52,8 +52,12 @@ class Workload:
     seed = 20160
     noise = 1.2
     res_thresh = 24
-    alarm_thresh = 0xB000
+    alarm_thresh = 0x9000
     alarm_ctrl = 0x10
+
+    # About 490 Hz. With PRN 5's carrier it puts 14 carrier phases of Doppler bin 9 within 2^-24 cycle of a
+    # sector boundary, where the 500 Hz default puts none, so that the low phase bits of the replay count.
+    doppler_step_1 = 0x0001F61D
 
     def __init__(self):
         rng = np.random.default_rng(self.seed)
@@ -91,13 +95,17 @@ class Workload:
         spoof_frequency = (frequencies[12] + 2 * (ref.PARTITION_RESET["DOPPLER_STEP"] >> 8)) & 0xFFFFFF
         emitters.append(Emitter(12, 24, positions[12] - 40, spoof_frequency, 5 << 16))
 
+        # spoofer 50 samples late and three of partition 1's Doppler bins down on PRN 5
+        spoof_frequency = (frequencies[5] - 3 * (self.doppler_step_1 >> 8)) & 0xFFFFFF
+        emitters.append(Emitter(5, 28, positions[5] - 50, spoof_frequency, 40 << 16))
+
         self.sample_count = max(s[4] for s in satellites if s[4] is not None) + ref.EPOCH_SAMPLES + 64
         self.smp_i, self.smp_q = adc_samples(emitters, self.sample_count, self.noise, rng)
 
         # partition settings: shift, excl, doppler step, ctrl
         self.partition_settings = [
             (12, 0x108, 0x00020080, 0x8),
-            (14, 0x108, 0x00020080, 0x0),
+            (14, 0x108, self.doppler_step_1, 0x0),
             (16, 0x00A, 0x00020080, 0x0),
             (11, 0x204, 0x00018000, 0x0),
         ]
@@ -154,12 +162,20 @@ class SecondMap:
     # of its second map depends on TAPS, so every candidate is written
     partition = 3
     prn = 32
-    shift = 11
+    shift = 14
     ctrl = 0xC
     candidates = (2, 3, 4)
 
+    # Every channel is tracked far above its true amplitude, rising with the channel number. The loop then
+    # saturates, and the strongest-first order, the reverse of the channel order, decides the residual.
+    amplitudes = [150 + 15 * channel for channel in range(ref.CHANNELS)]
+
     def __init__(self, workload):
         self.workload = workload
+        self.updates = []
+        for word in workload.updates:
+            amplitude = self.amplitudes[(word >> 61) & 7]
+            self.updates.append((word & ~(0xFF << 47)) | (amplitude << 47))
 
     def run_model(self):
         workload = self.workload
@@ -167,11 +183,12 @@ class SecondMap:
         total = 100 + (max(self.candidates) + 1) * ref.EPOCH_SAMPLES
         indices = np.arange(total) % count
         intake = ref.TrackingIntake()
-        for word in workload.updates:
+        for word in self.updates:
             intake.accept(word)
         scu = ref.Cancellation()
         scu.commit(intake)
         residual_i, residual_q, epochs = scu.run(workload.smp_i[indices], workload.smp_q[indices])
+        self.saturated = int(np.sum(np.abs(residual_i) >= 511) + np.sum(np.abs(residual_q) >= 511))
         res_data = ref.requantize(residual_i, residual_q, ref.RES_THRESH_RESET)
         flags, res_prn, res_freq = ref.residual_fields(scu.channels, epochs, self.prn)
         starts = np.flatnonzero(flags)
@@ -227,6 +244,11 @@ def write_cases(workload, folder):
 
 
 def write_second_map(second, folder):
+    with open(os.path.join(folder, "prn32_tracking.hex"), "w") as handle:
+        header(handle)
+        for word in second.updates:
+            handle.write("%016x\n" % word)
+
     with open(os.path.join(folder, "prn32_expect.hex"), "w") as handle:
         header(handle)
         for candidate, first, start, peaks, model, sent, alarm_count in second.results:
@@ -265,6 +287,7 @@ def main():
               % (partition, first, model.peak0, model.peak1, model.map_sum,
                  " ".join("%08x" % word for word in block)))
     print("alarm count %d" % workload.alarm_count)
+    print("second case: saturated residual values %d" % second.saturated)
     for candidate, first, start, peaks, model, sent, alarm_count in second.results:
         print("second map at epoch %d (sample %d): peak0 %08x peak1 %08x sum %08x sent %s alarm count %d"
               % (candidate, start, model.peak0, model.peak1, model.map_sum,

@@ -110,6 +110,7 @@ module jamuna_vsm_tb;
   // case files
   logic [7:0]  samples [0:VECTOR_DEPTH-1];
   logic [63:0] tracking [0:7];
+  logic [63:0] overload_tracking [0:7];
   logic [47:0] register_writes [0:63];
   logic [31:0] expected [0:31];
   logic [31:0] second_map [0:47];
@@ -682,6 +683,7 @@ module jamuna_vsm_tb;
     $readmemh("tests/cases/workload_tracking.hex", tracking);
     $readmemh("tests/cases/workload_registers.hex", register_writes);
     $readmemh("tests/cases/workload_expect.hex", expected);
+    $readmemh("tests/cases/prn32_tracking.hex", overload_tracking);
     $readmemh("tests/cases/prn32_expect.hex", second_map);
     sample_count = expected[25];
     if (sample_count < EPOCH_SAMPLES || sample_count > VECTOR_DEPTH) begin
@@ -1599,10 +1601,10 @@ module jamuna_vsm_tb;
     second_end = (second_map[base + 2] + EPOCH_SAMPLES) * ADC_PERIOD + passes * 1024 * core_period;
 
     reg_write(TARGET, 32'd32 << 24);
-    reg_write(part_address(3, SHIFT), 32'd11);
+    reg_write(part_address(3, SHIFT), 32'd14);
     reg_write(part_address(3, CTRL), 32'hD);
     for (int channel = 0; channel < 8; channel++) begin
-      send_update(tracking[channel]);
+      send_update(overload_tracking[channel]);
     end
     strobe_marking(0);
     wait_commit();
