@@ -23,14 +23,16 @@ sdc = ["constraints/jamuna_vsm.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "vsm_partition"
 lef = "build/vsm_partition/abstract/vsm_partition.lef"
-gds = "build/vsm_partition/final/vsm_partition.gds"
+gds = "build/vsm_partition/final.gds"
 lib = { slow = "build/vsm_partition/abstract/vsm_partition_slow.lib", typical = "build/vsm_partition/abstract/vsm_partition_typ.lib", fast = "build/vsm_partition/abstract/vsm_partition_fast.lib" }
 
 [[timing.port]]

@@ -19,9 +19,11 @@ sdc = ["constraints/vsm_partition.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[timing.port]]
 name = ["res_*", "reg_*", "rpt_*", "idle"]
