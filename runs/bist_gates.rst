@@ -47,6 +47,12 @@ Results
    * - written from the placed databases (scan flops, repair buffers)
      - 7 (28 tests)
      - pass
+   * - synthesized, after the partition's constant low-byte flops of res_freq were removed
+     - 7 (28 tests)
+     - pass
+   * - routed partition (final) with the placed top
+     - 7 (28 tests)
+     - pass
 
 ::
 
@@ -90,5 +96,5 @@ Not checked
 -----------
 
 The SRAM models have no timing, and the simulation has no delays, so the test's timing at the macros' pins is
-left to static timing. The final netlists do not exist yet. BIST through a power cycle and BIST during a map are
-not run here.
+left to static timing. The top is not routed yet. BIST through a power cycle and BIST during a map are not run
+here.

@@ -66,6 +66,26 @@ The netlists were written from the placed databases of both levels in ``build/``
 The four top chains hold 4,981 flops and the partition chains 3,932, every scan flop of each level. The lengths
 differ from those of the floorplan document, which were counted on an earlier synthesis.
 
+The check was run again once the partition's constant low-byte flops of res_freq were gone, on the placed
+databases of both levels and on the routed partition (``--partition build/vsm_partition/final.odb``, fill cells
+included) with the placed top. Both pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition netlist
+     - Partition chains (flops)
+     - Top chains 0 to 3 (flops)
+     - Result
+   * - placed, 3,916 scan flops
+     - 979 each, alone and in all four instances
+     - 2,302, 2,301, 97, 281
+     - pass
+   * - routed (final)
+     - 979 each, alone and in all four instances
+     - 2,302, 2,301, 97, 281
+     - pass
+
 ::
 
    $ SIMULATOR="<simulator> --threads 3" scripts/scan_shift/run
@@ -106,4 +126,4 @@ Not checked
 -----------
 
 The simulation has no delays, so it shows connectivity and order, not shift timing, which the shift mode's
-timing covers. Capture cycles, and chains on the routed and final netlists, are not run yet.
+timing covers. Capture cycles are not run, and the top is not yet routed.
