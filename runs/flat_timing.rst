@@ -10,10 +10,11 @@ slow (slow_1p08V_125C) and fast (fast_1p32V_m40C, SRAMs fast_1p32V_m55C) corners
 path across the boundary each way, from a top register to a partition register (into) and back (out).
 
 The driver ``scripts/flat_timing/run`` takes the two levels with ``--top`` and ``--partition``, a Verilog netlist
-or a database, from which the router writes the netlist. Once the levels are routed, ``--top-spef`` and
-``--partition-spef`` give their extracted parasitics, and the clocks are then propagated. Without them the
-driver estimates each level's parasitics from the placement and keeps the clocks ideal. The timing itself runs in
-the router, three threads, one session for each mode, about 5 s each.
+or a database, from which the router writes the netlist. A routed level's extracted parasitics are given with
+``--top-spef`` or ``--partition-spef``, where ``{corner}`` in the name stands for one file a corner. A level
+without them gets an estimate from its placement. The clocks are propagated only when both levels have their
+SPEF, and ideal otherwise. The timing itself runs in the router, three threads, one session for each mode, about
+5 s each.
 
 The check fails if a netlist, DEF or SPEF is missing, if any session stops, if reading, linking or the
 constraints give a warning or an error, if the flat design has more drivers without parasitics than the levels'
@@ -101,6 +102,69 @@ partition clock gates are held shut, so no path crosses the boundary.
    WORST func slow hold -0.588 u_part0/u_power/bm[0]$_DFFE_PP_/Q u_part0/u_map1/u_macro/A_BM[0]
    FLAT PASS: both levels read flat, 3 modes at 2 corners timed with ideal clocks, estimated parasitics
 
+Routed partition
+----------------
+
+Once the partition was routed and its constant low-byte flops of res_freq removed, the check was run on its
+final database with the extracted SPEF of each corner, and on the top's placed database with the estimate.
+The clocks stay ideal, because the top has no tree yet.
+
+::
+
+   $ scripts/flat_timing/run --partition build/vsm_partition/final.odb \
+       --partition-spef 'build/vsm_partition/eco/vsm_partition_{corner}.spef' --work build/checks/flat_timing/final
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with ideal clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Into partitions, setup / hold (ns)
+     - Out of partitions, setup / hold (ns)
+   * - func
+     - slow
+     - 0.207
+     - 0.196
+     - 1.608 / 1.030
+     - 2.118 / 0.968
+   * - func
+     - fast
+     - 2.092
+     - 0.049
+     - 4.276 / 0.397
+     - 4.438 / 0.355
+   * - monoff
+     - slow
+     - 1.103
+     - 0.196
+     - no path
+     - no path
+   * - monoff
+     - fast
+     - 2.294
+     - 0.049
+     - no path
+     - no path
+   * - shift
+     - slow
+     - 1.446
+     - 0.196
+     - 35.420 / 1.030
+     - 35.667 / 0.968
+   * - shift
+     - fast
+     - 3.903
+     - 0.049
+     - 37.965 / 0.397
+     - 37.987 / 0.355
+
+The worst setup path now runs inside partition 0's power_calc squarer (0.207 ns), and the worst hold paths are
+the top's trk_data inputs (0.196 ns slow, 0.049 ns fast). The reader gives no warning but one: 3,036 of the
+partition's nets carry the name of a cell (LPN-0158, such as u_part0/tie_1_0), which the check lets pass.
+
 Undriven net in the partition
 -----------------------------
 
@@ -109,7 +173,7 @@ database, which feeds the D pins of sample_freq[7:0]. Synthesis ties those bits 
 holds scan_out at 0. Once the synthesis buffers are gone, the floorplan database has one net named scan_out[0]
 with the four scan_out ports, the tie cell and the eight D pins. The scan stage gives each port to its chain's
 last flop and deletes the port's driver, which is that tie cell, so the eight D pins are left floating. The flat
-session reports the four copies (STA-9702). The functional
+session reports the four copies (STA-9702). The partition's RTL no longer has these flops. The functional
 effect shows in the workload simulation of the idle power check.
 
 Failure on bad input
@@ -136,7 +200,7 @@ before any session. All exit 1::
 Not checked
 -----------
 
-No level is routed, so the parasitics are estimates and the clocks ideal. These figures are estimates until each
-level's extracted SPEF is read with propagated clocks. Hold is not repaired at placement. The typical corner and
+The top is not routed, so its parasitics are estimates and every clock is ideal, the partition's tree included.
+These figures are estimates until both levels' extracted SPEF files are read with propagated clocks. Hold is not repaired at placement. The typical corner and
 crosstalk are not timed, and the partitions' own constraints (their port budgets) do not apply in the flat
 session, which times the boundary as it is.

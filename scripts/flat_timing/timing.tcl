@@ -24,9 +24,19 @@ if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
-read_spef $::env(TOP_SPEF)
+# a SPEF name with {corner} in it stands for one file a corner
+proc read_parasitics {file args} {
+  if {[string match *{corner}* $file]} {
+    foreach corner $::corners {
+      read_spef -corner $corner {*}$args [string map [list {{corner}} $corner] $file]
+    }
+  } else {
+    read_spef {*}$args $file
+  }
+}
+read_parasitics $::env(TOP_SPEF)
 foreach instance {u_part0 u_part1 u_part2 u_part3} {
-  read_spef -path $instance $::env(PARTITION_SPEF)
+  read_parasitics $::env(PARTITION_SPEF) -path $instance
 }
 report_parasitic_annotation
 
