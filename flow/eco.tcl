@@ -61,7 +61,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [misses] setup hold slews caps
   puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
     $round $setup $hold $slews $caps]
-  if {$setup >= $setup_margin && $hold >= $hold_margin / 2 && $slews == 0 && $caps == 0} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0} {
     break
   }
   set before [net_signatures]

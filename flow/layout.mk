@@ -126,12 +126,12 @@ build/$(1)/finish/inputs.md5: build/$(1)/route/$(1).odb layout-force
 build/$(1)/finish/$(1).odb: build/$(1)/finish/inputs.md5
 	$$(call layout_run,$(1),finish,flow/finish.tcl,$(3))
 
-# ECO_PARASITICS may name a folder of sign-off's SPEF files, one a corner
+# ECO_PARASITICS_LEVEL may name a folder of sign-off's SPEF files of that level's final layout, one a corner
 build/$(1)/eco/inputs.md5: build/$(1)/finish/$(1).odb layout-force
-	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/eco.tcl $$(wildcard $$(ECO_PARASITICS)/*.spef))
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/eco.tcl $$(wildcard $$(ECO_PARASITICS_$(1))/*.spef))
 
 build/$(1)/final.odb: build/$(1)/eco/inputs.md5
-	$$(call layout_run,$(1),eco,flow/eco.tcl,$(3),ECO_PARASITICS=$$(ECO_PARASITICS))
+	$$(call layout_run,$(1),eco,flow/eco.tcl,$(3),ECO_PARASITICS=$$(ECO_PARASITICS_$(1)))
 
 build/$(1)/final.def: build/$(1)/final.odb ;
 endef

@@ -77,7 +77,7 @@ set cap_margin 20
 set hold_margin 0.1
 
 # global route
-set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
