@@ -446,27 +446,27 @@ at both corners. Hold is repaired to 0.1 ns at the fast corner, as the SRAM inpu
      - Clock
      - Sinks
      - Latency at the slow corner (ns)
-     - Skew of the tree (ns)
+     - Skew (ns)
    * - partition
      - clk_core
      - 3,928
      - 1.60 to 1.75
-     - 0.15
+     - 0.15, 0.18 at sign-off
    * - top
      - clk_core
      - 4,607
-     - 0.74 to 2.55
-     - 0.13 at the registers
+     - 0.73 to 2.50
+     - 0.31 at sign-off
    * - top
      - clk_adc
      - 97
-     - 0.46 to 0.48
-     - 0.02
+     - 0.42
+     - 0.01
    * - top
      - clk_ring
      - 281
-     - 0.79 to 0.81
-     - 0.01
+     - 0.74 to 0.76
+     - 0.02
 
 The top's clk_core tree counts each partition's own tree at the partition's clock pin, from the clock tree path in
 the partition's timing views, and reaches those pins about 1.7 ns before its own registers. part_port's boundary
@@ -476,8 +476,9 @@ Routing
 -------
 
 Signals route on Metal1 to Metal5 at both levels; the partition's grid holds TopMetal1 and the top adds TopMetal2.
-The global route reduces the capacity of Metal2 and Metal3 by 30% and of Metal4 and Metal5 by 15%, and is judged on
-its overflow before any repair. Repair on the global routes follows at both corners, then antenna repair with
+The global route reduces the capacity of Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which
+leaves the lower layers to the router's pin access and puts long wires higher, and is judged on its overflow before
+any repair. Repair on the global routes follows at both corners, then antenna repair with
 sg13g2_antennanp diodes and 10% margin on the ratios. At the top, a diode is placed beside each partition input and
 beside each gate that a partition output drives before the global route, because the partitions' LEF abstract gives
 the router no view of the wire inside them.
@@ -499,7 +500,7 @@ Partition abstract
 The top reads each partition as a LEF abstract of the final partition and as one Liberty view a corner (slow,
 typical, fast). Each view is written in a session of its own with only that corner's libraries loaded, from the
 functional constraints without their input driving cells, on the partition's own tree and its extracted wires. The
-slow view gives a clock tree path of 1.65 to 2.14 ns, by the edge at the clock pin.
+slow view gives a clock tree path of 1.64 to 2.13 ns, by the edge at the clock pin.
 
 Layout results
 --------------
@@ -523,49 +524,52 @@ Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C, on extracted wires from
      - 
    * - partition
      - global route
-     - 0.181
+     - 0.332
      - 0.100
-     - 549
+     - 1,609
      - 
    * - partition
      - detailed route
-     - 0.050
-     - 0.076
+     - 0.204
+     - 0.057
      - 
      - 0
    * - partition
      - ECO
-     - 0.061
+     - 0.210
      - 0.140
      - 
      - 0
    * - top
      - clock tree
-     - 0.537
-     - 0.102
+     - 0.692
+     - 0.101
      - 
      - 
    * - top
      - global route
-     - 0.655
-     - 0.099
-     - 15
+     - 0.602
+     - 0.101
+     - 220
      - 
    * - top
      - detailed route
-     - 0.424
-     - 0.109
+     - 0.320
+     - 0.080
      - 
      - 0
    * - top
-     - ECO
-     - 0.424
-     - 0.109
+     - ECO, on sign-off's parasitics
+     - 0.290
+     - 0.134
      - 
      - 0
 
-The partition's global route still overflows on 549 gcell edges, most of them in the corridor beside u_epoch0 and
-u_epoch1 and at the east end of channels A and C, but the detailed route closes.
+The partition's global route overflows on 1,609 gcell edges of the reduced capacity, most of them in the corridor
+beside u_epoch0 and u_epoch1 and at the east end of channels A and C, but the detailed route closes. Sign-off's
+timing reads the final partition at 0.243 ns of setup and 0.126 ns of hold slack, and the final top at 0.082 ns and
+0.131 ns. At the top it reads setup up to 0.2 ns worse than the flow's own extraction, so the top's ECO stage is run
+on sign-off's parasitics of the routed top (ECO_PARASITICS_jamuna_vsm names their folder).
 
 Pictures
 --------
@@ -643,7 +647,7 @@ These targets are not met:
 * The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
 * The four epoch segments of the corridor carry 62% to 76% of their tracks at placement, against 60%, and 61% to
-  70% after refinement. The partition routes, with 549 gcell edges over capacity at global route.
+  70% after refinement. The partition routes, with 1,609 gcell edges over the reduced capacity at global route.
 * The top's utilization at placement is 67.3%, from its own netlist, against 62%.
 
 Static IR drop, DRC and LVS of the merged GDS were not run with the layout.

@@ -271,6 +271,36 @@ it counts that area over the placement rows.
      - 0
      - 503,924 (72.0%)
      - top on the routed views
+   * - 26
+     - partition, run 23 with adjustments of 0.65, 0.5 and 0.15
+     - ECO
+     - 0.210
+     - 0.000
+     - 0.140
+     - 1,609
+     - 0
+     - 490,269 (63.8%)
+     - partition routing
+   * - 27
+     - top, views of run 26
+     - ECO
+     - 0.320
+     - 0.000
+     - 0.080
+     - 220
+     - 0
+     - 504,541 (72.0%)
+     - top on the routed views
+   * - 28
+     - top, run 27 with the ECO on sign-off's parasitics
+     - ECO
+     - 0.290
+     - 0.000
+     - 0.134
+     - 220
+     - 0
+     - 512,183 (73.1%)
+     - top on the routed views
 
 Records:
 
@@ -280,12 +310,12 @@ Records:
 * Partition placement and the east corridor (runs 8 and 10)
 * Floorplan check on a bad input (runs 10 and 11)
 * Partition datapath along the SRAM stack (runs 12 and 13)
-* Partition routing (runs 14 to 23), with the route check on a bad input
-* Top on the partition's routed views (runs 24 and 25)
+* Partition routing (runs 14 to 23 and 26), with the route check on a bad input
+* Top on the partition's routed views (runs 24, 25, 27 and 28)
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
-0, 0, 3 and 3 s. From placement to the final database, runs 23 and 25 took these times in seconds:
+0, 0, 3 and 3 s. From placement to the final database, runs 26 and 27 took these times in seconds:
 
 .. list-table::
    :header-rows: 1
@@ -300,17 +330,17 @@ partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four vi
      - GDS
    * - partition
      - 1
-     - 9
-     - 16
-     - 29
-     - 4
-     - 12
+     - 6
+     - 6
+     - 17
+     - 3
+     - 7
      - 3
    * - top
      - 1
      - 6
-     - 4
-     - 9
      - 3
+     - 7
+     - 2
      - 3
      - 4

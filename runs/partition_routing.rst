@@ -56,10 +56,11 @@ Fix
   pairs that placement repair had put in front of it, copies every gate that feeds several SRAMs from shared inputs
   once for each SRAM, rebuilds the tie nets with one tie cell for at most eight loads, and reorders the scan chains
   on the new places.
-* Signals may use Metal1, and the global route uses adjustments of 0.3, 0.3, 0.15 and 0.15 on Metal2 to Metal5.
+* Signals may use Metal1. Runs 17 to 25 reduced the global route's capacity by 0.3, 0.3, 0.15 and 0.15 on Metal2
+  to Metal5; run 26 went back to 0.65, 0.5, 0.15 and 0.15.
 
-Each step was judged at global route. Runs 15 to 20 used the synthesis of run 13, runs 21 to 23 the synthesis with
-the 24-bit frequency carried without constant flops.
+Each step was judged at global route. Runs 15 to 20 used the synthesis of run 13, runs 21 to 23 and 26 the synthesis
+with the 24-bit frequency carried without constant flops.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,10 @@ the 24-bit frequency carried without constant flops.
      - and a buffer at every port, repair with 20% of the capacitance limit in hand
      - 549
      - 0.181
+   * - 26
+     - as 23, with adjustments of 0.65, 0.5, 0.15 and 0.15
+     - 1,609
+     - 0.332
 
 Keeping the corridor free of cells (run 19) was worse: the repair buffers that had split long nets there moved to
 both ends, and their nets then crossed whole. Widening channels A and C without trimming the regions gave 1,179.
@@ -122,7 +127,10 @@ Results
 -------
 
 Run 23 routed with no violation in 29 s. The ECO stage, in two rounds of repair on extracted wires, left no slew or
-capacitance miss but the SRAM outputs'.
+capacitance miss but the SRAM outputs'. Run 26 counts its overflow against the smaller capacity of the stronger
+adjustments, but the global route leaves Metal2 and Metal3 to the router's pin access and puts the long wires
+higher: the router closed in 17 s and setup after the route was 0.204 ns instead of 0.050 ns. Run 26 is kept, and
+the table gives its stages.
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +146,17 @@ capacitance miss but the SRAM outputs'.
      - 
      - 
    * - global route
-     - 0.181
+     - 0.332
      - 0.100
-     - 549
+     - 1,609
      - 
    * - detailed route
-     - 0.050
-     - 0.076
+     - 0.204
+     - 0.057
      - 
      - 0
    * - ECO
-     - 0.061
+     - 0.210
      - 0.140
      - 
      - 0
@@ -156,8 +164,9 @@ capacitance miss but the SRAM outputs'.
 Sign-off's placement, macros, grid, routing, antenna, parasitics, corners, slack and clocks checks passed on run 23
 before the ECO ran in rounds, with 0.094 ns of setup and 0.135 ns of hold slack. Its electrical check then found one
 repair buffer at 310.7 fF against 300, whose routed load the repair had underestimated; the ECO's second round
-removed it. On the final partition all ten of these checks passed, electrical included, with 0.096 ns of setup and
-0.135 ns of hold slack.
+removed it. On the ECO's result of run 23 all ten of these checks passed, electrical included, with 0.096 ns of
+setup and 0.135 ns of hold slack. Given sign-off's parasitics of that partition, the ECO stage read the same 0.095 ns
+and 0.135 ns and changed nothing; its own extraction had read setup 35 ps worse.
 
 Route check on a bad input
 --------------------------
@@ -174,7 +183,7 @@ Open
 ----
 
 * The corridor beside u_epoch0 and u_epoch1 still carries 74% and 76% of its tracks at placement, against 60%. It
-  routes, with 549 overflowing gcell edges at global route.
+  routes, with 1,609 overflowing gcell edges at global route under the stronger adjustments.
 * The write-mask decoder is shared by the four epoch SRAMs in the RTL; the refinement copies its last gates, but
   decoding inside each SRAM's wrapper would remove these crossings at the source.
 * DRC and LVS of the partition's GDS were not run here.
