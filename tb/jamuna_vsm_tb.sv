@@ -971,6 +971,15 @@ module jamuna_vsm_tb;
     reg_expect(part_address(0, STATUS), '1, 32'd0, "partition STATUS after the core reset");
     reg_expect(SCU_STATUS, 32'h7, 32'h4, "gap seen, cancellation stopped after the core reset");
 
+    // test mode alone resets nothing, in the top or in a partition
+    reg_write(part_address(0, DOPPLER_STEP), 32'h1357_9BDF);
+    test_mode = 1'b1;
+    repeat (20) @(posedge clk_core);
+    #1;
+    test_mode = 1'b0;
+    reg_expect(part_address(0, DOPPLER_STEP), '1, 32'h1357_9BDF, "partition register after test mode");
+    reg_expect(RES_THRESH, '1, 32'd32, "RES_THRESH after test mode");
+
     // In test mode the reset bypasses its synchronizer, so a pulse between two edges resets the core with no
     // edge inside it. An update accepted at the edge before the pulse must be gone after it.
     test_mode = 1'b1;
@@ -988,12 +997,16 @@ module jamuna_vsm_tb;
     rst_core_n = 1'b1;
     trk_valid = 1'b0;
     trk_data = 64'd0;
-    repeat (4) @(posedge clk_core);
-    #1;
+
+    // Test mode stays on until power sequencing has released the partition resets again, so that only the
+    // pulse through the block's pin can have reset the partitions.
+    #5000;
     test_mode = 1'b0;
     if (accepted_updates != accepted_before + 1) begin
       miss("update before the test mode reset not accepted");
     end
+    reg_expect(PWR_STATUS, 32'h7, POWER_ON, "power sequencing back on before test mode ends");
+    reg_expect(part_address(0, DOPPLER_STEP), '1, 32'h0002_0080, "partition register after the test mode reset");
 
     // the ring side answers with an error until it sees the core side up again
     #2000;
