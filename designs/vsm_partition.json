@@ -41,7 +41,7 @@
       "+test=backpressure",
       "+test=bist +sram_fault_ns=300000 +sram64_coupling=c949 +sram48_stuck=c5",
       "+test=ring",
-      "+test=idle_access",
+      "+test=restart",
       "+test=prn32"
     ]
   },

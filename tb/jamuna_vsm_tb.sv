@@ -114,6 +114,9 @@ module jamuna_vsm_tb;
   logic [47:0] register_writes [0:63];
   logic [31:0] expected [0:31];
   logic [31:0] second_map [0:47];
+  logic [63:0] strong_tracking [0:0];
+  logic [47:0] strong_writes [0:7];
+  logic [31:0] strong_expected [0:4];
   int          sample_count = 1;
 
   // monitor state
@@ -685,6 +688,12 @@ module jamuna_vsm_tb;
     $readmemh("tests/cases/workload_expect.hex", expected);
     $readmemh("tests/cases/prn32_tracking.hex", overload_tracking);
     $readmemh("tests/cases/prn32_expect.hex", second_map);
+    for (int index = 0; index < 8; index++) begin
+      strong_writes[index] = '1;
+    end
+    $readmemh("tests/cases/strong_tracking.hex", strong_tracking);
+    $readmemh("tests/cases/strong_registers.hex", strong_writes);
+    $readmemh("tests/cases/strong_expect.hex", strong_expected);
     sample_count = expected[25];
     if (sample_count < EPOCH_SAMPLES || sample_count > VECTOR_DEPTH) begin
       miss($sformatf("sample count %0d in the expected results", sample_count));
@@ -1660,12 +1669,29 @@ module jamuna_vsm_tb;
     reg_expect(ALARM_COUNT, '1, second_map[base + 14], "ALARM_COUNT");
   endtask
 
-  task automatic run_idle_access();
+  // Partitions restarted after they went idle: after epoch time-outs, and after an abort early in a replay,
+  // whose read sequence must not run on into the next capture. The map after the restart takes a clean
+  // signal whose correlation sums exceed 2^16.
+  task automatic run_restart();
     logic [31:0] value;
+    logic [31:0] map_cycles;
+    int taps;
+    int passes;
+    real capture_end;
 
-    watchdog_ns = 300000.0;
+    watchdog_ns = 6000000.0;
     unexpected_reports = 1'b0;
+    $readmemh("tests/cases/strong_samples.hex", samples);
+    sample_count = strong_expected[4];
+    if (sample_count < EPOCH_SAMPLES || sample_count > VECTOR_DEPTH) begin
+      miss($sformatf("sample count %0d in the strong case", sample_count));
+      sample_count = 1;
+    end
     bring_up();
+    read_taps(taps);
+    passes = 1536 / taps;
+
+    // time-outs, then register access and a start
     #10000;
     for (int partition = 0; partition < 4; partition++) begin
       reg_write(part_address(partition, DOPPLER_STEP), 32'h0003_0000 + partition);
@@ -1686,6 +1712,47 @@ module jamuna_vsm_tb;
       reg_write(part_address(partition, CTRL), 32'h2);
     end
     if (reports.size() != 4) miss($sformatf("%0d report words, expected 4", reports.size()));
+
+    // strong signal on partition 0; partition 3, armed with no satellite, keeps the cancellation running
+    for (int index = 0; index < 8 && strong_writes[index] !== '1; index++) begin
+      reg_write(strong_writes[index][47:32], strong_writes[index][31:0]);
+    end
+    reg_write(part_address(0, TIMEOUT), 32'd310000);
+    reg_write(part_address(3, TIMEOUT), 32'hF_FFFF);
+    reg_write(part_address(3, CTRL), 32'h1);
+    reg_write(part_address(0, CTRL), 32'h1);
+    send_update(strong_tracking[0]);
+    strobe_marking(0);
+    wait_commit();
+
+    // abort a few passes into the replay, and start again at once
+    capture_end = mark_time + (strong_expected[0] + EPOCH_SAMPLES) * ADC_PERIOD;
+    wait_until(capture_end + 1000.0);
+    reg_expect(part_address(0, STATUS), 32'hF, STATE_REPLAY, "partition 0 replaying its first capture");
+    reg_write(part_address(0, CTRL), 32'h2);
+    reg_expect(part_address(0, STATUS), 32'h7F, 32'h0, "partition 0 idle, map invalid after the abort in replay");
+    reg_write(part_address(0, CTRL), 32'h1);
+    reg_expect(part_address(0, STATUS), 32'hF, STATE_ARMED, "partition 0 armed again");
+
+    // the map of the epoch two after the first
+    wait_until(capture_end + 2 * EPOCH_SAMPLES * ADC_PERIOD + passes * 1024 * core_period + 20000.0);
+    wait_partition_idle(0, 50000.0, value);
+    if (value !== 32'h0001_0040) begin
+      miss($sformatf("partition 0 STATUS %h after the map that followed the abort, expected 00010040", value));
+    end
+    reg_expect(part_address(0, PEAK0), '1, strong_expected[1], "strong map PEAK0");
+    reg_expect(part_address(0, PEAK1), '1, strong_expected[2], "strong map PEAK1");
+    reg_expect(part_address(0, MAP_SUM), '1, strong_expected[3], "strong map MAP_SUM");
+    reg_read(part_address(0, MAP_CYCLES), map_cycles);
+    if (map_cycles < passes * 1024 - 1 || map_cycles > passes * 1030) begin
+      miss($sformatf("partition 0 MAP_CYCLES %0d for %0d passes", map_cycles, passes));
+    end
+    reg_write(part_address(3, CTRL), 32'h2);
+    reg_expect(part_address(3, STATUS), 32'h3F, 32'h0, "partition 3 idle after its abort");
+    #3000;
+    if (reports.size() != 4) begin
+      miss($sformatf("%0d report words, expected the 4 error words alone (persistence 2)", reports.size()));
+    end
   endtask
 
   initial begin
@@ -1704,7 +1771,7 @@ module jamuna_vsm_tb;
       "backpressure": run_backpressure();
       "bist": run_bist();
       "ring": run_ring();
-      "idle_access": run_idle_access();
+      "restart": run_restart();
       "prn32": run_prn32();
       default: miss($sformatf("unknown run %s", test_name));
     endcase
