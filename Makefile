@@ -1,6 +1,6 @@
 .DELETE_ON_ERROR:
 .PHONY: synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
-        early-partition early-top function-partition function-top ci ci-floorplan FORCE
+        early-partition early-top function-partition function-top ci ci-floorplan ci-route FORCE
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -83,8 +83,8 @@ build/jamuna_vsm/equiv/passed: build/jamuna_vsm/synth/synth.v
 
 # equivalence of the layout's netlist with the rtl: scan chains are stitched there, so scan_en is held low and
 # scan_out, which the rtl ties to 0, is taken off both designs
-PARTITION_LAYOUT_DATABASE ?= build/vsm_partition/place/vsm_partition.odb
-TOP_LAYOUT_DATABASE ?= build/jamuna_vsm/place/jamuna_vsm.odb
+PARTITION_LAYOUT_DATABASE ?= build/vsm_partition/final.odb
+TOP_LAYOUT_DATABASE ?= build/jamuna_vsm/final.odb
 
 equiv-layout-partition: build/vsm_partition/equiv_layout/passed
 
@@ -133,5 +133,10 @@ ci-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place
 	python3 scripts/listed_misses.py floorplan build/vsm_partition/place/check_floorplan.txt \
 	    build/jamuna_vsm/place/check_floorplan.txt
 
-ci: function-partition function-top early-partition early-top ci-floorplan \
+# router violations and slack after detailed routing, with misses that signoff/pending lists allowed
+ci-route:
+	-$(MAKE) --no-print-directory route-partition route-top
+	python3 scripts/listed_misses.py route build/vsm_partition/route/check.txt build/jamuna_vsm/route/check.txt
+
+ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top

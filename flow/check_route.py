@@ -48,4 +48,5 @@ for kind, (value, corner) in slacks.items():
 for good, text in lines:
     print(("pass " if good else "MISS ") + text)
     misses += not good
+print(f"check_route {level}: {misses} misses")
 sys.exit(1 if misses else 0)
