@@ -1,0 +1,161 @@
+Idle power against full load
+============================
+
+The block's idle standard-cell power, with VDD_MON on and nothing scheduled, must be at most 15% of its
+standard-cell power at full load. The idle power check measures both on the layout's netlists with the
+testbench's own workload run, which marks the two windows: the sweep, in which all four partitions replay
+and correlate together, and a 20 us idle window after the last report, in which every partition is idle.
+
+Method
+------
+
+The driver ``scripts/idle_power/run`` takes the databases of both levels (``--top``, ``--partition``) and the
+extracted SPEF of a routed level (``--top-spef``, ``--partition-spef``). It copies the databases, their DEF
+files, the testbench and its cases at the start, because a run takes half an hour and the layout and the
+testbench can change meanwhile. It then does the following:
+
+#. Writes each level's netlist from its database copy with the router.
+#. Runs ``tb/jamuna_vsm_tb.sv`` with ``+test=workload`` on these netlists in four states, with the kit's cell and
+   SRAM models in place (FUNCTIONAL defined, specify blocks off), and reads the windows from the run's
+   FIGURE lines. The testbench has no timescale of its own, so the design's 1ns/1ps is set ahead of it.
+#. Runs the same twice more, once for each window. The simulator writes a SAIF file from the start of the window
+   and the run stops at its end. The file must cover the window to within 1 ns.
+#. Takes from each SAIF file the nets of the top and of each partition instance (``activity.py``), with
+   their transition density and duty.
+#. Computes power in the router, one session for the top and one for each partition instance with that
+   instance's activity. Each session reads the level's database, the typical Liberty (typ_1p20V_25C) of the
+   cells and SRAMs, the functional constraints and the parasitics, and sets the activity of every net on its
+   pins. A session in which less than 99% of the nets get an activity fails.
+#. Adds Sequential, Combinational and Clock of report_power over the top and the four partitions for each
+   window, and fails if idle is above 15% of the sweep. The SRAMs' power (Macro in the partition) is printed
+   apart and not counted. The partition instances in the top's session have no power in their views, and each
+   partition's cells are counted once, in its own session.
+
+The router's read_saif matches no net whose name holds a '/', which every flattened name does: it annotated 159
+of the partition's 102,480 pins, the ports. The activity is therefore set net by net with set_power_activity.
+On a 5 us window of the BIST run this gave the same power for partition 0 as the router's read_vcd on a dump of
+the same window (sequential 13.5 mW, combinational 0.57 mW, clock 2.53 mW, SRAMs 43.2 mW in both). A routed
+level's parasitics come from its own SPEF. A placed level's are estimated in OpenROAD from its DEF, since the
+router's estimate leaves some nets without wires (see the flat timing run record).
+
+The simulator command and its options for a SAIF file of a window are taken from SIMULATOR and
+SIMULATOR_ACTIVITY, else from the tools include, which has neither yet. They were given in the environment,
+with three threads. The place-and-route command comes from the tools include.
+
+Results
+-------
+
+Top from its placed database (no clock tree yet, estimated parasitics), partition from its final routed database
+with its extracted SPEF (nominal). The windows are those of the run on these netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From (ns)
+     - To (ns)
+     - Top cells (mW)
+     - Partition cells, four (mW)
+     - Standard cells (mW)
+     - SRAMs, apart (mW)
+   * - sweep (full load)
+     - 1,076,530
+     - 2,283,785
+     - 18.199
+     - 165.714
+     - 183.913
+     - 9.178
+   * - idle
+     - 2,378,730
+     - 2,398,730
+     - 9.575
+     - 4.678
+     - 14.253
+     - 0.004
+
+Idle standard-cell power is 7.8% of full load, under the limit of 15%::
+
+   $ SIMULATOR="<simulator> --threads 3" SIMULATOR_ACTIVITY="<options>" scripts/idle_power/run \
+       --partition build/vsm_partition/final.odb --partition-spef build/vsm_partition/eco/vsm_partition.spef \
+       --work build/checks/idle_power/final
+   window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
+   sweep      1076530   2283785   18.199   165.714   183.913    9.178
+   idle       2378730   2398730    9.575     4.678    14.253    0.004
+   POWER PASS: idle standard-cell power 14.253 mW is 7.8% of full load 183.913 mW (limit 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Level
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+   * - sweep
+     - top
+     - 13.215
+     - 0.806
+     - 4.178
+   * - sweep
+     - each partition
+     - 21.14 to 21.18
+     - 8.14 to 8.25
+     - 12.088
+   * - idle
+     - top
+     - 7.183
+     - 0.062
+     - 2.331
+   * - idle
+     - each partition
+     - 0.461 to 0.462
+     - 0.003
+     - 0.705
+
+In the idle window each partition's root clock gate is shut, and what is left is its ungated wake stage and
+its clock tree up to the gate. Two thirds of the idle power is the top's, and 85% of that (8.1 mW) lies in the
+four part_port units, whose own root gate stays open while the clamps are open: about 2 mW each, of which
+0.55 mW is the gate's output net and most of the rest the report stages and buffer. The register decode,
+ring_bridge, pwr_ctrl and smp_cdc take 1.4 mW together. 1.0% of the partitions' net time and 3.7%
+of the top's were unknown during the sweep, and none in the idle window.
+
+The workload run on the netlists ends with BENCH FAIL, 223 misses, all of one kind: an unknown core output in each
+of the first 223 core cycles after reset. The bench checks every bit of scan_out there, and scan_out[3:0] of the
+scan-stitched top come from the last flop of each top chain, which holds its start value until its functional
+input reaches it. Every map, report word and register value of the run matches.
+
+Earlier runs
+------------
+
+* The first run compiled the testbench under the kit models' 1ns/10ps, which rounds the core period and gives
+  other windows. The driver now sets 1ns/1ps ahead of the testbench.
+* A SAIF file covered 177 ps less than its window, which the first driver took as a failure. The driver now
+  allows up to 1 ns.
+* On the placed partition from before the removal of the constant low-byte flops of res_freq, the eight flops
+  whose D pins have no driver (see the flat timing run record) made about half of the partitions' net time
+  unknown during the sweep (48.9% to 52.1%), so that run gave no usable full-load figure.
+
+Failure on bad input
+--------------------
+
+A copy of the final partition database has the enable (GATE) of the root clock gate u_root_gate/u_cell tied to
+a new tie-high cell, so the partition's clock tree never stops. The idle power of the partitions rises from
+4.7 to 101.1 mW and the check fails::
+
+   $ scripts/idle_power/run --partition build/checks/idle_power/broken/vsm_partition.odb \
+       --partition-spef build/vsm_partition/eco/vsm_partition.spef --work build/checks/idle_power/broken/run
+   window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
+   sweep      1076530   2283785   18.190   164.087   182.277    9.178
+   idle       2378730   2398730    9.558   101.093   110.651    0.004
+   POWER FAIL: idle standard-cell power 110.651 mW is 60.7% of full load 182.277 mW (limit 15%)
+
+It exits 1, as it does for a missing command, database, DEF or SPEF, a workload run without its windows, an
+activity file that misses its window, and a power session that stops or gives activity to less than 99% of the
+nets.
+
+Not checked
+-----------
+
+The top has no clock tree yet, so neither window holds the top's tree, which will mostly run in the idle window
+too. The ratio must be measured again on the routed top. Glitches are not counted, the SRAMs' power is apart,
+and leakage is at the typical corner.
