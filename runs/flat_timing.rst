@@ -17,8 +17,10 @@ SPEF, and ideal otherwise. The timing itself runs in the router, three threads, 
 5 s each.
 
 The check fails if a netlist, DEF or SPEF is missing, if any session stops, if reading, linking or the
-constraints give a warning or an error, if the flat design has more drivers without parasitics than the levels'
-own files, or if a corner times no path. It does not fail on slack, which is reported.
+constraints give a warning or an error, if more drivers with loads lack parasitics in the flat design than in
+the levels' estimates (none where a level has its SPEF), or if a corner times no path. It does not fail on
+slack, which is reported. With propagated clocks the constraints are read with the trees counted as built, so
+that the port budgets count from the mean clock arrival at the port registers, as in the layout flow.
 
 Placement estimate
 ------------------
@@ -165,6 +167,76 @@ The worst setup path now runs inside partition 0's power_calc squarer (0.207 ns)
 the top's trk_data inputs (0.196 ns slow, 0.049 ns fast). The reader gives no warning but one: 3,036 of the
 partition's nets carry the name of a cell (LPN-0158, such as u_part0/tie_1_0), which the check lets pass.
 
+Final databases
+---------------
+
+Both levels' final databases, with the extracted SPEF of each corner and propagated clocks::
+
+   $ scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --top-spef 'build/jamuna_vsm/eco/jamuna_vsm_{corner}.spef' \
+       --partition-spef 'build/vsm_partition/eco/vsm_partition_{corner}.spef' --work build/checks/flat_timing/final_both
+   WORST func slow setup 0.210 u_part3/u_rst_sync/held$_DFF_PN0_/Q u_part3/u_mbist/u_group_a/fail[0]$_DFFE_PN0P_/RESET_B
+   BOUNDARY func slow setup into 0.289 u_pwr_ctrl/clamp_open$_DFFE_PN0P_/Q u_part0/u_ctrl/addr_q[2]$_DFFE_PP_/D
+   WORST shift fast hold 0.123 u_part2/g_tap[0].u_tap/acc_q[16]$_DFFE_PP_/Q scan_out[15]
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with propagated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Into partitions, setup / hold (ns)
+     - Out of partitions, setup / hold (ns)
+   * - func
+     - slow
+     - 0.210
+     - 0.293
+     - 0.289 / 1.104
+     - 0.925 / 0.980
+   * - func
+     - fast
+     - 1.989
+     - 0.134
+     - 4.152 / 0.421
+     - 4.254 / 0.361
+   * - monoff
+     - slow
+     - 0.427
+     - 0.293
+     - no path
+     - no path
+   * - monoff
+     - fast
+     - 1.989
+     - 0.134
+     - no path
+     - no path
+   * - shift
+     - slow
+     - 1.485
+     - 0.293
+     - 34.566 / 1.104
+     - 34.474 / 0.980
+   * - shift
+     - fast
+     - 4.255
+     - 0.123
+     - 37.895 / 0.421
+     - 37.803 / 0.361
+
+Every mode meets setup and hold at both corners, with no negative slack anywhere. The closest path across the
+boundary runs from pwr_ctrl's clamp_open through part_port's input gating into partition 0's register address
+stage, 0.289 ns at the slow corner. The worst setup path of the block is the release of partition 3's reset into
+a memory test register (0.210 ns), and the worst hold path a partition scan_out in shift mode (0.123 ns).
+
+The first run on the final databases failed twice over, and both were faults of the check. It read the
+constraints before the trees counted as built, so the port budgets counted from an ideal clock while the clocks
+propagated (rpt_valid -0.731 ns setup, rpt_ready -2.038 ns hold at the slow corner). It also counted 12 drivers
+without parasitics: the clamps of rpt_data[31:29] in each part_port, whose outputs have no load and so no wire.
+The check now sets the tree as built before it reads the constraints, and counts only drivers with loads.
+
 Undriven net in the partition
 -----------------------------
 
@@ -200,7 +272,6 @@ before any session. All exit 1::
 Not checked
 -----------
 
-The top is not routed, so its parasitics are estimates and every clock is ideal, the partition's tree included.
-These figures are estimates until both levels' extracted SPEF files are read with propagated clocks. Hold is not repaired at placement. The typical corner and
-crosstalk are not timed, and the partitions' own constraints (their port budgets) do not apply in the flat
-session, which times the boundary as it is.
+The runs at placement use estimated parasitics and ideal clocks, and hold is not repaired there. The typical
+corner and crosstalk are not timed, and the partitions' own constraints (their port budgets) do not apply in
+the flat session, which times the boundary as it is.

@@ -19,6 +19,8 @@ foreach corner $corners {
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier jamuna_vsm
+# with the trees built, the port budgets count from the mean clock arrival at the port registers
+set ::clock_tree_built $::env(PROPAGATED)
 read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
@@ -38,7 +40,29 @@ read_parasitics $::env(TOP_SPEF)
 foreach instance {u_part0 u_part1 u_part2 u_part3} {
   read_parasitics $::env(PARTITION_SPEF) -path $instance
 }
-report_parasitic_annotation
+
+# drivers without parasitics, apart from those whose net has no load
+set listing $::env(REPORTS)/$::env(MODE)_unannotated.txt
+report_parasitic_annotation -report_unannotated > $listing
+set channel [open $listing]
+set unannotated 0
+foreach line [split [read $channel] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    incr unannotated
+  }
+}
+close $channel
+puts "timing: $unannotated drivers with loads and without parasitics"
 
 # registers of each level
 set top_registers {}
