@@ -29,8 +29,8 @@ The driver ``scripts/bist_gates/run`` defaults to the synthesized netlists of bo
 ``--top`` and ``--partition`` (a Verilog netlist or a database). Each netlist is read into a library of its own,
 with the kit's cell and SRAM models in place, FUNCTIONAL defined and specify blocks off. The SRAMs are the kit's
 behavioural models. The driver fails unless the simulation exits 0 and prints its pass line. The simulator
-command is taken from SIMULATOR, else from the tools include, which has none yet. It was given in the
-environment with three threads. A run simulates 297 us in about 7 s.
+command is taken from SIMULATOR, else from the tools include. The first runs gave it in the environment with
+three threads, before the tools include had one. A run simulates 297 us in about 7 s.
 
 Results
 -------
@@ -53,6 +53,15 @@ Results
    * - routed partition (final) with the placed top
      - 7 (28 tests)
      - pass
+   * - final netlists of both levels
+     - 7 (28 tests)
+     - pass
+
+The run on the final netlists takes the simulator command from the tools include::
+
+   $ scripts/bist_gates/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --work build/checks/bist_gates/final_both
+   BIST PASS 7 rounds on 4 partitions, 296700 ns
 
 ::
 
@@ -96,5 +105,4 @@ Not checked
 -----------
 
 The SRAM models have no timing, and the simulation has no delays, so the test's timing at the macros' pins is
-left to static timing. The top is not routed yet. BIST through a power cycle and BIST during a map are not run
-here.
+left to static timing. BIST through a power cycle and BIST during a map are not run here.

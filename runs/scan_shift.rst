@@ -21,8 +21,8 @@ the four partitions' netlists in place:
 * fails unless 4 chains (partition) and 20 chains (top) are traced and every simulation prints its pass line
   and exits 0.
 
-The simulator command is taken from SIMULATOR, else from the tools include, which has none yet. It was given
-in the environment with three threads. Both levels take 5 s together.
+The simulator command is taken from SIMULATOR, else from the tools include. The first runs gave it in the
+environment with three threads, before the tools include had one. Both levels take 5 to 7 s together.
 
 Results
 -------
@@ -81,10 +81,22 @@ included) with the placed top. Both pass.
      - 979 each, alone and in all four instances
      - 2,302, 2,301, 97, 281
      - pass
-   * - routed (final)
+   * - routed (final), with the placed top
      - 979 each, alone and in all four instances
      - 2,302, 2,301, 97, 281
      - pass
+   * - routed (final), with the final top
+     - 979 each, alone and in all four instances
+     - 2,302, 2,301, 97, 281
+     - pass
+
+The last run takes the simulator command from the tools include, which now has one::
+
+   $ scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --work build/checks/scan_shift/final_both
+     SCAN PASS 4 chains, 1068 shift cycles
+     SCAN PASS 20 chains, 2391 shift cycles
+   SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths
 
 ::
 
@@ -126,4 +138,4 @@ Not checked
 -----------
 
 The simulation has no delays, so it shows connectivity and order, not shift timing, which the shift mode's
-timing covers. Capture cycles are not run, and the top is not yet routed.
+timing covers. Capture cycles are not run.
