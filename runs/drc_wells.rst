@@ -1,0 +1,33 @@
+Well rules on the partition's GDS
+=================================
+
+The sign-off command's DRC of the partition (run on the layout of run 26, ``signoff run signoff/vsm_partition.toml
+-D layout=build/snap/vsm_partition``) failed one rule::
+
+   FAIL  drc          3 of 4 items passed, 1099 s
+           fail rule/NW.b1: 196 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+           at (394.02, 286.00) in vsm_partition, (101.44, 286.00) in vsm_partition, ... and 193 more
+
+All 1,422 markers lie inside the six SRAM footprints, in strips along their edges (for example x 784.92 to 786.58
+um from y 449.82 um, the lower edge of u_epoch2). The command runs the kit's deck on a GDS of its own making
+(``drc/checked.gds``), which holds 52 cells and none of the SRAM cells. The kit's deck with the same well tables and
+switches, run on the partition's own ``final.gds`` with the SRAM layouts in place, finds no marker, and neither
+does it on the 256x64 SRAM alone. The wells that the rule sees as different nets are joined inside the SRAM, so
+the markers come from the command's treatment of the SRAMs, and the item stays open with a 'tool:' reason.
+
+``scripts/drc_wells/run GDS TOP REPORT`` stands in for this rule. It runs the kit's deck (tables nwell and nbulay,
+deep mode) on a level's GDS and fails on any marker, and on a missing file or a deck that stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - partition, final.gds of run 26
+     - WELLS PASS: no well marker (2 min 12 s)
+   * - the command's checked.gds of the same run
+     - 1,422 NW.b1 markers
+   * - final.gds with two planted NWell islands 1.0 um apart
+     - WELLS FAIL: 3 markers (NW.b1, NBL.c, NBL.d), exit 1
+
+Not checked here: the other tables of the deck, which the sign-off command's DRC passed.
