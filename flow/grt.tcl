@@ -34,6 +34,16 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 
+# the incremental route can detour a net round a crowded gcell after repair has met it, so setup is repaired once
+# more on the new routes when it went negative
+estimate_parasitics -global_routing
+if {[worst_slack -max] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+}
+
 # antennas on the global routes
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 set antennas [check_antennas -report_file $reports/antennas.rpt]
