@@ -2,7 +2,7 @@
 set site_width 0.48
 set row_height 3.78
 set die_width 860.16
-set die_height 1530.90
+set die_height 1523.34
 set core_margin {2.88 3.78 2.88 3.78}
 set sram_halo 2.0
 set sram_stack {
