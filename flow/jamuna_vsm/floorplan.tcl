@@ -47,7 +47,7 @@ foreach name $partition_names {
 }
 
 # rows only in the north strip
-cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
 
 # pins: west and east within the north strip's span, the rest at the centre of the north edge
 proc place_pin_groups {side groups layers from to} {

@@ -4,13 +4,17 @@ lappend lef_files $abstract_dir/vsm_partition.lef
 lappend liberty_files $abstract_dir/vsm_partition_slow.lib
 set site_width 0.48
 set row_height 3.78
-set die_width 3501.64
-set die_height 1750.82
+set die_width 3515.44
+set die_height 1757.72
 set core_margin {2.88 3.78 2.88 3.78}
 set partition_names {u_part0 u_part1 u_part2 u_part3}
 set partition_edge_margin 5.0
-set partition_spacing 17.0
+set partition_spacing 21.6
 set partition_halo 10.0
+
+# the halos of two neighbouring partitions leave a strip 1.6 um wide, too narrow for rows
+set row_min_width 20.0
+
 set pin_sides {
   west {smp_* trk_* epoch_strobe clk_adc rst_adc_n}
   east {rpt_*}
