@@ -3,12 +3,12 @@ Floorplan
 
 Jamuna-VSM is laid out at two levels. The partition (vsm_partition) is hardened once, with its six SRAMs, and
 placed four times in the top (jamuna_vsm) as a macro. The top's own cells fill a strip along the north edge of the
-die, above the row of partitions. Both levels are sized from the first synthesis for a utilization of 62%, counted
-as standard-cell area over the area that placement rows serve, on the scan-inserted netlist at placement. The
-sign-off command's utilization counts macros and partitions and is not this figure.
+die, above the row of partitions. Both levels are sized for a utilization of 62%, counted as standard-cell area
+over the area that placement rows serve, on the scan-inserted netlist at placement. The sign-off command's
+utilization counts macros and partitions and is not this figure.
 
-The figures below come from the first synthesis of each level (TAPS = 8 in the partition) and from the placement
-runs listed in the runs table.
+The outline below is the outline at RTL freeze (commit f7ed302). Its figures come from the synthesis of the frozen
+RTL (TAPS = 8 in the partition) and from the placement runs 29 and 30 listed in the runs table.
 
 Partition
 ---------
@@ -25,29 +25,36 @@ the east corridor beside it. Its height then follows from the cell area at place
    * - Quantity
      - Value
    * - cells after synthesis (logic, buffers, ties)
-     - 25,184 (24,073, 1,109, 2), 3,889 registers
+     - 25,201 (24,011, 1,188, 2), 3,916 registers
    * - cell area after synthesis
-     - 394,916 um2
+     - 396,737 um2
    * - synthesis buffers, removed before placement
-     - -9,555 um2
-   * - scan flops (3,850 at 14.52 um2 and 39 at 21.77 um2 more each)
-     - +56,732 um2
-   * - repair at placement, measured (7.7%)
-     - +34,084 um2
+     - -10,387 um2
+   * - scan flops (3,916 at 14.52 um2 more each)
+     - +56,844 um2
+   * - buffers that removal keeps, measured
+     - +89 um2
+   * - cell area after the scan swap, measured
+     - 443,283 um2
+   * - repair at placement, measured (6.3%)
+     - +28,071 um2
    * - cell area at placement
-     - 476,177 um2
+     - 471,354 um2
    * - row area for 62%
-     - 768,000 um2
-   * - area taken by the SRAMs, their halos and the rows they cut
-     - 533,661 um2
+     - 760,248 um2
+   * - one full row (1,780 sites)
+     - 3,229.6 um2
    * - core
-     - 854.40 x 1523.34 um (1,780 sites by 403 rows)
+     - 854.40 x 1515.78 um (1,780 sites by 401 rows)
    * - outline (core margins of 2.88 um east and west, 3.78 um north and south)
-     - 860.16 x 1530.90 um
+     - 860.16 x 1523.34 um
 
-The core width of 854.40 um leaves an east corridor of 69.92 um beside the epoch SRAMs. The corridor is wider than
-the targeted 40 to 60 um because the top's die must stay 2:1 with both levels at 62% (see Top, Outline). The rows of
-the placed partition cover 767,881 um2 and hold 474,438 um2 of cells (61.8%).
+The width is kept from the first synthesis, so the height alone is derived. The rows above the SRAM stack are full
+rows, so each row taken off the north end removes 3,229.6 um2. The outline of the first synthesis had 767,881 um2
+of rows, 7,633 um2 more than 62% asks for, and 401 rows instead of 403 give 761,422 um2, the nearest to 62% (61.9%
+at placement, against 62.2% with 400 rows). The core width of 854.40 um leaves an east corridor of 69.92 um beside
+the epoch SRAMs. The corridor is wider than the targeted 40 to 60 um because the top's die must stay 2:1 with both
+levels at 62% (see Top, Outline).
 
 SRAM stack
 ~~~~~~~~~~
@@ -122,7 +129,7 @@ removed before the first detailed placement.
 Pins
 ~~~~
 
-All 167 signal pins are on the north edge, alternately on Metal2 and Metal4, 2.4 um apart, with 20 um kept free at
+All 159 signal pins are on the north edge, alternately on Metal2 and Metal4, 2.4 um apart, with 20 um kept free at
 each corner. The groups follow one another from west to east in the order in which part_port drives and reads
 them, with equal gaps between groups.
 
@@ -134,7 +141,7 @@ them, with equal gaps between groups.
      - Pins
    * - residual
      - res_valid, res_data, res_epoch, res_gap, res_prn, res_freq
-     - 45
+     - 37
    * - register bus
      - reg_req, reg_we, reg_addr, reg_wdata, reg_ack, reg_rdata
      - 75
@@ -175,8 +182,8 @@ prints this table.
      - 744.7 to 863.4
      - 69.9
      - 290
-     - 215
-     - 74%
+     - 224
+     - 77%
    * - u_epoch1
      - 623.7 to 742.5
      - 69.9
@@ -187,20 +194,20 @@ prints this table.
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 184
-     - 63%
+     - 180
+     - 62%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 180
-     - 62%
+     - 190
+     - 66%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
      - 1074
-     - 67
-     - 6%
+     - 94
+     - 9%
    * - u_map1
      - 3.8 to 122.6
      - 257.9
@@ -210,8 +217,8 @@ prints this table.
 
 The four epoch segments are still over the limit. Beside u_epoch0 the selected read word takes 64 nets, the search
 results 35 and the power result 17; the rest are the SRAMs' address, write data and control, the memory test, and
-scan and reset lines. The refinement stage after placement (see Routing) brings the four segments to 194, 204, 181
-and 177 nets, or 67%, 70%, 62% and 61% of the tracks, and the partition routes.
+scan and reset lines. The refinement stage after placement (see Refinement) brings the four segments to 212, 199,
+180 and 192 nets, or 73%, 69%, 62% and 66% of the tracks, and the partition routes.
 
 Power grid
 ~~~~~~~~~~
@@ -246,7 +253,7 @@ Outline
 ~~~~~~~
 
 The four partitions lie in a row along the south edge, 5 um from the south, west and east edges of the die and
-17 um apart, and the die is twice as wide as it is tall. The width follows from the partitions and the height from
+21.6 um apart, and the die is twice as wide as it is tall. The width follows from the partitions and the height from
 the width. What is left above the partitions, less a halo of 10 um, is the north strip, which holds all of the
 top's rows.
 
@@ -256,32 +263,47 @@ top's rows.
    * - Quantity
      - Value
    * - cells after synthesis (logic, buffers, ties)
-     - 19,214 (18,084, 1,128, 2), 4,467 registers
+     - 20,462 (19,178, 1,282, 2), 4,981 registers
    * - cell area after synthesis
-     - 351,374 um2
+     - 382,748 um2
    * - synthesis buffers, removed before placement
-     - -9,551 um2
-   * - scan flops (4,467 at 14.52 um2 more each)
-     - +64,839 um2
-   * - repair at placement, measured (6.6%)
-     - +26,669 um2
+     - -10,756 um2
+   * - scan flops (4,981 at 14.52 um2 more each)
+     - +72,302 um2
+   * - buffers that removal keeps, measured
+     - +132 um2
+   * - cell area after the scan swap, measured
+     - 444,426 um2
+   * - repair at placement, measured (5.8%)
+     - +25,709 um2
    * - cell area at placement
-     - 433,331 um2
-   * - die width: 4 x 860.16 + 3 x 17 + 2 x 5
-     - 3501.64 um
+     - 470,135 um2
+   * - row area for 62%
+     - 758,282 um2
+   * - one strip row (7,311 sites)
+     - 13,265.1 um2
+   * - die width: 4 x 860.16 + 3 x 21.6 + 2 x 5
+     - 3515.44 um
    * - die height: half the width
-     - 1750.82 um
+     - 1757.72 um
    * - partition row
-     - y from 5.0 to 1535.90 um
-   * - north strip: rows from 1546.02 to 1746.36 um
-     - 53 rows, 700,357 um2
+     - y from 5.0 to 1528.34 um
+   * - north strip: rows from 1538.46 to 1753.92 um
+     - 57 rows, 756,109 um2
    * - utilization at placement
-     - 61.8%
+     - 62.2%
+
+The strip needs 57 rows for 62% (62.2%; 58 rows give 61.2%). Its lowest row is the first one clear of the
+partitions' halo, at 1538.46 um, so the core must reach 1753.92 um and the die 1757.72 um, which at 2:1 makes it
+3515.44 um wide. The partition width stays, so the difference goes into the spacing between partitions: 21.6 um,
+which is 45 sites, so that every partition lies on the same phase of the 0.48 um track grid. The 1.6 um left
+between the halos of two neighbours is too narrow to hold cells and gets no rows.
 
 The three targets (a 2:1 die and 62% at both levels) fix the partition width for a given cell area: a narrower
 partition is taller, which leaves less strip and a fuller top. With the partition's 60 um corridor the strip would
-be 159 um tall and the top 79% full. A corridor of 70 um and a spacing of 17 um between partitions (15 um intended,
-30 um at most) meet all three.
+be about 159 um tall and the top about 79% full. A corridor of 70 um and a spacing of 21.6 um between partitions
+(30 um at most) meet all three. The outline of the first synthesis, with partitions 17 um apart, gave the top 53
+rows, which the frozen netlist fills to 67.4%.
 
 Pins
 ~~~~
@@ -311,7 +333,7 @@ Power grid
 
 The strip has Metal1 rails, TopMetal1 straps of 2.2 um at 37.8 um and TopMetal2 straps of 4 um at 20 um, all on VDD
 and VSS. Over each partition TopMetal2 straps of the same width and pitch carry VDD_MON and VSS and are joined to
-the partition's TopMetal1 pins at every crossing. They continue across the 17 um channels, so that VDD_MON is one
+the partition's TopMetal1 pins at every crossing. They continue across the 21.6 um channels, so that VDD_MON is one
 net in metal.
 
 Over the centre of each partition a TopMetal2 spine of 10 um joins each net's straps: VDD_MON 30 um west of the
@@ -364,11 +386,11 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
    * - partition
      - scan_in[0] to scan_out[0] ... scan_in[3] to scan_out[3]
      - clk_core
-     - 973, 973, 973, 970
+     - 979, 979, 979, 979
    * - top
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
      - clk_core
-     - 2,046, 2,045
+     - 2,302, 2,301
    * - top
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -376,7 +398,7 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
    * - top
      - scan_in[3] to scan_out[3]
      - clk_ring
-     - 279
+     - 281
 
 Placement results
 -----------------
@@ -394,20 +416,20 @@ constraints. Hold is reported as found, before any hold repair.
      - Utilization
      - Congested gcell edges
    * - partition
-     - 0.01
-     - 0.00
-     - -0.56
-     - 61.4%
-     - 2,183
+     - -0.05
+     - -0.05
+     - -0.55
+     - 61.9%
+     - 2,325
    * - top
-     - 0.86
+     - 0.84
      - 0.00
      - 0.20
-     - 67.3%
-     - 13
+     - 62.2%
+     - 8
 
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
-time). Its hold misses are SRAM data inputs. The congested gcell edges come from a trial global route of the placed
+time). The one failing endpoint at placement, a read of u_epoch1, is met from the clock tree on. Its hold misses are SRAM data inputs. The congested gcell edges come from a trial global route of the placed
 design, without clock nets.
 
 Refinement
@@ -438,6 +460,7 @@ sg13g2_buf_16, and the tree uses sg13g2_buf_4, 8 and 16. The tree's own skew is 
 the constraints are read again with the tree marked as built, so that port budgets count from the mean clock
 arrival, and repair then meets slew, capacitance (with 20% of each limit in hand), setup (0.05 ns in hand) and hold
 at both corners. Hold is repaired to 0.1 ns at the fast corner, as the SRAM inputs need about 0.35 ns of hold there.
+The table is from the outline of the first synthesis (runs 26 and 27).
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +501,9 @@ Routing
 Signals route on Metal1 to Metal5 at both levels; the partition's grid holds TopMetal1 and the top adds TopMetal2.
 The global route reduces the capacity of Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which
 leaves the lower layers to the router's pin access and puts long wires higher, and is judged on its overflow before
-any repair. Repair on the global routes follows at both corners, then antenna repair with
+any repair. Repair on the global routes follows at both corners. The incremental route that ends the repair can detour a net
+round a crowded gcell after repair has met it, so setup is repaired once more on the new routes when it is negative
+(in the partition, one memory test address net at -1.128 ns). Antenna repair follows with
 sg13g2_antennanp diodes and 10% margin on the ratios. At the top, a diode is placed beside each partition input and
 beside each gate that a partition output drives before the global route, because the partitions' LEF abstract gives
 the router no view of the wire inside them.
@@ -505,7 +530,8 @@ slow view gives a clock tree path of 1.64 to 2.13 ns, by the edge at the clock p
 Layout results
 --------------
 
-Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C, on extracted wires from the detailed route on.
+Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C, on extracted wires from the detailed route on. The figures
+are those of the outline at RTL freeze (runs 29 and 30).
 
 .. list-table::
    :header-rows: 1
@@ -518,58 +544,59 @@ Setup is at slow_1p08V_125C and hold at fast_1p32V_m40C, on extracted wires from
      - Router violations
    * - partition
      - clock tree
-     - 0.338
+     - 0.315
      - 0.100
      - 
      - 
    * - partition
      - global route
-     - 0.332
+     - 0.279
      - 0.100
-     - 1,609
+     - 2,227
      - 
    * - partition
      - detailed route
-     - 0.204
-     - 0.057
+     - 0.169
+     - 0.075
      - 
      - 0
    * - partition
      - ECO
-     - 0.210
-     - 0.140
+     - 0.196
+     - 0.134
      - 
      - 0
    * - top
      - clock tree
-     - 0.692
-     - 0.101
+     - 0.686
+     - 0.100
      - 
      - 
    * - top
      - global route
-     - 0.602
-     - 0.101
-     - 220
+     - 0.774
+     - 0.100
+     - 460
      - 
    * - top
      - detailed route
-     - 0.320
-     - 0.080
+     - 0.476
+     - 0.091
      - 
      - 0
    * - top
-     - ECO, on sign-off's parasitics
-     - 0.290
-     - 0.134
+     - ECO
+     - 0.476
+     - 0.140
      - 
      - 0
 
-The partition's global route overflows on 1,609 gcell edges of the reduced capacity, most of them in the corridor
-beside u_epoch0 and u_epoch1 and at the east end of channels A and C, but the detailed route closes. Sign-off's
-timing reads the final partition at 0.243 ns of setup and 0.126 ns of hold slack, and the final top at 0.082 ns and
-0.131 ns. At the top it reads setup up to 0.2 ns worse than the flow's own extraction, so the top's ECO stage is run
-on sign-off's parasitics of the routed top (ECO_PARASITICS_jamuna_vsm names their folder).
+The partition's global route overflows on 2,227 gcell edges of the reduced capacity, most of them in the corridor
+beside u_epoch0 and u_epoch1 and at the east end of channels A and C, but the detailed route closes. The top's
+overflow of 460 edges lies in the strip above the partitions. Sign-off's timing has not yet read these layouts. On
+the outline of the first synthesis it read setup at the top up to 0.2 ns worse than the flow's own extraction, so
+the top's ECO stage can be run again on sign-off's parasitics of the routed top (ECO_PARASITICS_jamuna_vsm names
+their folder).
 
 Pictures
 --------
@@ -646,8 +673,8 @@ These targets are not met:
 
 * The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
-* The four epoch segments of the corridor carry 62% to 76% of their tracks at placement, against 60%, and 61% to
-  70% after refinement. The partition routes, with 1,609 gcell edges over the reduced capacity at global route.
-* The top's utilization at placement is 67.3%, from its own netlist, against 62%.
+* The four epoch segments of the corridor carry 62% to 77% of their tracks at placement, against 60%, and 62% to
+  73% after refinement. The partition routes, with 2,227 gcell edges over the reduced capacity at global route.
 
-Static IR drop, DRC and LVS of the merged GDS were not run with the layout.
+Static IR drop, DRC and LVS of the merged GDS were not run with the layout, and sign-off's timing has not read the
+layouts of the outline at RTL freeze.
