@@ -301,6 +301,26 @@ it counts that area over the placement rows.
      - 0
      - 512,183 (73.1%)
      - top on the routed views
+   * - 29
+     - partition, RTL freeze, outline at RTL freeze
+     - ECO
+     - 0.196
+     - 0.000
+     - 0.134
+     - 2,227
+     - 0
+     - 492,552 (64.7%)
+     - outline at RTL freeze
+   * - 30
+     - top, RTL freeze, views of run 29, outline at RTL freeze
+     - ECO
+     - 0.476
+     - 0.000
+     - 0.140
+     - 460
+     - 0
+     - 506,432 (67.0%)
+     - outline at RTL freeze
 
 Records:
 
@@ -312,6 +332,7 @@ Records:
 * Partition datapath along the SRAM stack (runs 12 and 13)
 * Partition routing (runs 14 to 23 and 26), with the route check on a bad input
 * Top on the partition's routed views (runs 24, 25, 27 and 28)
+* Outline at RTL freeze (runs 29 and 30)
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
