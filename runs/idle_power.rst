@@ -45,8 +45,8 @@ with three threads. The place-and-route command comes from the tools include.
 Results
 -------
 
-Top from its placed database (no clock tree yet, estimated parasitics), partition from its final routed database
-with its extracted SPEF (nominal). The windows are those of the run on these netlists.
+The final databases of both levels with their extracted SPEF files (nominal), copied together before the run.
+The windows are those of the run on these netlists.
 
 .. list-table::
    :header-rows: 1
@@ -61,27 +61,29 @@ with its extracted SPEF (nominal). The windows are those of the run on these net
    * - sweep (full load)
      - 1,076,530
      - 2,283,785
-     - 18.199
-     - 165.714
-     - 183.913
+     - 28.557
+     - 165.903
+     - 194.460
      - 9.178
    * - idle
      - 2,378,730
      - 2,398,730
-     - 9.575
-     - 4.678
-     - 14.253
+     - 16.069
+     - 4.861
+     - 20.930
      - 0.004
 
-Idle standard-cell power is 7.8% of full load, under the limit of 15%::
+Idle standard-cell power is 10.8% of full load, under the limit of 15%. The simulator command came from the
+tools include, the activity options from the environment::
 
-   $ SIMULATOR="<simulator> --threads 3" SIMULATOR_ACTIVITY="<options>" scripts/idle_power/run \
-       --partition build/vsm_partition/final.odb --partition-spef build/vsm_partition/eco/vsm_partition.spef \
-       --work build/checks/idle_power/final
+   $ SIMULATOR_ACTIVITY="<options>" scripts/idle_power/run \
+       --top build/checks/final_inputs/final.odb --top-spef build/checks/final_inputs/jamuna_vsm.spef \
+       --partition build/checks/final_inputs/partition/final.odb \
+       --partition-spef build/checks/final_inputs/partition/vsm_partition.spef --work build/checks/idle_power/final_both
    window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
-   sweep      1076530   2283785   18.199   165.714   183.913    9.178
-   idle       2378730   2398730    9.575     4.678    14.253    0.004
-   POWER PASS: idle standard-cell power 14.253 mW is 7.8% of full load 183.913 mW (limit 15%)
+   sweep      1076530   2283785   28.557   165.903   194.460    9.178
+   idle       2378730   2398730   16.069     4.861    20.930    0.004
+   POWER PASS: idle standard-cell power 20.930 mW is 10.8% of full load 194.460 mW (limit 15%)
 
 .. list-table::
    :header-rows: 1
@@ -93,31 +95,36 @@ Idle standard-cell power is 7.8% of full load, under the limit of 15%::
      - Clock (mW)
    * - sweep
      - top
-     - 13.215
-     - 0.806
-     - 4.178
+     - 13.210
+     - 0.842
+     - 14.505
    * - sweep
      - each partition
-     - 21.14 to 21.18
-     - 8.14 to 8.25
-     - 12.088
+     - 21.08
+     - 8.24 to 8.28
+     - 12.109
    * - idle
      - top
-     - 7.183
-     - 0.062
-     - 2.331
+     - 7.178
+     - 0.072
+     - 8.819
    * - idle
      - each partition
      - 0.461 to 0.462
      - 0.003
-     - 0.705
+     - 0.750
+
+An earlier run took the final partition with the top still placed, without its clock tree and with estimated
+parasitics. It gave 14.253 mW idle against 183.913 mW full load, 7.8%. The top's tree adds 10.3 mW to the sweep
+and 6.5 mW to the idle window, most of which stays running between sweeps, and raises the ratio by 3 points.
 
 In the idle window each partition's root clock gate is shut, and what is left is its ungated wake stage and
-its clock tree up to the gate. Two thirds of the idle power is the top's, and 85% of that (8.1 mW) lies in the
-four part_port units, whose own root gate stays open while the clamps are open: about 2 mW each, of which
-0.55 mW is the gate's output net and most of the rest the report stages and buffer. The register decode,
-ring_bridge, pwr_ctrl and smp_cdc take 1.4 mW together. 1.0% of the partitions' net time and 3.7%
-of the top's were unknown during the sweep, and none in the idle window.
+its clock tree up to the gate. Three quarters of the idle power is the top's. In the run with the placed top,
+85% of the top's idle cell power (8.1 mW of 9.6 mW) lay in the four part_port units, whose own root gate stays
+open while the clamps are open: about 2 mW each, of which 0.55 mW is the gate's output net and most of the rest
+the report stages and buffer. The register decode, ring_bridge, pwr_ctrl and smp_cdc took 1.4 mW together.
+During the sweep 1.0% of the partitions' net time and 3.3% of the top's were unknown, and in the idle window
+none of the partitions' and 1.6% of the top's.
 
 The workload run on the netlists ends with BENCH FAIL, 223 misses, all of one kind: an unknown core output in each
 of the first 223 core cycles after reset. The bench checks every bit of scan_out there, and scan_out[3:0] of the
@@ -139,23 +146,35 @@ Failure on bad input
 --------------------
 
 A copy of the final partition database has the enable (GATE) of the root clock gate u_root_gate/u_cell tied to
-a new tie-high cell, so the partition's clock tree never stops. The idle power of the partitions rises from
-4.7 to 101.1 mW and the check fails::
+a new tie-high cell, so the partition's clock tree never stops. A first run with the partition's own SPEF and a
+placed top gave the partitions 101.1 mW in the idle window against 4.7 mW and failed at 60.7%, but its SPEF was
+that of a later partition layout, which a check of its own did not notice then. The power sessions now fail on
+any warning of the SPEF reader, and the same bad database with the final partition's SPEF stops there, since the
+SPEF still has the gate's enable on its old net::
 
-   $ scripts/idle_power/run --partition build/checks/idle_power/broken/vsm_partition.odb \
-       --partition-spef build/vsm_partition/eco/vsm_partition.spef --work build/checks/idle_power/broken/run
+   $ scripts/idle_power/run --top build/checks/final_inputs/final.odb \
+       --top-spef build/checks/final_inputs/jamuna_vsm.spef --partition build/checks/idle_power/broken/vsm_partition.odb \
+       --partition-spef build/checks/idle_power/broken/vsm_partition.spef --work build/checks/idle_power/broken/run2
+   [WARNING STA-1647] .../vsm_partition.spef: net _1701_ has no pin u_root_gate/u_cell:GATE.
+   POWER FAIL: the parasitics of dut/u_part0 do not fit its database
+
+With the partition's parasitics estimated from the bad database's own DEF instead, the partitions take
+102.5 mW in the idle window against 4.9 mW, and the check fails on the ratio::
+
+   $ scripts/idle_power/run --top build/checks/final_inputs/final.odb \
+       --top-spef build/checks/final_inputs/jamuna_vsm.spef --partition build/checks/idle_power/broken/vsm_partition.odb \
+       --work build/checks/idle_power/broken/run3
    window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
-   sweep      1076530   2283785   18.190   164.087   182.277    9.178
-   idle       2378730   2398730    9.558   101.093   110.651    0.004
-   POWER FAIL: idle standard-cell power 110.651 mW is 60.7% of full load 182.277 mW (limit 15%)
+   sweep      1076530   2283785   28.542   165.230   193.772    9.182
+   idle       2378730   2398730   16.069   102.481   118.550    0.004
+   POWER FAIL: idle standard-cell power 118.550 mW is 61.2% of full load 193.772 mW (limit 15%)
 
-It exits 1, as it does for a missing command, database, DEF or SPEF, a workload run without its windows, an
-activity file that misses its window, and a power session that stops or gives activity to less than 99% of the
-nets.
+Each exits 1, as the driver does for a missing command, database, DEF or SPEF, a workload run without its
+windows, an activity file that misses its window, and a power session that stops or gives activity to less than
+99% of the nets.
 
 Not checked
 -----------
 
-The top has no clock tree yet, so neither window holds the top's tree, which will mostly run in the idle window
-too. The ratio must be measured again on the routed top. Glitches are not counted, the SRAMs' power is apart,
-and leakage is at the typical corner.
+Glitches are not counted, the SRAMs' power is apart, and leakage is at the typical corner. The idle window is
+the testbench's 20 us after the last report, with VDD_MON on; power with the domain off is not measured here.
