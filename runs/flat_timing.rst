@@ -237,6 +237,11 @@ propagated (rpt_valid -0.731 ns setup, rpt_ready -2.038 ns hold at the slow corn
 without parasitics: the clamps of rpt_data[31:29] in each part_port, whose outputs have no load and so no wire.
 The check now sets the tree as built before it reads the constraints, and counts only drivers with loads.
 
+On a later placement of the partition, chains 0 and 2 end on the pin registers of reg_rdata[8] and rpt_data[1],
+so that each of those nets carries two ports. In the flat design the top's nets from both ports become one net,
+and the reader sums their two SPEF entries with a warning (STA-3280, 16 in each mode). The sum is the load that
+the register drives, so the check reports these and lets them pass.
+
 Undriven net in the partition
 -----------------------------
 
