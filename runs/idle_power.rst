@@ -39,8 +39,10 @@ level's parasitics come from its own SPEF. A placed level's are estimated in Ope
 router's estimate leaves some nets without wires (see the flat timing run record).
 
 The simulator command and its options for a SAIF file of a window are taken from SIMULATOR and
-SIMULATOR_ACTIVITY, else from the tools include, which has neither yet. They were given in the environment,
-with three threads. The place-and-route command comes from the tools include.
+SIMULATOR_ACTIVITY, else from the tools include. The tools include has no SIMULATOR_ACTIVITY yet, so the options
+were given in the environment. The first runs also gave the simulator command there, with three threads, and
+the runs on the final databases took the tools include's, with two. The place-and-route command comes from the
+tools include.
 
 Results
 -------
