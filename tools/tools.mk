@@ -4,6 +4,8 @@ PNR := laypnr -exit -no_splash
 # options of the place-and-route tool's own, read by flow/back_end.tcl
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATOR := poppy sim --threads 2 --build-threads 2
+# activity of one window: file, start and end in ps, which the idle power check fills in
+SIMULATOR_ACTIVITY := --activity @FILE@ --activity-from @FROM@ -timeout @TO@
 SYNTH_THREADS := 4
 # the certificate checker runs beside the search, so three threads keep a run within four cores
 EQUIV_THREADS := 3
