@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
 from a reading of the plan alone. Each finding below came with a failing case and was fixed in the specification
 before the RTL was written. No requirement was eased. The last column names the testbench run, script or layout
-run that covers the finding; "planned" marks coverage that does not exist yet.
+run that covers the finding.
 
 First review
 ------------
@@ -24,14 +24,15 @@ First review
      - serious
      - An ungated wake stage (reg_ and res_ pin registers, command and state registers, gate enable) sits ahead of
        the root gate, which opens on a register request, in every busy state and during BIST.
-     - bench run idle_access
+     - bench run restart
    * - DR-2
      - An epoch SRAM between the interface band and the tap region forced about 245 nets through the east corridor,
        against 208 Metal2 and Metal4 tracks at 50 um.
      - serious
      - The tap region lies directly south of the band. Words are packed, SRAMs addressed and BIST patterns made
        beside each SRAM pair, so only the residual, one read word, one result and a few control lines cross.
-     - corridor table of the floorplan document; partition global route without overflow (planned)
+     - corridor table of the floorplan document (over 60% beside the epoch SRAMs, a listed miss); the partition
+       routes with no router violation (layout run 29)
    * - DR-3
      - A register access to a partition that was off, in reset or clamped waited for ever for reg_ack, which the
        clamp held at 0, and the ring hung with the power-up command behind it.
@@ -52,7 +53,7 @@ First review
      - serious
      - The off state is entered only after pwr_good is seen low, power-up needs it high for PWR_FILTER cycles, an
        unrequested fall closes the clamps at once, and every wait has a time-out and a status bit.
-     - bench run power; four-state power sequence on the final netlist (planned)
+     - bench run power; four-state power sequence on the synthesized netlists (runs/fourstate.rst)
    * - DR-6
      - Each end of the sample FIFO and of the ring handshake had its own reset. A core reset alone replayed the last
        access, a ring reset alone made a spurious access, and an ADC reset alone moved the Gray pointer by three
@@ -67,7 +68,7 @@ First review
      - serious
      - test_mode forces the clamps open, the hold off, the clocks on, the resets released and pwr_down_req low.
        The scan_out clamps open only with test_mode high.
-     - scan shift simulation (planned); four-state check of the outputs after reset in every bench run
+     - scan shift simulation of all 20 chains (runs/scan_shift.rst); idle output values checked in every bench run
    * - DR-8
      - Two 596 um map SRAMs cannot both face the interface band of an 845 um partition.
      - minor
@@ -88,7 +89,7 @@ First review
        idle power target.
      - minor
      - Root gates on trk_intake, res_pipe and part_port as well.
-     - idle power script on the workload's idle window (planned)
+     - idle power check on the workload's idle window: 10.8% of full load (runs/idle_power.rst)
    * - DR-12
      - The sign-off command's utilization counts macros and partitions, so 62% held on it fails by construction.
      - minor
@@ -132,7 +133,7 @@ Second review
        levels leave out the path to the other straps.
      - serious
      - A TopMetal2 spine joins each net's straps over a partition to its tap, in the top's grid and analysis.
-     - top power grid script; combined IR analysis (planned)
+     - top power grid script; a combined IR analysis of both levels has not been run (listed in signoff/pending)
    * - SR-5
      - An ADC reset during capture joined two pieces of signal into one epoch with good status.
      - serious
