@@ -9,6 +9,11 @@ synth = "build/jamuna_vsm/synth/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+[power]
+# each partition's sweep power from its own run; without it the partitions draw nothing here, because
+# their Liberty states no power and the run is found only when its report matches the same GDS
+macro_mw.vsm_partition = 54.294
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jamuna_vsm.func.sdc"]
