@@ -123,15 +123,18 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
     parser.add_argument("--spread-um", type=float, default=7.56)
+    parser.add_argument("--skip-masters", default=r"_(fill|decap)_")
     arguments = parser.parse_args()
 
     die, components = read_def(arguments.def_file)
     sizes = read_sizes(arguments.lef)
     with open(arguments.voltage_csv) as stream:
         rows = list(csv.DictReader(stream))
-    if not rows:
-        sys.exit(f"{arguments.voltage_csv} holds no voltages")
 
+    # fillers and decaps have no signal pin, so the sign-off figure leaves them out, and so does the map
+    rows = [row for row in rows if not re.search(arguments.skip_masters, components.get(row["Instance"].replace("\\", ""), ("",))[0])]
+    if not rows:
+        sys.exit(f"{arguments.voltage_csv} holds no voltages of a load")
     names = [row["Instance"].replace("\\", "") for row in rows]
     x = numpy.array([float(row["X location"]) for row in rows])
     y = numpy.array([float(row["Y location"]) for row in rows])
