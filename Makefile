@@ -1,6 +1,6 @@
 .DELETE_ON_ERROR:
 .PHONY: synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
-        early-partition early-top function-partition function-top ci ci-floorplan ci-route FORCE
+        early-partition early-top function-partition function-top ci ci-floorplan ci-route signoff FORCE
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -140,3 +140,32 @@ ci-route:
 
 ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top
+
+# every level from the checkout to GDS, the whole sign-off of each level, the partition first, and the own checks;
+# each step runs even when an earlier one fails, and the target fails if any did
+FINAL_SPEF = build/$(1)/eco/$(1)_{corner}.spef
+
+build/%/final.v: build/%/final.odb
+	$(call layout_netlist,$<,$@)
+
+signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vsm/final.v
+	@status=0; \
+	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) || status=1; \
+	scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+	    --work build/checks/scan_shift/final || status=1; \
+	scripts/bist_gates/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+	    --work build/checks/bist_gates/final || status=1; \
+	scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+	    --top-spef '$(call FINAL_SPEF,jamuna_vsm)' --partition-spef '$(call FINAL_SPEF,vsm_partition)' \
+	    --work build/checks/flat_timing/final || status=1; \
+	scripts/idle_power/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+	    --top-spef build/jamuna_vsm/eco/jamuna_vsm.spef --partition-spef build/vsm_partition/eco/vsm_partition.spef \
+	    --work build/checks/idle_power/final || status=1; \
+	TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v \
+	    scripts/fourstate/run --netlist || status=1; \
+	scripts/fourstate/run || status=1; \
+	scripts/upf_check || status=1; \
+	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
