@@ -153,3 +153,21 @@ Not checked
 The runs keep test_mode low. Scan shift, a late, glitching or missing pwr_good, a power-down requested through the
 ring, a routed netlist and random start states are not covered here. The netlists are those in ``build/`` at the
 time of these runs (top and partition from synthesis).
+
+Final netlists at RTL freeze
+----------------------------
+
+The same check on the final netlists of both levels (layout runs 29 and 30), written from the final databases by
+``make build/vsm_partition/final.v build/jamuna_vsm/final.v``::
+
+   $ TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v scripts/fourstate/run --netlist
+   ERROR: scripts/fourstate/fourstate_tb.sv:101: scan_out 0000X with test_mode low at 96.780 ns
+   FOURSTATE FAIL: warned loss, 1912 errors in 956 core and 124 ring cycles
+   FOURSTATE FAIL: sudden loss, 1912 errors in 956 core and 124 ring cycles
+
+Every functional output stays known in both cases. The misses are all on scan_out[0], the output of the top's first
+clk_core chain, which comes straight from the chain's last flop. That flop has no reset, so it reads unknown from
+power-up until its first functional load. The partitions' chains pass through clamps that open only with
+test_mode, and the top's other chains end on flops that reset. The miss stays listed in signoff/pending
+(fourstate.final_netlist). A fix ends each top chain on a flop with a reset, or gates the top's scan_out ports with
+test_mode as the partitions' are, and then needs a new layout of the top.
