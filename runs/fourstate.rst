@@ -165,9 +165,9 @@ The same check on the final netlists of both levels (layout runs 29 and 30), wri
    FOURSTATE FAIL: warned loss, 1912 errors in 956 core and 124 ring cycles
    FOURSTATE FAIL: sudden loss, 1912 errors in 956 core and 124 ring cycles
 
-Every functional output stays known in both cases. The misses are all on scan_out[0], the output of the top's first
-clk_core chain, which comes straight from the chain's last flop. That flop has no reset, so it reads unknown from
-power-up until its first functional load. The partitions' chains pass through clamps that open only with
-test_mode, and the top's other chains end on flops that reset. The miss stays listed in signoff/pending
+Every functional output stays known in both cases. The misses are all in scan_out[3:0], the outputs of the top's
+own chains (the check prints them as one hex digit), which come straight from each chain's last flop. A last flop
+without a reset reads unknown from power-up until its first functional load. The partitions' chains pass through
+clamps that open only with test_mode, so scan_out[19:4] stay 0. The miss stays listed in signoff/pending
 (fourstate.final_netlist). A fix ends each top chain on a flop with a reset, or gates the top's scan_out ports with
 test_mode as the partitions' are, and then needs a new layout of the top.
