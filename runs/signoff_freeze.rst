@@ -50,7 +50,10 @@ holds no SRAM cell. runs/drc_wells.rst gives the evidence and the stand-in check
 Top
 ---
 
-The top's run (``--record``) was read while its DRC was still running. Its other checks:
+The top's run (``--record``) was read while its DRC was still running, after 100 minutes. By then the front-end
+rules, the well rules and three of the six groups of extra rules had found no marker, and the back-end rules and
+three groups of extra rules were still running. The run has not written its verdict or its row in
+runs/signoff.csv. Its other checks:
 
 ::
 
