@@ -92,7 +92,8 @@ $(1)_BACK_END_INPUTS = constraints/$(1).func.sdc constraints/$(1).common.sdc $(B
     flow/$(1)/settings.tcl $(4)
 
 build/$(1)/refine/inputs.md5: build/$(1)/place/$(1).odb layout-force
-	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/refine.tcl flow/sram_pins.tcl flow/ties.tcl flow/scan_reorder.tcl)
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/refine.tcl flow/sram_pins.tcl flow/ties.tcl flow/scan_reorder.tcl \
+	    flow/scan_gate.tcl)
 
 build/$(1)/refine/$(1).odb: build/$(1)/refine/inputs.md5
 	$$(call layout_run,$(1),refine,flow/refine.tcl,$(3))

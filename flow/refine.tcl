@@ -22,6 +22,9 @@ source $flow_dir/ties.tcl
 detailed_placement
 
 source $flow_dir/scan_reorder.tcl
+if {[info exists scan_gated_outputs]} {
+  source $flow_dir/scan_gate.tcl
+}
 
 # a buffer at every port but the clocks'; inputs under case analysis get theirs one at a time
 buffer_ports
@@ -52,6 +55,23 @@ foreach port [$block getBTerms] {
   }
 }
 puts "ports: $port_buffers buffers added after buffer_ports"
+
+# repair from the tree on would otherwise take port buffers out as it shortens paths
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$port getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "ports: $kept port buffers kept from repair"
 detailed_placement
 check_placement
 

@@ -67,6 +67,9 @@ set tie_band 20.0
 set port_buffer sg13g2_buf_4
 set scan_reorder_passes 2
 set scan_reorder_window 200
+set scan_gated_outputs {0 1 2 3}
+set scan_gate_cell sg13g2_and2_1
+set scan_gate_enable test_mode
 
 # clock tree
 set cts_cluster_size 8
