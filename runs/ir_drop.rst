@@ -188,3 +188,208 @@ holds every crossing at the same voltage. The combined analysis stays open.
 
 The partition's power is that of its own workload run, the same figure for all four copies. Current density is
 not judged, and dynamic drop was not analysed.
+
+Both levels from the top's taps
+-------------------------------
+
+This analysis takes the grids of both levels as one network, fed only at the top's taps, so that the spread of
+each partition's current over its crossings and the top's drop across a partition are both included.
+``scripts/ir_maps/combined`` builds the network in the layout tool from the final databases of both levels. The
+partition's special wiring is placed into the top once for each instance (u_part0 to u_part3) under that
+instance's transform, VDD into VDD_MON and VSS into VSS, and the partition's generated vias are rebuilt in the top
+from their parameters. Every partition cell and SRAM that draws power is placed as a top instance with its supply
+pins on the top's nets, which is 29,341 of the 106,554 instances of a partition, since fillers and decaps draw
+none. The four partition instances are then removed, so that no current is counted twice.
+
+The loads are the instance powers of the sign-off power reports of both levels, so every copy draws the
+partition's sweep power of 54.294 mW. The sources are the top's supply pins, read from its database: five VDD and
+two VSS taps on the north edge, and one VSS and one VDD_MON tap on each partition's spines. The sheet resistances
+are those of the sign-off analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Ohms per square
+   * - Cont
+     - 22.0
+   * - Metal1
+     - 0.135
+   * - Metal2 to Metal5
+     - 0.103
+   * - Via1 to Via4
+     - 20.0
+   * - TopVia1
+     - 4.0
+   * - TopMetal1
+     - 0.021
+   * - TopVia2
+     - 2.2
+   * - TopMetal2
+     - 0.0145
+
+The network is solved twice, by the layout tool's solver on the merged database and by OpenROAD, the sign-off's
+solver, on the DEF that the layout tool writes of the same database. Each solution must report every shape of
+the net connected and no grid warning (an unconnected shape or instance, or a part cut off from the taps), its
+total power must equal the sum of the loads on the net, and every load must have a voltage. A load without both a
+supply and a ground fails the run, as does a missing database or power report. The worse of the two solutions is
+judged on each net against 1.6% of 1.2 V at sweep power. The design is solved flat, with the whole grid and every
+load, in 75 s, and one OpenROAD solution peaks at 1.8 GB.
+
+::
+
+   scripts/ir_maps/combined [top database] [partition database] [top power report] [partition power report]
+
+The layout command is taken from ``PNR`` as set in the tools' make include, and the platform LEF from
+``FLOW_HOME``. The arguments default to the final databases of both levels and the power reports of their
+sign-off runs in ``build``. The working files go to ``build/ir_combined/run`` and the drop maps to ``doc``.
+``IR_COMBINED_LIMIT_PCT`` sets another limit, and ``--leave-out PARTITION:LAYER`` drops the shapes or vias of one
+layer from one copy.
+
+Results
+~~~~~~~
+
+The run was made at commit bd86819 on the final layouts of both levels at RTL freeze (the RTL of commit f7ed302),
+with the power reports of the sign-off runs at freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Power (mW)
+     - Solver
+     - Worst drop (mV)
+     - Drop (%)
+     - At 1.25 times (%)
+     - Limit (%)
+     - Worst at
+   * - VDD
+     - 39.616
+     - layout tool
+     - 3.080
+     - 0.257
+     - 0.32
+     - 1.6
+     - clkbuf_0_u_port1__0002_ (1981.2, 1603.23), top
+   * - VDD
+     - 39.616
+     - OpenROAD
+     - 2.710
+     - 0.226
+     - 0.28
+     - 1.6
+     - u_port1/rdata_q[1]$_DFFE_PP_ (1978.13, 1602.23), top
+   * - VDD_MON
+     - 217.176
+     - layout tool
+     - 9.400
+     - 0.783
+     - 0.98
+     - 1.6
+     - u_part3/clkbuf_leaf_427__1516_ (3503.22, 1509.93), in u_part3
+   * - VDD_MON
+     - 217.176
+     - OpenROAD
+     - 7.652
+     - 0.638
+     - 0.80
+     - 1.6
+     - u_part3/clkbuf_leaf_415__1516_ (3424.98, 1516.51), in u_part3
+   * - VSS
+     - 256.792
+     - layout tool
+     - 8.923
+     - 0.744
+     - 0.93
+     - 1.6
+     - u_part0/clkbuf_7_49__f__1516_ (219.444, 1415.32), in u_part0
+   * - VSS
+     - 256.792
+     - OpenROAD
+     - 7.753
+     - 0.646
+     - 0.81
+     - 1.6
+     - u_part0/sample_freq[18]$_DFF_P_ (143.663, 1521.08), in u_part0
+
+::
+
+   IR COMBINED PASS: VDD 0.257% (top), VDD_MON 0.783% (u_part3), VSS 0.744% (u_part0) against 1.6% at sweep power, worse of both solvers
+
+Every net passes. The worst figure, 0.783% on VDD_MON, is 0.98% at 1.25 times the sweep power against 2%.
+
+With OpenROAD's solver on both sides, the combined drop is 2.3 times the sum of the two levels given above on
+VDD_MON (0.638% against 0.282%) and 1.4 times on VSS (0.646% against 0.449%). The top's own analysis puts each
+partition's whole current at one node, the centre of its supply pin (433.68, 766.67 um for u_part0), which lies
+about 30 um from that partition's spine taps, so it gives the drop near the taps only. There it found 2.19 to
+2.49 mV on VDD_MON, and the combined analysis finds 1.9 to 2.2 mV at each partition's nearest cells but up to
+7.65 mV at its north corners, 750 um from the taps. The upper half of each partition holds most of its logic and
+the SRAMs lie in the lower half, so the drop rises to the north. The sum of the levels therefore understates the
+drop at a partition's far corners, and this analysis is the figure to judge.
+
+The layout tool's solver reads 14% higher than OpenROAD's on VDD and 15% to 23% higher on VSS and VDD_MON, and
+its solution shows sharp steps inside u_part0 on VSS and inside u_part3 on VDD_MON, where OpenROAD's is smooth.
+The cause was not found. On VDD, which the merge leaves unchanged, OpenROAD finds 2.710 mV at
+u_port1/rdata_q[1]$_DFFE_PP_, the figure and place of the top's sign-off, which shows that the merged DEF and its
+loads match the sign-off's own model there. The maps are drawn from OpenROAD's solution.
+
+Failure demonstrations
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a broken input, on the same databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - limit set to 0.5% (``IR_COMBINED_LIMIT_PCT=0.5``)
+     - fails on VDD_MON and VSS
+   * - TopMetal1 left out of u_part2 (``--leave-out u_part2:TopMetal1``)
+     - 149 parts with 21,825 cell pins cut off from VDD_MON, the solver stops
+   * - TopVia1 left out of u_part1 (``--leave-out u_part1:TopVia1``)
+     - 207 parts with 29,335 cell and 12 SRAM pins cut off from VDD_MON, the solver stops
+   * - partition power report missing
+     - fails before the merge
+   * - ``PNR`` not set
+     - fails before the merge
+
+::
+
+   IR COMBINED FAIL: VDD 0.257% (top), VDD_MON 0.783% (u_part3), VSS 0.744% (u_part0) against 0.5% at sweep power, over on VDD_MON VSS
+   [WARNING PSM-9098] Cut off from the main part of net VDD_MON: 149 part(s) with 21825 cell and 0 block pins. ...
+   IR COMBINED FAIL: combined.tcl ended with status 1, 2003 grid warnings, log build/ir_combined/fail/straps/combined.log
+   [WARNING PSM-9098] Cut off from the main part of net VDD_MON: 207 part(s) with 29335 cell and 12 block pins. ...
+   IR COMBINED FAIL: combined.tcl ended with status 1, 2003 grid warnings, log build/ir_combined/fail/vias/combined.log
+   IR COMBINED FAIL: input build/ir_combined/inputs/absent_instances.tsv is missing
+   IR COMBINED FAIL: PNR, the layout command, is not set (tools/tools.mk)
+
+Each run ended with status 1. The via case shows that the solver sees the rebuilt vias, since without the TopVia1
+cuts of one copy its lower grid falls apart from the TopMetal1 straps.
+
+Drop maps
+~~~~~~~~~
+
+The maps are drawn by ``drop_map.py`` from OpenROAD's solution of the run above, in the same way as the maps of
+each level.
+
+.. figure:: ../doc/ir_combined_vdd_mon.png
+
+   Combined VDD_MON at RTL freeze, worst 7.652 mV (0.638%) in u_part3, fed at the four spine taps.
+
+.. figure:: ../doc/ir_combined_vss.png
+
+   Combined VSS at RTL freeze, worst 7.753 mV (0.646%) in u_part0, fed at the four spine taps and the two north
+   taps.
+
+.. figure:: ../doc/ir_combined_vdd.png
+
+   Combined VDD at RTL freeze, worst 2.710 mV (0.226%). Only the strip's cells are on VDD.
+
+Not covered
+~~~~~~~~~~~
+
+Every copy draws the power of the partition's own workload run, the same for all four. Cells that draw no power
+are not copied, since they carry no static current. The two solvers differ by up to 23%, and the check takes the
+worse. Current density is not judged, and dynamic drop was not analysed. The final layouts of both levels are
+still to be run.
