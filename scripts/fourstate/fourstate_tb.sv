@@ -81,32 +81,56 @@ module fourstate_tb;
   always #(ADC_PERIOD / 2) clk_adc = !clk_adc;
   always #(RING_PERIOD / 2) clk_ring = !clk_ring;
 
+  // power controller registers, PWR_STATUS values and reset values
+  localparam logic [7:0]  NODE = 8'h4A;
+  localparam logic [15:0] PWR_CMD = 16'h0001;
+  localparam logic [15:0] PWR_STATUS = 16'h0002;
+  localparam logic [31:0] POWER_DOWN = 32'h1;
+  localparam logic [31:0] POWER_UP = 32'h2;
+  localparam logic [5:0]  OFF = 6'h00;
+  localparam logic [5:0]  UP_WAIT = 6'h01;
+  localparam logic [5:0]  ON = 6'h02;
+  localparam logic [5:0]  DOWN_WAIT = 6'h05;
+  localparam logic [5:0]  DOWN_TIMEOUT = 6'h08;
+  localparam logic [5:0]  UP_TIMEOUT = 6'h10;
+  localparam logic [5:0]  SUPPLY_LOSS = 6'h20;
+  localparam int          FILTER = 255;
+  localparam int          TIMEOUT = 65535 * 64;
+
+  // a late edge of pwr_good comes at 95% of the time-out
+  localparam int LATE = 4_000_000;
+
   // output checks, away from the edges
   bit         checking = 1'b0;
   logic       down_expected = 1'b0;
   int         errors = 0;
   int         core_checks = 0;
   int         ring_checks = 0;
+  int         status_reads = 0;
+
+  // the first 20 errors are printed, every one is counted
+  function automatic void fault(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $error("%s", text);
+    end
+  endfunction
 
   always @(negedge clk_core) begin
     if (checking) begin
       core_checks++;
       if ($isunknown({rpt_valid, rpt_data, trk_ready, pwr_down_req, scan_out})) begin
-        errors++;
-        $error("unknown output at %0.3f ns: rpt_valid %b rpt_data %h trk_ready %b pwr_down_req %b scan_out %h",
-               $realtime, rpt_valid, rpt_data, trk_ready, pwr_down_req, scan_out);
+        fault($sformatf("unknown output at %0.3f ns: rpt_valid %b rpt_data %h trk_ready %b pwr_down_req %b scan_out %h",
+                        $realtime, rpt_valid, rpt_data, trk_ready, pwr_down_req, scan_out));
       end
       if (scan_out !== 20'd0) begin
-        errors++;
-        $error("scan_out %h with test_mode low at %0.3f ns", scan_out, $realtime);
+        fault($sformatf("scan_out %h with test_mode low at %0.3f ns", scan_out, $realtime));
       end
       if (rpt_valid !== 1'b0) begin
-        errors++;
-        $error("report word with no work at %0.3f ns", $realtime);
+        fault($sformatf("report word with no work at %0.3f ns", $realtime));
       end
       if (pwr_down_req !== down_expected) begin
-        errors++;
-        $error("pwr_down_req %b, expected %b at %0.3f ns", pwr_down_req, down_expected, $realtime);
+        fault($sformatf("pwr_down_req %b, expected %b at %0.3f ns", pwr_down_req, down_expected, $realtime));
       end
     end
   end
@@ -115,10 +139,31 @@ module fourstate_tb;
     if (checking) begin
       ring_checks++;
       if ($isunknown({ring_out_data, ring_out_frame})) begin
-        errors++;
-        $error("unknown ring output at %0.3f ns: ring_out_data %h ring_out_frame %b",
-               $realtime, ring_out_data, ring_out_frame);
+        fault($sformatf("unknown ring output at %0.3f ns: ring_out_data %h ring_out_frame %b",
+                        $realtime, ring_out_data, ring_out_frame));
       end
+    end
+  end
+
+  // answers of this node on the ring output
+  logic [63:0] ring_frame = '0;
+  int          ring_bytes = 0;
+  logic [63:0] answer = '0;
+  int          answers = 0;
+
+  always @(negedge clk_ring) begin
+    if (ring_out_frame === 1'b1) begin
+      ring_frame = {ring_frame[55:0], ring_out_data};
+      ring_bytes++;
+      if (ring_bytes == 8) begin
+        ring_bytes = 0;
+        if (ring_frame[63:56] === NODE && ring_frame[55] === 1'b1) begin
+          answer = ring_frame;
+          answers++;
+        end
+      end
+    end else begin
+      ring_bytes = 0;
     end
   end
 
@@ -140,12 +185,252 @@ module fourstate_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // pwr_good changes 1 ns after a core edge, so it holds its level for exactly that many edges
+  task automatic good_for(input logic level, input int count);
+    #1 pwr_good = level;
+    core_cycles(count);
+  endtask
+
+  // register access over the ring, one request at a time
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data);
+    logic [63:0] request;
+    int          earlier;
+
+    request = {NODE, 7'd0, write, address, data};
+    earlier = answers;
+    @(negedge clk_ring);
+    for (int index = 0; index < 8; index++) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = request[63 - 8 * index -: 8];
+      @(negedge clk_ring);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'd0;
+
+    for (int count = 0; answers == earlier && count < 200; count++) begin
+      @(negedge clk_ring);
+    end
+    read_data = answer[31:0];
+    if (answers == earlier) begin
+      fault($sformatf("no answer to ring request %h at %0.3f ns", request, $realtime));
+      read_data = 'x;
+    end else if (answer[55:32] !== {8'h80 | {7'd0, write}, address}) begin
+      fault($sformatf("ring answer %h to request %h at %0.3f ns", answer, request, $realtime));
+      read_data = 'x;
+    end
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    logic [31:0] echo;
+    ring_access(1'b1, PWR_CMD, bits, echo);
+  endtask
+
+  task automatic expect_status(input logic [5:0] expected, input string when);
+    logic [31:0] status;
+    ring_access(1'b0, PWR_STATUS, 32'd0, status);
+    status_reads++;
+    if (status !== {26'd0, expected}) begin
+      fault($sformatf("PWR_STATUS %h %s, expected %h at %0.3f ns", status, when, expected, $realtime));
+    end
+  endtask
+
+  // waits for pwr_down_req to reach a level and from then on expects it there
+  task automatic await_down(input logic level, input int limit, input string when);
+    fork
+      wait (pwr_down_req === level);
+      core_cycles(limit);
+    join_any
+    disable fork;
+    if (pwr_down_req !== level) begin
+      fault($sformatf("pwr_down_req not %b within %0d cycles %s", level, limit, when));
+    end
+    down_expected = level;
+  endtask
+
+  // a wait of count cycles with a status read halfway through
+  task automatic wait_reading(input int count, input logic [5:0] expected, input string when);
+    fork
+      core_cycles(count);
+      begin
+        core_cycles(count / 2);
+        expect_status(expected, when);
+      end
+    join
+  endtask
+
+  // supply loss while on
+  task automatic loss_case(input string loss);
+    // VDD_MON off: pwr_good low, clamps closed
+    core_cycles(300);
+
+    // VDD_MON on: pwr_good high for the filter and the power-up steps
+    supply_on();
+    core_cycles(20);
+    pwr_good = 1'b1;
+    core_cycles(400);
+
+    // clamps close and pwr_down_req rises at once. A warned loss takes the partitions' supply once the clamps
+    // are closed, a sudden one together with pwr_good, so their outputs are unknown for the synchronizer's
+    // cycles while the clamps are still open.
+    pwr_good = 1'b0;
+    if (loss == "sudden") begin
+      supply_off();
+    end
+    fork
+      begin
+        wait (pwr_down_req === 1'b1);
+        down_expected = 1'b1;
+      end
+      core_cycles(10);
+    join_any
+    disable fork;
+    if (!down_expected) begin
+      fault("pwr_down_req stayed low 10 cycles after pwr_good fell");
+    end
+    supply_off();
+    core_cycles(200);
+  endtask
+
+  // power-up and power-down with pwr_good late, each just ahead of its time-out. The supply is switched on at
+  // the reset and off at the rise of pwr_down_req, and the partition outputs are unknown until pwr_good rises.
+  task automatic late_case();
+    wait_reading(LATE, UP_WAIT, "while pwr_good is late");
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a late rise of pwr_good");
+
+    fork
+      command(POWER_DOWN);
+      await_down(1'b1, 2000, "after a power-down request");
+    join
+    supply_off();
+    wait_reading(LATE, DOWN_WAIT, "while pwr_good is late to fall");
+    good_for(1'b0, FILTER + 100);
+    expect_status(OFF, "after a late fall of pwr_good");
+
+    fork
+      command(POWER_UP);
+      await_down(1'b0, 2000, "after a power-up request");
+    join
+    wait_reading(LATE, UP_WAIT, "while pwr_good is late after a power-up request");
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a late rise of pwr_good from off");
+    core_cycles(200);
+  endtask
+
+  // pulses shorter than the filter while the supply ramps, a bouncing rise, then a one-cycle dip while on
+  task automatic glitch_case();
+    int pulses[] = '{3, 20, 100, 200, 250, 1, 250, 120, 250, 60};
+    int bounce[] = '{60, 2, 180, 3, 250, 2, 250, 4, 220, 2, 250, 3};
+
+    core_cycles(300);
+    fork
+      repeat (3) begin
+        foreach (pulses[index]) begin
+          good_for(1'b1, pulses[index]);
+          good_for(1'b0, 2 + 5 * index);
+        end
+      end
+      begin
+        core_cycles(1000);
+        expect_status(UP_WAIT, "while pwr_good pulses");
+      end
+    join
+
+    // a runt of 2 ns across one core edge
+    #(CORE_PERIOD - 1) pwr_good = 1'b1;
+    #2 pwr_good = 1'b0;
+    core_cycles(FILTER + 100);
+    expect_status(UP_WAIT, "after pulses shorter than the filter");
+
+    fork
+      foreach (bounce[index]) begin
+        good_for(!index[0], bounce[index]);
+      end
+      begin
+        core_cycles(100);
+        expect_status(UP_WAIT, "while pwr_good bounces");
+      end
+    join
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a bouncing rise of pwr_good");
+
+    // A dip of two cycles is seen low for at least one synchronized cycle, which ends ON as a supply loss.
+    // The supply is taken once pwr_down_req is high, and pwr_good falls 100 cycles later.
+    core_cycles(200);
+    fork
+      begin
+        good_for(1'b0, 2);
+        good_for(1'b1, 0);
+      end
+      await_down(1'b1, 10, "after a dip of pwr_good while on");
+    join
+    supply_off();
+    good_for(1'b1, 100);
+    good_for(1'b0, FILTER + 100);
+    expect_status(OFF | SUPPLY_LOSS, "after a dip of pwr_good while on");
+
+    fork
+      command(POWER_UP);
+      await_down(1'b0, 2000, "after a power-up request");
+    join
+    core_cycles(300);
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a power-up that follows the dip");
+    core_cycles(200);
+  endtask
+
+  // pwr_good never rises after the reset and never falls after a power-down request
+  task automatic missing_case();
+    wait_reading(TIMEOUT - 256, UP_WAIT, "while pwr_good is missing");
+    await_down(1'b1, 512, "at the up time-out");
+    core_cycles(100);
+    expect_status(OFF | UP_TIMEOUT, "after the up time-out");
+
+    fork
+      command(POWER_UP);
+      await_down(1'b0, 2000, "after a power-up request");
+    join
+    core_cycles(300);
+    supply_on();
+    core_cycles(20);
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a power-up that follows the up time-out");
+
+    // the switch opens, but pwr_good stays high
+    fork
+      command(POWER_DOWN);
+      await_down(1'b1, 2000, "after a power-down request");
+    join
+    supply_off();
+    wait_reading(TIMEOUT - 2000, DOWN_WAIT, "while pwr_good fails to fall");
+    expect_status(DOWN_WAIT, "ahead of the down time-out");
+    core_cycles(2000);
+    expect_status(OFF | DOWN_TIMEOUT, "after the down time-out");
+    core_cycles(200);
+  endtask
+
   string loss = "warned";
+  string supply = "";
+  string name;
 
   initial begin
     void'($value$plusargs("loss=%s", loss));
-    if (loss != "warned" && loss != "sudden") begin
-      $fatal(1, "+loss=%s is neither warned nor sudden", loss);
+    void'($value$plusargs("supply=%s", supply));
+    if (supply == "") begin
+      if (loss != "warned" && loss != "sudden") begin
+        $fatal(1, "+loss=%s is neither warned nor sudden", loss);
+      end
+      name = {loss, " loss"};
+    end else begin
+      if (supply != "late" && supply != "glitch" && supply != "missing") begin
+        $fatal(1, "+supply=%s is none of late, glitch and missing", supply);
+      end
+      name = {supply, " pwr_good"};
     end
     supply_off();
 
@@ -163,43 +448,22 @@ module fourstate_tb;
     core_cycles(5);
     rst_core_n = 1'b1;
 
-    // VDD_MON off: pwr_good low, clamps closed
-    core_cycles(300);
-
-    // VDD_MON on: pwr_good high for the filter and the power-up steps
-    supply_on();
-    core_cycles(20);
-    pwr_good = 1'b1;
-    core_cycles(400);
-
-    // supply loss while on: clamps close and pwr_down_req rises at once. A warned loss takes the partitions'
-    // supply once the clamps are closed, a sudden one together with pwr_good, so their outputs are unknown
-    // for the synchronizer's cycles while the clamps are still open.
-    pwr_good = 1'b0;
-    if (loss == "sudden") begin
-      supply_off();
-    end
-    fork
-      begin
-        wait (pwr_down_req === 1'b1);
-        down_expected = 1'b1;
-      end
-      core_cycles(10);
-    join_any
-    disable fork;
-    if (!down_expected) begin
-      errors++;
-      $error("pwr_down_req stayed low 10 cycles after pwr_good fell");
-    end
-    supply_off();
-    core_cycles(200);
+    case (supply)
+      "late": late_case();
+      "glitch": glitch_case();
+      "missing": missing_case();
+      default: loss_case(loss);
+    endcase
 
     checking = 1'b0;
+    if (supply != "" && status_reads == 0) begin
+      fault("no status read");
+    end
     if (errors == 0 && core_checks > 0 && ring_checks > 0) begin
-      $display("FOURSTATE PASS: %s loss, %0d core and %0d ring cycles with no unknown output", loss, core_checks,
-               ring_checks);
+      $display("FOURSTATE PASS: %s, %0d core and %0d ring cycles with no unknown output%s", name, core_checks,
+               ring_checks, supply == "" ? "" : $sformatf(", %0d status reads as specified", status_reads));
     end else begin
-      $display("FOURSTATE FAIL: %s loss, %0d errors in %0d core and %0d ring cycles", loss, errors, core_checks,
+      $display("FOURSTATE FAIL: %s, %0d errors in %0d core and %0d ring cycles", name, errors, core_checks,
                ring_checks);
     end
     $finish;
