@@ -16,11 +16,12 @@ without them gets an estimate from its placement. The clocks are propagated only
 SPEF, and ideal otherwise. The timing itself runs in the router, three threads, one session for each mode, about
 5 s each.
 
-The check fails if a netlist, DEF or SPEF is missing, if any session stops, if reading, linking or the
-constraints give a warning or an error, if more drivers with loads lack parasitics in the flat design than in
-the levels' estimates (none where a level has its SPEF), or if a corner times no path. It does not fail on
-slack, which is reported. With propagated clocks the constraints are read with the trees counted as built, so
-that the port budgets count from the mean clock arrival at the port registers, as in the layout flow.
+The check fails if a netlist, DEF or SPEF is missing, if any session stops, if reading, linking or the constraints
+give a warning or an error, if more drivers with loads lack parasitics in the flat design than in the levels'
+estimates (none where a level has its SPEF), if a corner times no path, or if any worst slack is negative (judged
+from the final databases of runs 31 and 32 on; the earlier runs below only reported slack). With propagated clocks
+the constraints are read with the trees counted as built, so that the port budgets count from the mean clock
+arrival at the port registers, as in the layout flow.
 
 Placement estimate
 ------------------
@@ -241,6 +242,82 @@ On a later placement of the partition, chains 0 and 2 end on the pin registers o
 so that each of those nets carries two ports. In the flat design the top's nets from both ports become one net,
 and the reader sums their two SPEF entries with a warning (STA-3280, 16 in each mode). The sum is the load that
 the register drives, so the check reports these and lets them pass.
+
+Monoff reference pin
+--------------------
+
+On the final databases of layout runs 31 and 32 the first flat run gave monoff a setup slack of -0.575 ns on
+rpt_valid and a hold slack of -1.990 ns from rpt_ready at the slow corner, while func and shift met timing with the
+same paths. The monoff constraints read the func constraints first, whose port budgets take as reference the
+clk_core register nearest the mean clock arrival, and only then shut the partition clock gates. In the flat session
+the partitions' registers are clk_core registers too, and this time the reference was one of them, so in monoff it
+had no clock arrival and the budgets counted from an ideal clock. This is a fault of the check: the top's own
+timing sees no partition register. The check now shuts the partition clock gates ahead of the monoff constraints,
+so that the reference is a top register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Monoff, slow corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - before
+     - -0.575 (rpt_valid)
+     - -1.990 (rpt_ready)
+   * - after
+     - 0.258
+     - 0.391
+
+Results on the final databases of runs 31 and 32, propagated clocks, each level's extracted SPEF::
+
+   $ scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --top-spef 'build/jamuna_vsm/eco/jamuna_vsm_{corner}.spef' \
+       --partition-spef 'build/vsm_partition/eco/vsm_partition_{corner}.spef' --work build/checks/flat_timing/final2
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with propagated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - slow
+     - 0.258
+     - 0.268
+   * - func
+     - fast
+     - 2.136
+     - 0.117
+   * - monoff
+     - slow
+     - 0.258
+     - 0.391
+   * - monoff
+     - fast
+     - 2.081
+     - 0.137
+   * - shift
+     - slow
+     - 1.257
+     - 0.268
+   * - shift
+     - fast
+     - 4.124
+     - 0.117
+
+Until then the check reported slack without judging it, so that first run also printed FLAT PASS. It now fails on
+any negative worst slack. A copy of the partition's slow SPEF with every resistance 1,000 times larger shows it::
+
+   $ scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --top-spef 'build/jamuna_vsm/eco/jamuna_vsm_{corner}.spef' \
+       --partition-spef 'build/checks/flat_timing/broken_slack/vsm_partition_{corner}.spef' \
+       --work build/checks/flat_timing/broken_slack/run
+   FLAT FAIL: negative slack: func slow setup -382.762; func slow hold -90.723;
+   FLAT FAIL: negative slack: shift slow setup -349.213; shift slow hold -90.724;
+
+It exits 1. Monoff shows no path through the partitions, so that copy leaves it unchanged.
 
 Undriven net in the partition
 -----------------------------

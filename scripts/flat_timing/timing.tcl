@@ -21,6 +21,12 @@ read_verilog $::env(TOP_NETLIST)
 link_design -hier jamuna_vsm
 # with the trees built, the port budgets count from the mean clock arrival at the port registers
 set ::clock_tree_built $::env(PROPAGATED)
+
+# with VDD_MON off the partition clock gates are shut, so no partition register may be the reference of the port
+# budgets; the mode's constraints shut them only after the budgets are set from the func constraints
+if {$::env(MODE) eq "monoff"} {
+  set_case_analysis 0 [get_pins u_port*/u_partition_gate/u_cell/GATE]
+}
 read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
