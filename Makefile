@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
+.PHONY: ir-combined synth-partition synth-top equiv-partition equiv-top equiv-layout-partition equiv-layout-top \
         early-partition early-top function-partition function-top ci ci-floorplan ci-route signoff FORCE
 
 PDK_ROOT ?= /opt/pdk
@@ -145,6 +145,10 @@ ci: function-partition function-top early-partition early-top ci-floorplan ci-ro
 # each step runs even when an earlier one fails, and the target fails if any did
 FINAL_SPEF = build/$(1)/eco/$(1)_{corner}.spef
 
+# static drop of both levels as one grid, fed at the top's taps, with the power of both sign-off runs
+ir-combined: build/vsm_partition/final.odb build/jamuna_vsm/final.odb
+	PNR="$(PNR)" scripts/ir_maps/combined
+
 build/%/final.v: build/%/final.odb
 	$(call layout_netlist,$<,$@)
 
@@ -167,5 +171,6 @@ signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vs
 	scripts/fourstate/run || status=1; \
 	scripts/upf_check || status=1; \
 	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb || status=1; \
+	$(MAKE) --no-print-directory ir-combined || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status

@@ -321,6 +321,26 @@ it counts that area over the placement rows.
      - 0
      - 506,432 (67.0%)
      - outline at RTL freeze
+   * - 31
+     - partition, RTL freeze, port buffers kept from repair
+     - ECO
+     - 0.276
+     - 0.000
+     - 0.133
+     - 2,314
+     - 0
+     - 492,769 (64.7%)
+     - scan output gates and port buffers
+   * - 32
+     - top, RTL freeze, views of run 31, scan_out[3:0] gated with test_mode
+     - ECO
+     - 0.258
+     - 0.000
+     - 0.137
+     - 428
+     - 0
+     - 504,193 (66.7%)
+     - scan output gates and port buffers
 
 Records:
 
@@ -333,6 +353,7 @@ Records:
 * Partition routing (runs 14 to 23 and 26), with the route check on a bad input
 * Top on the partition's routed views (runs 24, 25, 27 and 28)
 * Outline at RTL freeze (runs 29 and 30)
+* Scan output gates and port buffers (runs 31 and 32)
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
