@@ -194,6 +194,9 @@ handoff-partition: build/vsm_partition/final.gds abstract-partition
 
 handoff-top: build/jamuna_vsm/final.gds
 	$(call layout_handoff,jamuna_vsm)
+	cp upf/jamuna_vsm.upf $(HANDOFF)/jamuna_vsm/
+	mkdir -p $(HANDOFF)/jamuna_vsm/ir_maps
+	cp doc/ir_*.png $(HANDOFF)/jamuna_vsm/ir_maps/
 
 # handoff LEVEL
 define layout_handoff
