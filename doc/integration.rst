@@ -54,3 +54,42 @@ Test
 In scan test, test_mode and scan_en are driven by the tester, every clock port gets 25 MHz, and the twenty chains
 are reached through scan_in[19:0] and scan_out[19:0] (bits 3:0 the top, bits 4n+7 to 4n+4 partition n).
 test_mode holds the partitions powered, unclamped and out of reset, so VDD_MON must be on during scan test.
+With test_mode low every scan_out bit reads 0.
+
+Hand-off views
+--------------
+
+``make handoff-partition handoff-top`` writes the views of both levels from their final layouts to
+build/handoff/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - vsm_partition
+     - jamuna_vsm
+   * - GDS
+     - vsm_partition.gds
+     - jamuna_vsm.gds, with the partition's layout in each instance
+   * - netlist
+     - vsm_partition.v
+     - jamuna_vsm.v, with vsm_partition as a cell
+   * - parasitics
+     - vsm_partition_{slow,typ,fast}.spef
+     - jamuna_vsm_{slow,typ,fast}.spef, top nets only
+   * - constraints
+     - vsm_partition.sdc (functional mode)
+     - jamuna_vsm.sdc (functional mode)
+   * - abstract
+     - vsm_partition.lef and vsm_partition_{slow,typ,fast}.lib
+     - jamuna_vsm.lef and jamuna_vsm_{slow,typ,fast}.lib
+   * - power intent
+     - none
+     - jamuna_vsm.upf
+   * - static IR drop maps
+     - none
+     - ir_maps/, every rail of each level and of both levels together
+
+Each timing view is written in a session with its corner alone, from the functional constraints without their
+driving cells. The top's views leave out the exceptions that end on a port (the 6 ns bound on pwr_down_req), so
+they time that output against the clock and are tighter than the block's own constraints there.

@@ -1,5 +1,5 @@
 .PHONY: layout-partition layout-top abstract-partition check-floorplan layout-pictures layout-force \
-        handoff-partition handoff-top \
+        handoff-partition handoff-top abstract-top \
         $(foreach stage,floorplan pdn scan place refine cts grt route finish eco,$(stage)-partition $(stage)-top)
 
 LAYOUT_THREADS := 8
@@ -20,7 +20,7 @@ layout-partition: build/vsm_partition/final.gds abstract-partition
 layout-force:
 
 # one eight-thread run at a time
-.NOTPARALLEL: layout-partition layout-top abstract-partition
+.NOTPARALLEL: layout-partition layout-top abstract-partition abstract-top
 layout-top: build/jamuna_vsm/final.gds
 
 # content stamp of a stage's inputs: rewritten, and the stage redone, only when the md5 changes
@@ -174,6 +174,22 @@ $(ABSTRACT)/vsm_partition.lef: $(ABSTRACT)/inputs.md5
 $(ABSTRACT)/vsm_partition_%.lib: $(ABSTRACT)/inputs.md5
 	$(call layout_run,vsm_partition,abstract/$*,flow/abstract.tcl,$(PARTITION_LAYOUT_NETLIST),CORNER=$*)
 
+# the top's own abstract, for the chip: its LEF and one timing view a session, the partitions by their views
+TOP_ABSTRACT := build/jamuna_vsm/abstract
+
+abstract-top: $(TOP_ABSTRACT)/jamuna_vsm.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT)/jamuna_vsm_$(corner).lib)
+
+$(TOP_ABSTRACT)/inputs.md5: build/jamuna_vsm/final.odb abstract-partition layout-force
+	$(call layout_stamp,$< constraints/jamuna_vsm.func.sdc constraints/jamuna_vsm.common.sdc \
+	    $(BACK_END_SCRIPTS) flow/jamuna_vsm/settings.tcl flow/abstract.tcl \
+	    $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib))
+
+$(TOP_ABSTRACT)/jamuna_vsm.lef: $(TOP_ABSTRACT)/inputs.md5
+	$(call layout_run,jamuna_vsm,abstract/lef,flow/abstract.tcl,$(TOP_LAYOUT_NETLIST),CORNER=lef)
+
+$(TOP_ABSTRACT)/jamuna_vsm_%.lib: $(TOP_ABSTRACT)/inputs.md5
+	$(call layout_run,jamuna_vsm,abstract/$*,flow/abstract.tcl,$(TOP_LAYOUT_NETLIST),CORNER=$*)
+
 # floorplan and scan targets of the placed levels
 check-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
 	@status=0; \
@@ -192,8 +208,10 @@ handoff-partition: build/vsm_partition/final.gds abstract-partition
 	cp $(ABSTRACT)/vsm_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib) \
 	    $(HANDOFF)/vsm_partition/
 
-handoff-top: build/jamuna_vsm/final.gds
+handoff-top: build/jamuna_vsm/final.gds abstract-top
 	$(call layout_handoff,jamuna_vsm)
+	cp $(TOP_ABSTRACT)/jamuna_vsm.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT)/jamuna_vsm_$(corner).lib) \
+	    $(HANDOFF)/jamuna_vsm/
 	cp upf/jamuna_vsm.upf $(HANDOFF)/jamuna_vsm/
 	mkdir -p $(HANDOFF)/jamuna_vsm/ir_maps
 	cp doc/ir_*.png $(HANDOFF)/jamuna_vsm/ir_maps/
