@@ -91,5 +91,5 @@ build/handoff/.
      - ir_maps/, every rail of each level and of both levels together
 
 Each timing view is written in a session with its corner alone, from the functional constraints without their
-driving cells. The top's views leave out the exceptions that end on a port (the 6 ns bound on pwr_down_req), so
-they time that output against the clock and are tighter than the block's own constraints there.
+driving cells. The top's views leave out the exceptions that end on a port, so pwr_down_req, a static level that
+the block bounds at 6 ns, appears as a clk_core clock-to-output arc (3.6 ns at the slow corner).
