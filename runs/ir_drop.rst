@@ -333,6 +333,46 @@ The cause was not found. On VDD, which the merge leaves unchanged, OpenROAD find
 u_port1/rdata_q[1]$_DFFE_PP_, the figure and place of the top's sign-off, which shows that the merged DEF and its
 loads match the sign-off's own model there. The maps are drawn from OpenROAD's solution.
 
+Final layouts
+~~~~~~~~~~~~~
+
+The same analysis on the final layouts of runs 31 and 32 (built from commit bd86819), with the power reports of
+their own sign-off runs, each partition at 54.248 mW (``make ir-combined``, 82 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Power (mW)
+     - Layout tool (mV, %)
+     - OpenROAD (mV, %)
+     - Limit (%)
+     - Worst at (layout tool)
+   * - VDD
+     - 39.515
+     - 3.090, 0.258
+     - 2.760, 0.230
+     - 1.6
+     - clkbuf_0_u_port0__0002_ (1632.72, 1588.11), top
+   * - VDD_MON
+     - 216.993
+     - 9.401, 0.783
+     - 7.630, 0.636
+     - 1.6
+     - u_part3/clkbuf_leaf_427__1516_ (3503.22, 1509.93), in u_part3
+   * - VSS
+     - 256.508
+     - 8.920, 0.743
+     - 7.770, 0.647
+     - 1.6
+     - u_part0/g_tap[0].u_tap/sign[11]$_DFF_P_ (264.143, 1323.92), in u_part0
+
+::
+
+   IR COMBINED PASS: VDD 0.258% (top), VDD_MON 0.783% (u_part3), VSS 0.743% (u_part0) against 1.6% at sweep power, worse of both solvers
+
+The worst figure is 0.98% at 1.25 times the sweep power against 2%. The drop maps below are those of this run.
+
 Failure demonstrations
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -370,26 +410,25 @@ cuts of one copy its lower grid falls apart from the TopMetal1 straps.
 Drop maps
 ~~~~~~~~~
 
-The maps are drawn by ``drop_map.py`` from OpenROAD's solution of the run above, in the same way as the maps of
-each level.
+The maps are drawn by ``drop_map.py`` from OpenROAD's solution of the run on the final layouts, in the same way
+as the maps of each level.
 
 .. figure:: ../doc/ir_combined_vdd_mon.png
 
-   Combined VDD_MON at RTL freeze, worst 7.652 mV (0.638%) in u_part3, fed at the four spine taps.
+   Combined VDD_MON, final layouts, worst 7.630 mV (0.636%) in u_part3, fed at the four spine taps.
 
 .. figure:: ../doc/ir_combined_vss.png
 
-   Combined VSS at RTL freeze, worst 7.753 mV (0.646%) in u_part0, fed at the four spine taps and the two north
+   Combined VSS, final layouts, worst 7.770 mV (0.647%) in u_part0, fed at the four spine taps and the two north
    taps.
 
 .. figure:: ../doc/ir_combined_vdd.png
 
-   Combined VDD at RTL freeze, worst 2.710 mV (0.226%). Only the strip's cells are on VDD.
+   Combined VDD, final layouts, worst 2.760 mV (0.230%). Only the strip's cells are on VDD.
 
 Not covered
 ~~~~~~~~~~~
 
 Every copy draws the power of the partition's own workload run, the same for all four. Cells that draw no power
 are not copied, since they carry no static current. The two solvers differ by up to 23%, and the check takes the
-worse. Current density is not judged, and dynamic drop was not analysed. The final layouts of both levels are
-still to be run.
+worse. Current density is not judged, and dynamic drop was not analysed.
