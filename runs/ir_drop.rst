@@ -151,32 +151,74 @@ each level.
 The top's VSS figure is that of a strip cell. At the partitions themselves the top's VSS rises 3.21 to 3.53 mV
 (0.27% to 0.29%), and its VDD_MON drops 2.19 to 2.49 mV, from u_part0 to u_part3.
 
+The whole sign-off runs on the final layouts of runs 31 and 32 (partition at 54.248 mW a copy) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Worst drop (mV)
+     - Drop (%)
+     - Limit (%)
+     - Worst at
+   * - partition
+     - VDD
+     - 0.895
+     - 0.075
+     - 0.6
+     - clkbuf_2_3_0__1516_ (795.6, 514.59)
+   * - partition
+     - VSS
+     - 0.830
+     - 0.069
+     - 0.6
+     - clkbuf_leaf_378__1516_ (418.92, 1221.32)
+   * - top
+     - VDD
+     - 2.756
+     - 0.230
+     - 1.0
+     - u_port0/rebuffer5739 (1889.31, 1602.89)
+   * - top
+     - VDD_MON
+     - 2.486
+     - 0.207
+     - 1.0
+     - u_part3
+   * - top
+     - VSS
+     - 4.443
+     - 0.370
+     - 1.0
+     - antenna_u_part1_271 (1712.4, 1583.82)
+
 Drop maps
 ---------
 
-Each map colours every load by its drop in mV, from zero to the rail's worst, and writes that worst figure in its
+The maps are those of the sign-off runs on runs 31 and 32. Each map colours every load by its drop in mV, from zero to the rail's worst, and writes that worst figure in its
 title. Fillers and decaps are left out, as in the sign-off figure. A macro is filled with the worst drop over its
 own pins and outlined in grey.
 
 .. figure:: ../doc/ir_partition_vdd.png
 
-   Partition VDD, worst 0.903 mV (0.075%), fed at the 1,672 crossings.
+   Partition VDD, worst 0.895 mV (0.075%), fed at the 1,672 crossings.
 
 .. figure:: ../doc/ir_partition_vss.png
 
-   Partition VSS, worst 0.827 mV (0.069%), fed at the 1,673 crossings.
+   Partition VSS, worst 0.830 mV (0.069%), fed at the 1,673 crossings.
 
 .. figure:: ../doc/ir_top_vdd.png
 
-   Top VDD, worst 2.710 mV (0.226%). Only the strip's cells are on VDD.
+   Top VDD, worst 2.756 mV (0.230%). Only the strip's cells are on VDD.
 
 .. figure:: ../doc/ir_top_vdd_mon.png
 
-   Top VDD_MON, worst 2.488 mV (0.207%). The solver reports one voltage for each partition, so each is one colour.
+   Top VDD_MON, worst 2.486 mV (0.207%). The solver reports one voltage for each partition, so each is one colour.
 
 .. figure:: ../doc/ir_top_vss.png
 
-   Top VSS, worst 4.554 mV (0.380%), with each partition at its own voltage.
+   Top VSS, worst 4.443 mV (0.370%), with each partition at its own voltage.
 
 Not covered
 -----------
@@ -184,7 +226,7 @@ Not covered
 No single analysis feeds both levels from the top's taps alone, through the spines and the crossings to the
 partition's cells. The top's solver takes each partition as one load on its pins and gives one voltage for it,
 so the spread of the top's drop over the 1,672 crossings is not in the sum above, and the partition's analysis
-holds every crossing at the same voltage. The combined analysis stays open.
+holds every crossing at the same voltage. The analysis of both levels as one grid follows below.
 
 The partition's power is that of its own workload run, the same figure for all four copies. Current density is
 not judged, and dynamic drop was not analysed.
