@@ -189,3 +189,21 @@ These changes to the plan came from runs, not from a review. Each row gives the 
      - minor
      - res_freq carries the 24 bits of the NCO word, and the partition appends the zero byte.
      - early sign-off of the top
+   * - IM-6
+     - On the final netlists the top's scan_out[3:0] came straight from each chain's last flop, which need not
+       have a reset, so they read unknown in functional operation.
+     - minor
+     - The layout puts an and2 with test_mode between each of the top's last flops and its port.
+     - four-state simulation on the final netlists (runs/scan_gates.rst)
+   * - IM-7
+     - A timing repair after refinement removed the port buffer of scan_in[19].
+     - minor
+     - Port buffers are do-not-touch from refinement on.
+     - electrical check of the top's sign-off
+   * - IM-8
+     - Summed level by level, the static drop leaves out the spread of each partition's current over its strap
+       crossings, which is largest at a partition's north corners (0.64% combined against 0.28% summed on
+       VDD_MON).
+     - minor
+     - No change: both levels solved as one grid from the top's taps stay within 1.6% at sweep power.
+     - IR analysis of both levels as one grid (runs/ir_drop.rst)
