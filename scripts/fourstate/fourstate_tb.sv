@@ -108,12 +108,20 @@ module fourstate_tb;
   int         ring_checks = 0;
   int         status_reads = 0;
 
-  // the first 20 errors are printed, every one is counted
+  // every error is counted, but only the first 20 of the output checks are printed
+  int         output_errors = 0;
+
   function automatic void fault(input string text);
     errors++;
-    if (errors <= 20) begin
+    output_errors++;
+    if (output_errors <= 20) begin
       $error("%s", text);
     end
+  endfunction
+
+  function automatic void miss(input string text);
+    errors++;
+    $error("%s", text);
   endfunction
 
   always @(negedge clk_core) begin
@@ -213,10 +221,10 @@ module fourstate_tb;
     end
     read_data = answer[31:0];
     if (answers == earlier) begin
-      fault($sformatf("no answer to ring request %h at %0.3f ns", request, $realtime));
+      miss($sformatf("no answer to ring request %h at %0.3f ns", request, $realtime));
       read_data = 'x;
     end else if (answer[55:32] !== {8'h80 | {7'd0, write}, address}) begin
-      fault($sformatf("ring answer %h to request %h at %0.3f ns", answer, request, $realtime));
+      miss($sformatf("ring answer %h to request %h at %0.3f ns", answer, request, $realtime));
       read_data = 'x;
     end
   endtask
@@ -231,7 +239,7 @@ module fourstate_tb;
     ring_access(1'b0, PWR_STATUS, 32'd0, status);
     status_reads++;
     if (status !== {26'd0, expected}) begin
-      fault($sformatf("PWR_STATUS %h %s, expected %h at %0.3f ns", status, when, expected, $realtime));
+      miss($sformatf("PWR_STATUS %h %s, expected %h at %0.3f ns", status, when, expected, $realtime));
     end
   endtask
 
@@ -243,7 +251,7 @@ module fourstate_tb;
     join_any
     disable fork;
     if (pwr_down_req !== level) begin
-      fault($sformatf("pwr_down_req not %b within %0d cycles %s", level, limit, when));
+      miss($sformatf("pwr_down_req not %b within %0d cycles %s at %0.3f ns", level, limit, when, $realtime));
     end
     down_expected = level;
   endtask
@@ -286,7 +294,7 @@ module fourstate_tb;
     join_any
     disable fork;
     if (!down_expected) begin
-      fault("pwr_down_req stayed low 10 cycles after pwr_good fell");
+      miss("pwr_down_req stayed low 10 cycles after pwr_good fell");
     end
     supply_off();
     core_cycles(200);
@@ -457,7 +465,7 @@ module fourstate_tb;
 
     checking = 1'b0;
     if (supply != "" && status_reads == 0) begin
-      fault("no status read");
+      miss("no status read");
     end
     if (errors == 0 && core_checks > 0 && ring_checks > 0) begin
       $display("FOURSTATE PASS: %s, %0d core and %0d ring cycles with no unknown output%s", name, core_checks,
