@@ -133,10 +133,11 @@ ci-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place
 	python3 scripts/listed_misses.py floorplan build/vsm_partition/place/check_floorplan.txt \
 	    build/jamuna_vsm/place/check_floorplan.txt
 
-# router violations and slack after detailed routing, with misses that signoff/pending lists allowed
+# router violations after detailed routing and the ECO stage, and slack after the ECO stage, with misses that
+# signoff/pending lists allowed
 ci-route:
-	-$(MAKE) --no-print-directory route-partition route-top
-	python3 scripts/listed_misses.py route build/vsm_partition/route/check.txt build/jamuna_vsm/route/check.txt
+	-$(MAKE) --no-print-directory eco-check-partition eco-check-top
+	python3 scripts/listed_misses.py route build/vsm_partition/eco/check.txt build/jamuna_vsm/eco/check.txt
 
 ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top

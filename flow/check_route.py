@@ -2,8 +2,10 @@ import re
 import sys
 from pathlib import Path
 
-# exit 0 when routing is clean and slack is met, 1 on a miss, 2 when a figure can't be read
+# exit 0 when routing is clean and slack is met, 1 on a miss, 2 when a figure can't be read; with a second
+# folder, the slack and any rerouting are those of that later stage, the ECO
 level, stage = sys.argv[1], Path(sys.argv[2])
+final = Path(sys.argv[3]) if len(sys.argv) > 3 else stage
 
 
 def unreadable(text):
@@ -12,7 +14,7 @@ def unreadable(text):
 
 
 report = stage / "reports" / "drc.rpt"
-summary = stage / "reports" / "summary.txt"
+summary = final / "reports" / "summary.txt"
 if not report.is_file():
     unreadable(f"no router report {report}")
 if not summary.is_file():
@@ -38,13 +40,17 @@ for kind in ("setup", "hold"):
     corner = min(corners, key=corners.get)
     slacks[kind] = (corners[corner], corner)
 
-if "router_violations" in figures and figures["router_violations"] != violations:
+if final == stage and "router_violations" in figures and figures["router_violations"] != violations:
     unreadable(f"{violations} violations in {report}, {figures['router_violations']:.0f} in {summary}")
 
 misses = 0
 lines = [(violations == 0, f"{level} router violations {violations}")]
+if final != stage and "router_violations" in figures:
+    rerouted = int(figures["router_violations"])
+    lines.append((rerouted == 0, f"{level} router violations after the ECO stage {rerouted}"))
 for kind, (value, corner) in slacks.items():
-    lines.append((value >= 0, f"{level} {kind} slack {value:.3f} ns at the {corner} corner"))
+    where = "" if final == stage else " after the ECO stage"
+    lines.append((value >= 0, f"{level} {kind} slack{where} {value:.3f} ns at the {corner} corner"))
 for good, text in lines:
     print(("pass " if good else "MISS ") + text)
     misses += not good

@@ -1,6 +1,6 @@
 .PHONY: layout-partition layout-top abstract-partition check-floorplan layout-pictures layout-force \
         handoff-partition handoff-top abstract-top \
-        $(foreach stage,floorplan pdn scan place refine cts grt route finish eco,$(stage)-partition $(stage)-top)
+        $(foreach stage,floorplan pdn scan place refine cts grt route finish eco eco-check,$(stage)-partition $(stage)-top)
 
 LAYOUT_THREADS := 8
 OPENROAD ?= openroad
@@ -57,6 +57,7 @@ grt-$(2): build/$(1)/grt/$(1).odb
 route-$(2): build/$(1)/route/check.txt
 finish-$(2): build/$(1)/finish/$(1).odb
 eco-$(2): build/$(1)/final.odb
+eco-check-$(2): build/$(1)/eco/check.txt
 
 build/$(1)/floorplan/inputs.md5: $(3) $(4) layout-force
 	$$(call layout_stamp,$(3) $(4) constraints/$(1).func.sdc constraints/$(1).common.sdc flow/setup.tcl \
@@ -120,6 +121,11 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.md5
 build/$(1)/route/check.txt: build/$(1)/route/$(1).odb flow/check_route.py
 	python3 flow/check_route.py $(1) build/$(1)/route > $$@.new; status=$$$$?; cat $$@.new; mv $$@.new $$@; \
 	    test $$$$status -ne 2
+
+# the same, with the slack of the ECO stage, which repairs what routing left
+build/$(1)/eco/check.txt: build/$(1)/final.odb build/$(1)/route/$(1).odb flow/check_route.py
+	python3 flow/check_route.py $(1) build/$(1)/route build/$(1)/eco > $$@.new; status=$$$$?; cat $$@.new; \
+	    mv $$@.new $$@; test $$$$status -ne 2
 
 build/$(1)/finish/inputs.md5: build/$(1)/route/$(1).odb layout-force
 	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/finish.tcl)

@@ -63,3 +63,28 @@ Results
 The top's setup slack at the ECO stage is lower than in run 30, but the worst path (u_scu/slot_channel[0] to
 u_scu/pick_sector[2]) lies inside the scan controller and not on the new gates. The router reports no violation at
 either level, and the strap crossings that feed the partition's IR analysis are the same 3,345 points as before.
+
+Route check after the ECO stage
+-------------------------------
+
+A clean checkout's CI on these changes failed its route check on the partition::
+
+   MISS vsm_partition setup slack -0.017 ns at the slow corner
+   route: 1 unlisted misses
+
+This is the slack after detailed routing, before the ECO stage, which repairs it to 0.276 ns. With the port
+buffers fixed in place, the router's first extraction leaves the partition 17 ps short where run 29 had 0.169 ns
+to spare. The CI now builds each level through the ECO stage and reads the router's violations after detailed
+routing and after the ECO's rerouting, and the slack after the ECO (``make eco-check-partition eco-check-top``)::
+
+   pass vsm_partition router violations 0
+   pass vsm_partition router violations after the ECO stage 0
+   pass vsm_partition setup slack after the ECO stage 0.276 ns at the slow corner
+   pass vsm_partition hold slack after the ECO stage 0.133 ns at the fast corner
+
+On a copy of the ECO summary with a setup slack of -0.050 ns and 3 router violations, the check reports both as
+misses and exits 1::
+
+   MISS vsm_partition router violations after the ECO stage 3
+   MISS vsm_partition setup slack after the ECO stage -0.050 ns at the slow corner
+   check_route vsm_partition: 2 misses
