@@ -133,6 +133,39 @@ of the first 223 core cycles after reset. The bench checks every bit of scan_out
 scan-stitched top come from the last flop of each top chain, which holds its start value until its functional
 input reaches it. Every map, report word and register value of the run matches.
 
+Final layouts of runs 31 and 32
+-------------------------------
+
+The same run on the final databases of layout runs 31 and 32 (built from commit bd86819)::
+
+   $ scripts/idle_power/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --top-spef build/jamuna_vsm/eco/jamuna_vsm.spef --partition-spef build/vsm_partition/eco/vsm_partition.spef \
+       --work build/checks/idle_power/final
+   BENCH PASS
+   POWER PASS: idle standard-cell power 19.860 mW is 10.2% of full load 195.303 mW (limit 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Top cells (mW)
+     - Partition cells, four (mW)
+     - Standard cells (mW)
+     - SRAMs, apart (mW)
+   * - sweep (full load)
+     - 28.232
+     - 167.071
+     - 195.303
+     - 9.178
+   * - idle
+     - 15.551
+     - 4.310
+     - 19.860
+     - 0.004
+
+The workload run on these netlists now ends with BENCH PASS, since the top's scan_out[3:0] read 0 with test_mode
+low. During the sweep 1.0% of each partition's net time was unknown, and none in the idle window.
+
 Earlier runs
 ------------
 
