@@ -41,12 +41,13 @@ Every ring cycle checks ring_out_data and ring_out_frame. The loss is run in two
 * sudden: the supply collapses as pwr_good falls, so the partition outputs are X for the cycles that pwr_good
   takes through its synchronizer
 
-The driver ``scripts/fourstate/run`` builds the file list in ``build/fourstate/LEVEL/files.f``, runs both cases and
-exits 1 unless each run exits 0 and prints its own pass line. The RTL level reads the files of the design
-description, the netlist level (``--netlist``) the synthesized top and partition netlists, each in a library of
-its own. Both read the kit's cell models and SRAM models in place, with FUNCTIONAL defined and specify blocks off.
-The simulator command is taken from SIMULATOR, else from the tools include. The tools include held none at the
-time of these runs, so it was given in the environment.
+The driver ``scripts/fourstate/run`` builds the file list in ``build/fourstate/LEVEL/files.f``, runs every case
+(these two and the three of the section on pwr_good below, or the one that ``--case`` names) and exits 1 unless each
+run exits 0 and prints its own pass line. The RTL level reads the files of the design description, the netlist level
+(``--netlist``) the synthesized top and partition netlists, each in a library of its own. Both read the kit's cell
+models and SRAM models in place, with FUNCTIONAL defined and specify blocks off. The simulator command is taken from
+SIMULATOR, else from the tools include. The tools include held none at the time of these runs, so it was given in
+the environment.
 
 Results
 -------
@@ -150,9 +151,8 @@ Both exit 1. A missing simulator command or input file also stops the driver wit
 Not checked
 -----------
 
-The runs keep test_mode low. Scan shift, a late, glitching or missing pwr_good, a power-down requested through the
-ring, a routed netlist and random start states are not covered here. The netlists are those in ``build/`` at the
-time of these runs (top and partition from synthesis).
+The runs keep test_mode low. Scan shift and random start states are not covered here. The netlists are those in
+``build/`` at the time of these runs (top and partition from synthesis).
 
 Final netlists at RTL freeze
 ----------------------------
@@ -171,3 +171,194 @@ without a reset reads unknown from power-up until its first functional load. The
 clamps that open only with test_mode, so scan_out[19:4] stay 0. The miss stays listed in signoff/pending
 (fourstate.final_netlist). A fix ends each top chain on a flop with a reset, or gates the top's scan_out ports with
 test_mode as the partitions' are, and then needs a new layout of the top.
+
+Late, glitching and missing pwr_good
+------------------------------------
+
+With ``+supply=late``, ``glitch`` or ``missing`` the testbench runs whole power sequences in place of a loss. It
+requests power-down and power-up by writing PWR_CMD over the control ring, and reads PWR_STATUS after each step, one
+request at a time, checking the node, flags and address of every answer. PWR_TIMEOUT and PWR_FILTER keep their reset
+values, so each wait times out after 65,535 x 64 = 4,194,240 cycles and pwr_good must hold a level for 255 cycles to
+be seen. A late edge comes 4,000,000 cycles (95% of the time-out) after its wait begins. The partition outputs are X
+from the reset, and again from each rise of pwr_down_req, until the supply is switched on, which the testbench does
+at the rise of pwr_good (20 cycles earlier in the missing case's power-up), so the clamps alone keep them out during
+every wait. pwr_good changes 1 ns after a core edge, so a pulse of n cycles is sampled at exactly n edges. The
+output checks are those of the loss cases. pwr_down_req is expected low until the step that raises it, and must
+reach its new level within the window given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Step
+     - pwr_good
+     - Expected
+   * - late
+     - reset
+     - low for 4,000,000 cycles, then high
+     - PWR_STATUS 0x01 (UP_WAIT) halfway, 0x02 (ON) 355 cycles after the rise
+   * - late
+     - power-down request
+     - high for 4,000,000 cycles after pwr_down_req rises, then low
+     - pwr_down_req high within 2,000 cycles, 0x05 (DOWN_WAIT) halfway, 0x00 (OFF, no time-out bit) 355 cycles
+       after the fall
+   * - late
+     - power-up request
+     - low for 4,000,000 cycles after pwr_down_req falls, then high
+     - pwr_down_req low within 2,000 cycles, 0x01 halfway, 0x02 after the rise
+   * - glitch
+     - reset
+     - three trains of ten high pulses (3, 20, 100, 200, 250, 1, 250, 120, 250 and 60 cycles) with low gaps of 2 to
+       47 cycles, then a 2 ns runt across a core edge
+     - 0x01 during the trains and 355 cycles after the runt
+   * - glitch
+     - bouncing rise
+     - high for 60, 180, 250, 250, 220 and 250 cycles with dips of 2 to 4 cycles, then high
+     - 0x01 during the bounce, 0x02 355 cycles after the last rise
+   * - glitch
+     - dip while ON
+     - low for 2 cycles, then high until 100 cycles after pwr_down_req rises, then low
+     - pwr_down_req high within 10 cycles, 0x20 (OFF with the supply-loss bit)
+   * - glitch
+     - power-up request
+     - low, high 300 cycles after pwr_down_req falls
+     - pwr_down_req low within 2,000 cycles, 0x02 (loss bit cleared)
+   * - missing
+     - reset
+     - low
+     - pwr_down_req low until 256 cycles before the time-out and high within the next 512, 0x10 (OFF with the up
+       time-out bit)
+   * - missing
+     - power-up request
+     - high 320 cycles after pwr_down_req falls (the supply 20 cycles earlier)
+     - pwr_down_req low within 2,000 cycles, 0x02 (bit cleared)
+   * - missing
+     - power-down request
+     - stays high
+     - pwr_down_req high within 2,000 cycles, 0x05 halfway and 2,000 cycles before the time-out, 0x08 (OFF with
+       the down time-out bit) after it
+
+The dip while ON is seen low for at least one synchronized cycle, and the design specification (Power sequencing)
+makes that a supply loss. Each case makes six status reads and fails if it makes none.
+
+Results
+~~~~~~~
+
+All five cases ran at three levels: the RTL, the synthesized netlists in ``build/`` (``--netlist`` with the
+default TOP_NETLIST and PARTITION_NETLIST) and the final netlists of layout runs 31 and 32, built from commit
+bd86819 (``build/jamuna_vsm/final.v`` and ``build/vsm_partition/final.v``). The testbench and driver were those of
+commit 22505da, which changes no design, constraint or layout file against bd86819.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Warned loss
+     - Sudden loss
+     - Late
+     - Glitch
+     - Missing
+     - Run time
+   * - RTL
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 2.8 min
+   * - synthesized netlists
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 1.4 min
+   * - final netlists
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - 5.0 min
+
+::
+
+   $ TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v scripts/fourstate/run --netlist
+   FOURSTATE PASS: warned loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: sudden loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: late pwr_good, 12002091 core and 1548750 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: glitch pwr_good, 9074 core and 1171 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: missing pwr_good, 8390452 core and 1082704 ring cycles with no unknown output, 6 status reads as specified
+
+The RTL and the synthesized netlists print the same lines, with 955 core cycles for each loss on the RTL. The
+sudden loss, which failed on the earlier synthesized netlists (section Sudden loss on the netlist), now passes,
+because part_port drops whatever is in its five qualifying stages when the clamps close (interface specification,
+Register access through part_port). The final netlists of runs 31 and 32 gate the top's scan_out[3:0] with
+test_mode, and no scan output reads unknown on them.
+
+Failures on bad input
+~~~~~~~~~~~~~~~~~~~~~
+
+Four copies of the synthesized top netlist in ``build/fourstate/broken/`` each break one part of pwr_ctrl. Every
+run below exits 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Case
+     - Result
+   * - clamp_open.v
+     - the inverter that drives clamp_pass reads 0, so the clamps never close
+     - late, glitch, missing
+     - fail, rpt_valid and rpt_data unknown from 367.764 ns on
+   * - no_timeout.v
+     - the first bit of the 64-cycle tick is held in reset, so the wait timer never counts
+     - missing
+     - fail, no up time-out and no down time-out
+   * - no_filter.v
+     - PWR_FILTER reaches pwr_ctrl as 1
+     - glitch
+     - fail, the first pulse powers the partitions up and its fall ends as a supply loss
+   * - short_timeout.v
+     - PWR_TIMEOUT reaches pwr_ctrl as 0x0800 (131,072 cycles)
+     - late
+     - fail, up time-out long before pwr_good rises
+
+::
+
+   $ TOP_NETLIST=build/fourstate/broken/clamp_open.v scripts/fourstate/run --netlist --case late
+   ERROR: scripts/fourstate/fourstate_tb.sv:118: unknown output at 367.764 ns: rpt_valid x rpt_data xxxxxxxx trk_ready 1 pwr_down_req 0 scan_out 00000
+   FOURSTATE FAIL: late pwr_good, 24004098 errors in 12002091 core and 1548750 ring cycles
+   (glitch: 18064 errors in 9074 core cycles; missing: 16780820 errors in 8390452 core cycles)
+
+   $ TOP_NETLIST=build/fourstate/broken/no_timeout.v scripts/fourstate/run --netlist --case missing
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: pwr_down_req not 1 within 512 cycles at the up time-out at 27063194.662 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000001 after the up time-out, expected 10 at 27064850.000 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000005 after the down time-out, expected 08 at 54135600.000 ns
+   FOURSTATE FAIL: missing pwr_good, 260 errors in 8390700 core and 1082736 ring cycles
+
+   $ TOP_NETLIST=build/fourstate/broken/no_filter.v scripts/fourstate/run --netlist --case glitch
+   ERROR: scripts/fourstate/fourstate_tb.sv:118: unknown output at 2367.884 ns: rpt_valid x rpt_data xxxxxxxx trk_ready 1 pwr_down_req 0 scan_out 00000
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000020 while pwr_good pulses, expected 01 at 9700.000 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000020 while pwr_good bounces, expected 01 at 36250.000 ns
+   FOURSTATE FAIL: glitch pwr_good, 24371 errors in 9074 core and 1171 ring cycles
+
+   $ TOP_NETLIST=build/fourstate/broken/short_timeout.v scripts/fourstate/run --netlist --case late
+   ERROR: scripts/fourstate/fourstate_tb.sv:118: pwr_down_req 1, expected 0 at 846005.596 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000010 while pwr_good is late, expected 01 at 12905350.000 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000010 after a late fall of pwr_good, expected 00 at 51623950.000 ns
+   FOURSTATE FAIL: late pwr_good, 7739171 errors in 12002091 core and 1548750 ring cycles
+
+Not covered
+~~~~~~~~~~~
+
+These cases keep test_mode low and PWR_TIMEOUT and PWR_FILTER at their reset values, so programmed values
+(0 and 1 included) are not run. The partitions stay idle, so a power-down with a busy partition or an outstanding
+register access, and the ABORT time-out, are not run either. pwr_good does not change during ABORT or CLAMP, and
+no power-up is requested within PWR_FILTER cycles of a supply loss, while the filter still sees pwr_good high.
+The late edges lie 194,240 cycles ahead of their time-outs, so the late case bounds each time-out from below by
+that margin only. The missing case places the up time-out within 256 cycles of its nominal time, and the down
+time-out between about 1,800 cycles before and 400 cycles after it. The simulator samples pwr_good cleanly, so metastability of its
+synchronizer is not modeled.
