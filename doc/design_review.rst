@@ -53,7 +53,8 @@ First review
      - serious
      - The off state is entered only after pwr_good is seen low, power-up needs it high for PWR_FILTER cycles, an
        unrequested fall closes the clamps at once, and every wait has a time-out and a status bit.
-     - bench run power; four-state power sequence on the synthesized netlists (runs/fourstate.rst)
+     - bench run power; four-state power sequence with late, glitching, missing and stale pwr_good on the RTL, the
+       synthesized and the final netlists (runs/fourstate.rst)
    * - DR-6
      - Each end of the sample FIFO and of the ring handshake had its own reset. A core reset alone replayed the last
        access, a ring reset alone made a spurious access, and an ADC reset alone moved the Gray pointer by three
@@ -207,3 +208,10 @@ These changes to the plan came from runs, not from a review. Each row gives the 
      - minor
      - No change: both levels solved as one grid from the top's taps stay within 1.6% at sweep power.
      - IR analysis of both levels as one grid (runs/ir_drop.rst)
+   * - IM-9
+     - A power-up request within PWR_FILTER cycles of a supply loss in ON found the filtered pwr_good still high,
+       so UP_WAIT passed to ON with the supply off and the clamps opened for one cycle.
+     - serious
+     - A supply loss in ON also sets the filtered pwr_good low, so the request waits for pwr_good to be seen
+       high again.
+     - four-state simulation, stale case (runs/fourstate.rst)

@@ -194,7 +194,8 @@ Power sequencing (pwr_ctrl)
 ---------------------------
 
 pwr_good passes through sync_bit and a filter: it is seen high (low) after PWR_FILTER cycles in a row at that
-level.
+level. A supply loss in ON also sets the filtered level low at once, so a power-up requested right after the loss
+waits in UP_WAIT until pwr_good is seen high again.
 
 .. list-table::
    :header-rows: 1

@@ -357,8 +357,33 @@ Not covered
 These cases keep test_mode low and PWR_TIMEOUT and PWR_FILTER at their reset values, so programmed values
 (0 and 1 included) are not run. The partitions stay idle, so a power-down with a busy partition or an outstanding
 register access, and the ABORT time-out, are not run either. pwr_good does not change during ABORT or CLAMP, and
-no power-up is requested within PWR_FILTER cycles of a supply loss, while the filter still sees pwr_good high.
+a power-up request right after a supply loss is the stale case below.
 The late edges lie 194,240 cycles ahead of their time-outs, so the late case bounds each time-out from below by
 that margin only. The missing case places the up time-out within 256 cycles of its nominal time, and the down
 time-out between about 1,800 cycles before and 400 cycles after it. The simulator samples pwr_good cleanly, so metastability of its
 synchronizer is not modeled.
+
+Power-up right after a supply loss
+----------------------------------
+
+After an unrequested loss in ON, pwr_ctrl went to OFF on the synchronized pin at once, but its filtered view of
+pwr_good stayed high for up to PWR_FILTER cycles. A power-up request in that window passed through UP_WAIT to ON
+with the supply still off, so the partition clocks started, the resets released and the clamps opened for a cycle
+before ON saw the loss again. The case ``+supply=stale`` powers up, drops pwr_good and the supply together, sends
+a power-up request at once over the ring, holds pwr_good low for twice the filter time and then raises it. It
+expects pwr_down_req to stay low from the request on, UP_WAIT during the wait, and ON once pwr_good is seen high.
+
+On the RTL of the freeze it fails::
+
+   $ scripts/fourstate/run --case stale
+   ERROR: scripts/fourstate/fourstate_tb.sv:118: pwr_down_req 1, expected 0 at 6071.332 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000020 while pwr_good stays low after the loss, expected 01 at 9250.000 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000020 after pwr_good rises again, expected 02 at 14200.000 ns
+   FOURSTATE FAIL: stale pwr_good, 1463 errors in 2386 core and 308 ring cycles
+
+pwr_ctrl now also sets the filtered level low on a supply loss in ON (design specification, Power sequencing), so
+the request waits until pwr_good is seen high again. This is a change to the frozen RTL, made for this failing
+case. With it the case passes::
+
+   FOURSTATE PASS: stale pwr_good, 2386 core and 308 ring cycles with no unknown output, 4 status reads as specified
+

@@ -42,8 +42,17 @@ module pwr_ctrl (
     .q    (good_synced)
   );
 
+  // a supply loss in ON is taken from the synchronized pin at once, and the filtered view follows it, so that a
+  // power-up request right after the loss waits for pwr_good to be seen high again
+  logic supply_lost;
+
+  assign supply_lost = state == ON && !good_synced;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      good_seen    <= 1'b0;
+      filter_count <= '0;
+    end else if (supply_lost) begin
       good_seen    <= 1'b0;
       filter_count <= '0;
     end else if (good_synced == good_seen) begin

@@ -422,6 +422,32 @@ module fourstate_tb;
     core_cycles(200);
   endtask
 
+  // a power-up request right after a supply loss, while pwr_good is still low and the filter has not yet seen
+  // it fall; the request must wait in UP_WAIT until pwr_good is seen high again
+  task automatic stale_case();
+    core_cycles(300);
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after the first power-up");
+
+    fork
+      good_for(1'b0, 0);
+      await_down(1'b1, 10, "after a supply loss");
+    join
+    supply_off();
+    fork
+      command(POWER_UP);
+      await_down(1'b0, 2000, "after a power-up request right after the loss");
+    join
+    wait_reading(2 * FILTER, UP_WAIT, "while pwr_good stays low after the loss");
+    expect_status(UP_WAIT, "after the filter's time with pwr_good low");
+
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after pwr_good rises again");
+    core_cycles(200);
+  endtask
+
   string loss = "warned";
   string supply = "";
   string name;
@@ -435,8 +461,8 @@ module fourstate_tb;
       end
       name = {loss, " loss"};
     end else begin
-      if (supply != "late" && supply != "glitch" && supply != "missing") begin
-        $fatal(1, "+supply=%s is none of late, glitch and missing", supply);
+      if (supply != "late" && supply != "glitch" && supply != "missing" && supply != "stale") begin
+        $fatal(1, "+supply=%s is none of late, glitch, missing and stale", supply);
       end
       name = {supply, " pwr_good"};
     end
@@ -460,6 +486,7 @@ module fourstate_tb;
       "late": late_case();
       "glitch": glitch_case();
       "missing": missing_case();
+      "stale": stale_case();
       default: loss_case(loss);
     endcase
 
