@@ -341,6 +341,16 @@ it counts that area over the placement rows.
      - 0
      - 504,193 (66.7%)
      - scan output gates and port buffers
+   * - 33
+     - top, pwr_ctrl change after RTL freeze (21,074 cells), views of run 31
+     - ECO
+     - 0.396
+     - 0.000
+     - 0.132
+     - 49
+     - 0
+     - 508,522 (67.3%)
+     - four-state simulation, power-up right after a supply loss
 
 Records:
 
@@ -354,6 +364,7 @@ Records:
 * Top on the partition's routed views (runs 24, 25, 27 and 28)
 * Outline at RTL freeze (runs 29 and 30)
 * Scan output gates and port buffers (runs 31 and 32)
+* Power-up right after a supply loss (run 33), in the four-state simulation record
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
