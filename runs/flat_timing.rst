@@ -319,6 +319,63 @@ any negative worst slack. A copy of the partition's slow SPEF with every resista
 
 It exits 1. Monoff shows no path through the partitions, so that copy leaves it unchanged.
 
+Final layouts of runs 31 and 33
+-------------------------------
+
+After the pwr_ctrl change the top was laid out again (run 33). The same command on both final databases::
+
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with propagated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Into partitions, setup / hold (ns)
+     - Out of partitions, setup / hold (ns)
+   * - func
+     - slow
+     - 0.276
+     - 0.166
+     - 0.726 / 1.096
+     - 0.857 / 0.929
+   * - func
+     - fast
+     - 2.188
+     - 0.051
+     - 4.131 / 0.411
+     - 4.369 / 0.338
+   * - monoff
+     - slow
+     - 0.485
+     - 0.382
+     - no path
+     - no path
+   * - monoff
+     - fast
+     - 2.059
+     - 0.132
+     - no path
+     - no path
+   * - shift
+     - slow
+     - 0.764
+     - 0.166
+     - 34.962 / 1.096
+     - 34.406 / 0.929
+   * - shift
+     - fast
+     - 4.011
+     - 0.051
+     - 38.002 / 0.411
+     - 37.918 / 0.338
+
+The worst setup path runs inside partition 1's squarer (0.276 ns), and the worst hold path from scan_in[1] into
+the scan data pin of smp_cdc's overflow synchronizer (0.051 ns at the fast corner), which the top's own sign-off
+times too.
+
 Undriven net in the partition
 -----------------------------
 

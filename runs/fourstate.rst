@@ -387,3 +387,42 @@ case. With it the case passes::
 
    FOURSTATE PASS: stale pwr_good, 2386 core and 308 ring cycles with no unknown output, 4 status reads as specified
 
+All six cases were then run at three levels, the final netlists being those of layout runs 31 (partition) and 33
+(top, with the change)::
+
+   $ scripts/fourstate/run
+   $ scripts/fourstate/run --netlist
+   $ TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v scripts/fourstate/run --netlist
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Warned
+     - Sudden
+     - Late
+     - Glitch
+     - Missing
+     - Stale
+   * - RTL
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - synthesized netlists
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - final netlists
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
