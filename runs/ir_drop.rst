@@ -151,7 +151,7 @@ each level.
 The top's VSS figure is that of a strip cell. At the partitions themselves the top's VSS rises 3.21 to 3.53 mV
 (0.27% to 0.29%), and its VDD_MON drops 2.19 to 2.49 mV, from u_part0 to u_part3.
 
-The whole sign-off runs on the final layouts of runs 31 and 32 (partition at 54.248 mW a copy) give:
+The whole sign-off runs on the final layouts of runs 31 and 33 (partition at 54.248 mW a copy) give:
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +176,10 @@ The whole sign-off runs on the final layouts of runs 31 and 32 (partition at 54.
      - clkbuf_leaf_378__1516_ (418.92, 1221.32)
    * - top
      - VDD
-     - 2.756
-     - 0.230
+     - 2.671
+     - 0.223
      - 1.0
-     - u_port0/rebuffer5739 (1889.31, 1602.89)
+     - clkbuf_leaf_19_u_port1__0002_ (1590.7, 1550.29)
    * - top
      - VDD_MON
      - 2.486
@@ -188,15 +188,15 @@ The whole sign-off runs on the final layouts of runs 31 and 32 (partition at 54.
      - u_part3
    * - top
      - VSS
-     - 4.443
-     - 0.370
+     - 4.411
+     - 0.368
      - 1.0
-     - antenna_u_part1_271 (1712.4, 1583.82)
+     - clkbuf_7_0__f_clk_core (1533.36, 1545.63)
 
 Drop maps
 ---------
 
-The maps are those of the sign-off runs on runs 31 and 32. Each map colours every load by its drop in mV, from zero to the rail's worst, and writes that worst figure in its
+The maps are those of the sign-off runs on runs 31 and 33. Each map colours every load by its drop in mV, from zero to the rail's worst, and writes that worst figure in its
 title. Fillers and decaps are left out, as in the sign-off figure. A macro is filled with the worst drop over its
 own pins and outlined in grey.
 
@@ -210,7 +210,7 @@ own pins and outlined in grey.
 
 .. figure:: ../doc/ir_top_vdd.png
 
-   Top VDD, worst 2.756 mV (0.230%). Only the strip's cells are on VDD.
+   Top VDD, worst 2.671 mV (0.223%). Only the strip's cells are on VDD.
 
 .. figure:: ../doc/ir_top_vdd_mon.png
 
@@ -218,7 +218,7 @@ own pins and outlined in grey.
 
 .. figure:: ../doc/ir_top_vss.png
 
-   Top VSS, worst 4.443 mV (0.370%), with each partition at its own voltage.
+   Top VSS, worst 4.411 mV (0.368%), with each partition at its own voltage.
 
 Not covered
 -----------
@@ -413,7 +413,15 @@ their own sign-off runs, each partition at 54.248 mW (``make ir-combined``, 82 s
 
    IR COMBINED PASS: VDD 0.258% (top), VDD_MON 0.783% (u_part3), VSS 0.743% (u_part0) against 1.6% at sweep power, worse of both solvers
 
-The worst figure is 0.98% at 1.25 times the sweep power against 2%. The drop maps below are those of this run.
+The worst figure is 0.98% at 1.25 times the sweep power against 2%.
+
+After the pwr_ctrl change the top was laid out again (run 33). With runs 31 and 33 and their sign-off power
+reports the analysis gives VDD 3.200 mV (0.267%) at clkbuf_0_u_port0__0002_, VDD_MON 9.401 mV (0.783%) in u_part3
+as before, and VSS 8.860 mV (0.738%) in u_part0, all from the layout tool's solver, which reads higher::
+
+   IR COMBINED PASS: VDD 0.267% (top), VDD_MON 0.783% (u_part3), VSS 0.738% (u_part0) against 1.6% at sweep power, worse of both solvers
+
+The drop maps below are those of this last run.
 
 Failure demonstrations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -461,12 +469,12 @@ as the maps of each level.
 
 .. figure:: ../doc/ir_combined_vss.png
 
-   Combined VSS, final layouts, worst 7.770 mV (0.647%) in u_part0, fed at the four spine taps and the two north
+   Combined VSS, final layouts, worst 7.704 mV (0.642%) in u_part0, fed at the four spine taps and the two north
    taps.
 
 .. figure:: ../doc/ir_combined_vdd.png
 
-   Combined VDD, final layouts, worst 2.760 mV (0.230%). Only the strip's cells are on VDD.
+   Combined VDD, final layouts, worst 2.671 mV (0.223%). Only the strip's cells are on VDD.
 
 Not covered
 ~~~~~~~~~~~
