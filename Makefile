@@ -128,16 +128,14 @@ function-top:
 	signoff run signoff/jamuna_vsm.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets of the placed levels, with misses that signoff/pending lists allowed
-ci-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
-	-$(MAKE) --no-print-directory check-floorplan
-	python3 scripts/listed_misses.py floorplan build/vsm_partition/place/check_floorplan.txt \
-	    build/jamuna_vsm/place/check_floorplan.txt
+ci-floorplan: $(FLOORPLAN_REPORTS)
+	python3 scripts/listed_misses.py floorplan $^
 
 # router violations after detailed routing and the ECO stage, and slack after the ECO stage, with misses that
-# signoff/pending lists allowed
-ci-route:
-	-$(MAKE) --no-print-directory eco-check-partition eco-check-top
-	python3 scripts/listed_misses.py route build/vsm_partition/eco/check.txt build/jamuna_vsm/eco/check.txt
+# signoff/pending lists allowed; the checks are prerequisites, not a second make, which would build the same
+# stages as the equivalence targets at the same time
+ci-route: build/vsm_partition/eco/check.txt build/jamuna_vsm/eco/check.txt
+	python3 scripts/listed_misses.py route $^
 
 ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top

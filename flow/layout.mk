@@ -197,14 +197,15 @@ $(TOP_ABSTRACT)/jamuna_vsm_%.lib: $(TOP_ABSTRACT)/inputs.md5
 	$(call layout_run,jamuna_vsm,abstract/$*,flow/abstract.tcl,$(TOP_LAYOUT_NETLIST),CORNER=$*)
 
 # floorplan and scan targets of the placed levels
-check-floorplan: build/vsm_partition/place/vsm_partition.odb build/jamuna_vsm/place/jamuna_vsm.odb
-	@status=0; \
-	for level in vsm_partition jamuna_vsm; do \
-	    LEVEL=$$level $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl \
-	        > build/$$level/place/check_floorplan.txt 2>&1 || status=1; \
-	    grep -E '^(pass|MISS|corridor|check_floorplan)' build/$$level/place/check_floorplan.txt; \
-	done; \
-	exit $$status
+# each report is written whatever it finds, and the target fails on any miss
+FLOORPLAN_REPORTS := build/vsm_partition/place/check_floorplan.txt build/jamuna_vsm/place/check_floorplan.txt
+
+build/%/place/check_floorplan.txt: build/%/place/%.odb scripts/check_floorplan.tcl
+	-LEVEL=$* $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl > $@ 2>&1
+	@grep -E '^(pass|MISS|corridor|check_floorplan)' $@
+
+check-floorplan: $(FLOORPLAN_REPORTS)
+	@for report in $^; do grep -q -E '^check_floorplan [a-z_]+: 0 misses$$' $$report || exit 1; done
 
 # hand-off views of each level: gds, netlist, constraints and parasitics, and the partition's abstract
 HANDOFF := build/handoff
