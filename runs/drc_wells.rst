@@ -15,6 +15,13 @@ switches, run on the partition's own ``final.gds`` with the SRAM layouts in plac
 does it on the 256x64 SRAM alone. The wells that the rule sees as different nets are joined inside the SRAM, so
 the markers come from the command's treatment of the SRAMs, and the item stays open with a 'tool:' reason.
 
+A probe of both files in the strip x 770 to 787 um, y 450 to 523 um of u_epoch2 (layout run 31) shows where the
+wells come from. In final.gds the top cell draws no NWell there, and all 888 NWell shapes belong to the SRAM's
+own cells (its bit cells, edge, tap and corner cells), beside 5,720 Activ, 4,480 GatPoly and 6,344 Cont shapes.
+In the command's checked.gds the same strip holds 7 NWell shapes, now in the top cell itself, with no Activ,
+GatPoly or Cont at all. The command keeps the SRAM's wells but not the taps that join them, so the deck takes
+neighbouring wells for different nets.
+
 ``scripts/drc_wells/run GDS TOP REPORT`` stands in for this rule. It runs the kit's deck (tables nwell and nbulay,
 deep mode) on a level's GDS and fails on any marker, and on a missing file or a deck that stops.
 
