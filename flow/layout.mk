@@ -200,9 +200,12 @@ $(TOP_ABSTRACT)/jamuna_vsm_%.lib: $(TOP_ABSTRACT)/inputs.md5
 # each report is written whatever it finds, and the target fails on any miss
 FLOORPLAN_REPORTS := build/vsm_partition/place/check_floorplan.txt build/jamuna_vsm/place/check_floorplan.txt
 
-build/%/place/check_floorplan.txt: build/%/place/%.odb scripts/check_floorplan.tcl
-	-LEVEL=$* $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl > $@ 2>&1
-	@grep -E '^(pass|MISS|corridor|check_floorplan)' $@
+define floorplan_report
+build/$(1)/place/check_floorplan.txt: build/$(1)/place/$(1).odb scripts/check_floorplan.tcl
+	-LEVEL=$(1) $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) scripts/check_floorplan.tcl > $$@ 2>&1
+	@grep -E '^(pass|MISS|corridor|check_floorplan)' $$@
+endef
+$(foreach level,vsm_partition jamuna_vsm,$(eval $(call floorplan_report,$(level))))
 
 check-floorplan: $(FLOORPLAN_REPORTS)
 	@for report in $^; do grep -q -E '^check_floorplan [a-z_]+: 0 misses$$' $$report || exit 1; done
