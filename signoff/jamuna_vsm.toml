@@ -1,5 +1,7 @@
 include = "signoff/jamuna_vsm.limits.toml"
 design = "design.json"
+# the top's DRC with the extra rules runs for hours on this die
+patience = 3
 
 [vars]
 layout = "build/jamuna_vsm"
@@ -12,7 +14,7 @@ gds = "$layout/final.gds"
 [power]
 # each partition's sweep power from its own run; without it the partitions draw nothing here, because
 # their Liberty states no power and the run is found only when its report matches the same GDS
-macro_mw.vsm_partition = 54.294
+macro_mw.vsm_partition = 54.248
 
 [[mode]]
 name = "func"
