@@ -88,3 +88,21 @@ misses and exits 1::
    MISS vsm_partition router violations after the ECO stage 3
    MISS vsm_partition setup slack after the ECO stage -0.050 ns at the slow corner
    check_route vsm_partition: 2 misses
+
+CI in a clean checkout
+----------------------
+
+Two faults of the make graph showed in clean-checkout CI runs on these commits, and neither in a working tree
+whose build folder already held the stages:
+
+* With ``make -j 2``, the route check started a second make for its ECO-stage checks while the equivalence target
+  of the layout was building the same ECO stage. The route check then read 35 router violations from a run in
+  progress. The route and floorplan reports are now file targets in the one make graph, so each stage is built
+  once.
+* The floorplan reports came from one pattern rule, ``build/%/place/check_floorplan.txt: build/%/place/%.odb``.
+  Make takes only the first ``%`` of a target pattern as the stem, so in a clean checkout no rule made the report.
+  Each level now has an explicit rule.
+
+The next clean-checkout CI passed the route check (both levels, after the ECO stage) and failed only on the
+floorplan rule; the run after the second fix was cut off when its machine stopped, and the CI run on the landed
+commits is its record.
