@@ -3,6 +3,9 @@
         early-partition early-top function-partition function-top ci ci-floorplan ci-route signoff FORCE
 
 PDK_ROOT ?= /opt/pdk
+# the layout flow's platform files; exported, since the layout scripts read it from the environment
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SLOW_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
