@@ -101,6 +101,18 @@ A missing simulator command or netlist also stops the driver with exit 1::
    BIST FAIL: no simulator command (SIMULATOR, or SIMULATOR in tools/tools.mk)
    NETLIST FAIL: build/vsm_partition/final.v is missing
 
+Final layouts of runs 31 and 33
+-------------------------------
+
+The same command on the final databases of layout runs 31 (partition) and 33 (top), rebuilt from commit c388927
+on a new machine (their ECO stages gave the same slack as the original runs)::
+
+   $ scripts/bist_gates/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --work build/checks/bist_gates/final_both
+   BIST PASS 7 rounds on 4 partitions, 296700 ns
+
+Every partition passed with no fault planted and failed as planted with each of the six faults.
+
 Not checked
 -----------
 
