@@ -62,6 +62,67 @@ if {[llength $srams] != [llength $sram_boxes]} {
 # rows stop short of every sram by the halo
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# The SRAMs draw well along all four edges. Seen from the cells that well is another net until the SRAM's own
+# taps are read, so a check that takes the SRAM as a black box holds it to the kit's spacing between wells of
+# different nets (NW.b1). Row sites whose cells' well would come closer than that are cut too: with the rows on
+# their grid this is the first row north of an SRAM drawn R0, whose flipped cells bring their well to 1.79 um.
+proc cell_well_box {row} {
+  lassign $::cell_well inset over_y over_x
+  set box [$row getBBox]
+  set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $over_x}]
+  set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $over_x}]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {[$row getOrient] eq "R0"} {
+    return [list $x0 [expr {$y0 + $inset}] $x1 [expr {$y1 + $over_y}]]
+  }
+  return [list $x0 [expr {$y0 - $over_y}] $x1 [expr {$y1 - $inset}]]
+}
+set block [ord::get_db_block]
+set well_cuts 0
+foreach inst [find_macros RM_IHPSG13_*] {
+  set box [$inst getBBox]
+  set sx0 [ord::dbu_to_microns [$box xMin]]
+  set sx1 [ord::dbu_to_microns [$box xMax]]
+  set sy0 [expr {[ord::dbu_to_microns [$box yMin]] - $sram_well_overhang}]
+  set sy1 [expr {[ord::dbu_to_microns [$box yMax]] + $sram_well_overhang}]
+  foreach row [$block getRows] {
+    lassign [cell_well_box $row] wx0 wy0 wx1 wy1
+    set dx [expr {max($sx0 - $wx1, $wx0 - $sx1, 0.0)}]
+    set dy [expr {max($sy0 - $wy1, $wy0 - $sy1, 0.0)}]
+    if {hypot($dx, $dy) >= $well_spacing - 1e-6} {
+      continue
+    }
+    if {$dx > 0} {
+      error "row [$row getName] comes within $well_spacing um of [$inst getName] beside it, which the halo should prevent"
+    }
+    # keep the sites whose cells' well stays the spacing away from the SRAM's side edges
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set site_um [ord::dbu_to_microns $site_dbu]
+    lassign [$row getOrigin] ox oy
+    set rx0 [ord::dbu_to_microns $ox]
+    set sites [$row getSiteCount]
+    set west_sites [expr {int(floor(($sx0 - $well_spacing - [lindex $cell_well 2] - $rx0) / $site_um + 1e-6))}]
+    set east_first [expr {int(ceil(($sx1 + $well_spacing + [lindex $cell_well 2] - $rx0) / $site_um - 1e-6))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $ox $oy $orient $direction [expr {min($west_sites, $sites)}] $site_dbu
+    }
+    if {$east_first < $sites} {
+      set east_first [expr {max($east_first, 0)}]
+      odb::dbRow_create $block ${name}_e $site [expr {$ox + $east_first * $site_dbu}] $oy $orient $direction \
+        [expr {$sites - $east_first}] $site_dbu
+    }
+    puts "well spacing: row $name cut beside [$inst getName] ([format %.2f $dy] um)"
+    incr well_cuts
+  }
+}
+puts "well spacing: $well_cuts rows cut"
+
 # channels between facing srams, and the east corridor, are kept sparse for their wires
 set corridor_x0 $core_x0
 set corridor_y0 $core_y1

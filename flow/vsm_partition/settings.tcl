@@ -5,6 +5,12 @@ set die_width 860.16
 set die_height 1523.34
 set core_margin {2.88 3.78 2.88 3.78}
 set sram_halo 2.0
+# wells: the kit's spacing between wells of different nets (NW.b1); the cells' well from the far edge of its row
+# (inset), past the row's own edge (over_y) and past the cell's sides (over_x), and the SRAMs' well past their
+# outline in y, all from the kit's layouts
+set well_spacing 1.8
+set cell_well {1.74 0.39 0.24}
+set sram_well_overhang 0.225
 set sram_stack {
   u_map1   MX 0
   u_map0   R0 40
