@@ -121,10 +121,15 @@ u_epoch0, by the taps whose results it reads, and u_power, u_search and u_mbist/
 the map SRAMs. Placed freely, u_power_calc went south into that area and its 320 input bits crossed the stack. The
 refinement stage removes both regions, so that clock and repair buffers can sit among their cells.
 
-Every SRAM has a halo of 2.0 um in which no row is made. During global placement the channels are capped at 60%
-density and the east corridor, beside the epoch SRAMs, at 50%, so that the wires into the channels and along the
-corridor keep their room. The legalizer would take such a partial blockage as a full one, so the blockages are
-removed before the first detailed placement.
+Every SRAM has a halo of 2.0 um in which no row is made. The SRAMs draw well along all four edges, and the cells'
+well reaches 0.39 um past a row's edge on its well side, so the first row north of an SRAM drawn R0, which is
+flipped, would bring its well to 1.79 um of the SRAM's. The kit's spacing between wells of different nets is 1.8 um
+(NW.b1), and a check that reads the SRAM as a black box takes its well for another net, so the floorplan also cuts
+every row site whose cells' well would come closer than 1.8 um to an SRAM: the first row north of u_map0, over its
+width (598.56 um of row). During global placement the channels are capped at 60% density and the east corridor,
+beside the epoch SRAMs, at 50%, so that the wires into the channels and along the corridor keep their room. The
+legalizer would take such a partial blockage as a full one, so the blockages are removed before the first detailed
+placement.
 
 Pins
 ~~~~

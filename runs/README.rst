@@ -351,6 +351,26 @@ it counts that area over the placement rows.
      - 0
      - 508,522 (67.3%)
      - four-state simulation, power-up right after a supply loss
+   * - 34
+     - partition, as run 31 with the row north of u_map0 cut for the well spacing
+     - ECO
+     - 0.087
+     - 0.000
+     - 0.143
+     - 2,285
+     - 0
+     - 492,336 (64.9%)
+     - well rules on the partition's GDS
+   * - 35
+     - top, as run 33 on the views of run 34
+     - ECO
+     - 0.390
+     - 0.000
+     - 0.138
+     - 491
+     - 0
+     - 510,349 (67.5%)
+     - well rules on the partition's GDS
 
 Records:
 
@@ -365,6 +385,7 @@ Records:
 * Outline at RTL freeze (runs 29 and 30)
 * Scan output gates and port buffers (runs 31 and 32)
 * Power-up right after a supply loss (run 33), in the four-state simulation record
+* Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages

@@ -8,7 +8,7 @@ The sign-off command's DRC of the partition (run on the layout of run 26, ``sign
            fail rule/NW.b1: 196 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
            at (394.02, 286.00) in vsm_partition, (101.44, 286.00) in vsm_partition, ... and 193 more
 
-All 1,422 markers lie inside the six SRAM footprints, in strips along their edges (for example x 784.92 to 786.58
+The first reading of the report took all 1,422 markers to lie inside the six SRAM footprints (see 'Where the counted markers lie' below: 196 of them do not), in strips along their edges (for example x 784.92 to 786.58
 um from y 449.82 um, the lower edge of u_epoch2). The command runs the kit's deck on a GDS of its own making
 (``drc/checked.gds``), which holds 52 cells and none of the SRAM cells. The kit's deck with the same well tables and
 switches, run on the partition's own ``final.gds`` with the SRAM layouts in place, finds no marker, and neither

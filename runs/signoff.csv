@@ -5,16 +5,16 @@ vsm_partition,bench_map_cycles,196655
 vsm_partition,bench_sweep_end_ns,2.28378e+06
 vsm_partition,bench_sweep_start_ns,1.07653e+06
 vsm_partition,bench_taps,8
-vsm_partition,cell_area_um2,492769
+vsm_partition,cell_area_um2,492336
 vsm_partition,core_area_um2,1.29508e+06
 vsm_partition,die_area_um2,1.31032e+06
 vsm_partition,excepted_endpoints,6
 vsm_partition,exceptions,7
-vsm_partition,hold_slack_ns,0.120194
+vsm_partition,hold_slack_ns,0.12474
 vsm_partition,max_delays_ns,6
 vsm_partition,period_ns,6.451
-vsm_partition,power_mw,54.2483
-vsm_partition,setup_slack_ns,0.296588
+vsm_partition,power_mw,53.79
+vsm_partition,setup_slack_ns,0.144723
 vsm_partition,synth_cells,25201
 vsm_partition,timed_endpoints,18893
-vsm_partition,wire_length_um,1.67595e+06
+vsm_partition,wire_length_um,1.66125e+06
