@@ -170,9 +170,9 @@ East corridor
 
 An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
 whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
-The table counts, in the placed partition, the nets whose pins span each SRAM segment of the stack, against the
-corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The floorplan check
-prints this table.
+The table counts, in the placed partition of layout run 34, the nets whose pins span each SRAM segment of the
+stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The
+floorplan check prints this table.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +187,8 @@ prints this table.
      - 744.7 to 863.4
      - 69.9
      - 290
-     - 224
-     - 77%
+     - 209
+     - 72%
    * - u_epoch1
      - 623.7 to 742.5
      - 69.9
@@ -199,20 +199,20 @@ prints this table.
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 180
+     - 181
      - 62%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 190
-     - 66%
+     - 180
+     - 62%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
      - 1074
-     - 94
-     - 9%
+     - 60
+     - 6%
    * - u_map1
      - 3.8 to 122.6
      - 257.9
@@ -678,8 +678,8 @@ These targets are not met:
 
 * The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
   62%.
-* The four epoch segments of the corridor carry 62% to 77% of their tracks at placement, against 60%, and 62% to
-  73% after refinement. The partition routes, with 2,227 gcell edges over the reduced capacity at global route.
+* The four epoch segments of the corridor carry 62% to 76% of their tracks at placement (layout run 34), against
+  60%. The partition routes, with 2,285 gcell edges over the reduced capacity at global route in that run.
 
 Static IR drop, DRC and LVS of the merged GDS were not run with the layout, and sign-off's timing has not read the
 layouts of the outline at RTL freeze.

@@ -166,6 +166,21 @@ The same run on the final databases of layout runs 31 and 32 (built from commit 
 The workload run on these netlists now ends with BENCH PASS, since the top's scan_out[3:0] read 0 with test_mode
 low. During the sweep 1.0% of each partition's net time was unknown, and none in the idle window.
 
+Final layouts of runs 31 and 33
+-------------------------------
+
+After the pwr_ctrl change the top was laid out again (run 33). The same command on the final databases of runs 31
+and 33, rebuilt from commit c388927::
+
+   BENCH PASS
+   window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
+   sweep      1076530   2283785   27.602   167.071   194.674    9.178
+   idle       2378730   2398730   15.031     4.310    19.341    0.004
+   POWER PASS: idle standard-cell power 19.341 mW is 9.9% of full load 194.674 mW (limit 15%)
+
+The partitions' figures are those of run 31, as before; the top's cells take 0.630 mW less in the sweep and 0.520
+mW less when idle than in run 32.
+
 Earlier runs
 ------------
 
