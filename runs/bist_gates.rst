@@ -101,8 +101,8 @@ A missing simulator command or netlist also stops the driver with exit 1::
    BIST FAIL: no simulator command (SIMULATOR, or SIMULATOR in tools/tools.mk)
    NETLIST FAIL: build/vsm_partition/final.v is missing
 
-Final layouts of runs 31 and 33
--------------------------------
+Final layouts of runs 31 and 33, and of runs 34 and 35
+-----------------------------------------------------
 
 The same command on the final databases of layout runs 31 (partition) and 33 (top), rebuilt from commit c388927
 on a new machine (their ECO stages gave the same slack as the original runs)::
@@ -112,6 +112,10 @@ on a new machine (their ECO stages gave the same slack as the original runs)::
    BIST PASS 7 rounds on 4 partitions, 296700 ns
 
 Every partition passed with no fault planted and failed as planted with each of the six faults.
+
+On layout runs 34 (partition, one row cut for the well spacing beside u_map0) and 35 (top on its views), the same command gave the same result, 24 planted faults failing as planted::
+
+   BIST PASS 7 rounds on 4 partitions, 296700 ns
 
 Not checked
 -----------

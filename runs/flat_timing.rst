@@ -376,6 +376,68 @@ The worst setup path runs inside partition 1's squarer (0.276 ns), and the worst
 the scan data pin of smp_cdc's overflow synchronizer (0.051 ns at the fast corner), which the top's own sign-off
 times too.
 
+Final layouts of runs 34 and 35
+-------------------------------
+
+Run 34 is the partition of run 31 with one row cut for the well spacing beside u_map0, and run 35 the top on its
+views. The same command on both final databases::
+
+   $ scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
+       --top-spef 'build/jamuna_vsm/eco/jamuna_vsm_{corner}.spef' \
+       --partition-spef 'build/vsm_partition/eco/vsm_partition_{corner}.spef' --work build/checks/flat_timing/final
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with propagated clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Into partitions, setup / hold (ns)
+     - Out of partitions, setup / hold (ns)
+   * - func
+     - slow
+     - 0.087
+     - 0.229
+     - 0.849 / 1.218
+     - 1.702 / 0.797
+   * - func
+     - fast
+     - 2.229
+     - 0.044
+     - 4.236 / 0.452
+     - 4.659 / 0.299
+   * - monoff
+     - slow
+     - 0.390
+     - 0.369
+     - no path
+     - no path
+   * - monoff
+     - fast
+     - 2.122
+     - 0.138
+     - no path
+     - no path
+   * - shift
+     - slow
+     - 0.726
+     - 0.229
+     - 34.640 / 1.218
+     - 35.251 / 0.798
+   * - shift
+     - fast
+     - 4.054
+     - 0.044
+     - 37.938 / 0.452
+     - 38.208 / 0.299
+
+The worst setup path is now the recovery of a memory test address register in partition 1 from its reset
+synchronizer (u_part1/u_rst_sync/held to u_part1/u_mbist/u_group_a/bist_addr[5], 0.087 ns), and the worst hold
+path runs from the port trk_data[34] to u_trk_intake/update[34] (0.044 ns at the fast corner), which the top's own
+sign-off times too.
+
 Undriven net in the partition
 -----------------------------
 

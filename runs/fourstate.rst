@@ -426,3 +426,13 @@ All six cases were then run at three levels, the final netlists being those of l
      - pass
      - pass
 
+
+On the final netlists of layout runs 34 (partition, one row cut for the well spacing beside u_map0) and 35 (top on
+its views) the same command passes all six cases::
+
+   FOURSTATE PASS: warned loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: sudden loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: late pwr_good, 12002091 core and 1548750 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: glitch pwr_good, 9074 core and 1171 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: missing pwr_good, 8390452 core and 1082704 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: stale pwr_good, 2386 core and 308 ring cycles with no unknown output, 4 status reads as specified

@@ -134,14 +134,20 @@ All three exit 1, and so do a missing simulator command and a missing input::
    SCAN FAIL: no simulator command (SIMULATOR, or SIMULATOR in tools/tools.mk)
    NETLIST FAIL: build/nothing.odb is missing
 
-Final layouts of runs 31 and 33
--------------------------------
+Final layouts of runs 31 and 33, and of runs 34 and 35
+-----------------------------------------------------
 
 The same command on the final databases of layout runs 31 (partition) and 33 (top), rebuilt from commit c388927
 on a new machine::
 
    $ scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
        --work build/checks/scan_shift/final_both
+     SCAN PASS 4 chains, 1068 shift cycles
+     SCAN PASS 20 chains, 2391 shift cycles
+   SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths
+
+On layout runs 34 (partition, one row cut for the well spacing beside u_map0) and 35 (top on its views)::
+
      SCAN PASS 4 chains, 1068 shift cycles
      SCAN PASS 20 chains, 2391 shift cycles
    SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths
