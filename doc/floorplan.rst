@@ -606,8 +606,9 @@ their folder).
 Pictures
 --------
 
-The pictures show the final levels, filler cells and wires left out. Macros are dark grey, cells outside the named
-units light grey. ``make layout-pictures`` draws them from the final DEF files.
+The pictures show the final levels of layout runs 34 (partition) and 35 (top), filler cells and wires left out.
+Macros are dark grey, cells outside the named units light grey. ``make layout-pictures`` draws them from the final
+DEF files.
 
 .. list-table::
    :header-rows: 1
