@@ -193,32 +193,75 @@ The whole sign-off runs on the final layouts of runs 31 and 33 (partition at 54.
      - 1.0
      - clkbuf_7_0__f_clk_core (1533.36, 1545.63)
 
+The whole sign-off runs on layout runs 34 (the partition with one row cut for the well spacing beside u_map0, at
+53.790 mW a copy) and 35 (the top on its views) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Worst drop (mV)
+     - Drop (%)
+     - Limit (%)
+     - Worst at
+   * - partition
+     - VDD
+     - 1.106
+     - 0.092
+     - 0.6
+     - clkbuf_4_3_0__1516_ (797.52, 831.09)
+   * - partition
+     - VSS
+     - 0.808
+     - 0.067
+     - 0.6
+     - max_cap6088 (4.02, 600.71)
+   * - top
+     - VDD
+     - 2.761
+     - 0.230
+     - 1.0
+     - u_port2/_0939_ (2087.89, 1632.63)
+   * - top
+     - VDD_MON
+     - 2.465
+     - 0.205
+     - 1.0
+     - u_part3
+   * - top
+     - VSS
+     - 4.468
+     - 0.372
+     - 1.0
+     - clkbuf_0_u_port0__0002_ (2144.88, 1636.35)
+
 Drop maps
 ---------
 
-The maps are those of the sign-off runs on runs 31 and 33. Each map colours every load by its drop in mV, from zero to the rail's worst, and writes that worst figure in its
-title. Fillers and decaps are left out, as in the sign-off figure. A macro is filled with the worst drop over its
+The maps are those of the sign-off runs on runs 34 and 35. Each map colours every load by its drop in mV, from
+zero to the rail's worst, and writes that worst figure in its title. Fillers and decaps are left out, as in the sign-off figure. A macro is filled with the worst drop over its
 own pins and outlined in grey.
 
 .. figure:: ../doc/ir_partition_vdd.png
 
-   Partition VDD, worst 0.895 mV (0.075%), fed at the 1,672 crossings.
+   Partition VDD, worst 1.106 mV (0.092%), fed at the 1,672 crossings.
 
 .. figure:: ../doc/ir_partition_vss.png
 
-   Partition VSS, worst 0.830 mV (0.069%), fed at the 1,673 crossings.
+   Partition VSS, worst 0.808 mV (0.067%), fed at the 1,673 crossings.
 
 .. figure:: ../doc/ir_top_vdd.png
 
-   Top VDD, worst 2.671 mV (0.223%). Only the strip's cells are on VDD.
+   Top VDD, worst 2.761 mV (0.230%). Only the strip's cells are on VDD.
 
 .. figure:: ../doc/ir_top_vdd_mon.png
 
-   Top VDD_MON, worst 2.486 mV (0.207%). The solver reports one voltage for each partition, so each is one colour.
+   Top VDD_MON, worst 2.465 mV (0.205%). The solver reports one voltage for each partition, so each is one colour.
 
 .. figure:: ../doc/ir_top_vss.png
 
-   Top VSS, worst 4.411 mV (0.368%), with each partition at its own voltage.
+   Top VSS, worst 4.468 mV (0.372%), with each partition at its own voltage.
 
 Not covered
 -----------
@@ -421,7 +464,15 @@ as before, and VSS 8.860 mV (0.738%) in u_part0, all from the layout tool's solv
 
    IR COMBINED PASS: VDD 0.267% (top), VDD_MON 0.783% (u_part3), VSS 0.738% (u_part0) against 1.6% at sweep power, worse of both solvers
 
-The drop maps below are those of this last run.
+On layout runs 34 and 35, with their sign-off power reports (``make ir-combined``)::
+
+   VDD      layout    39.457 mW   3.252 mV  0.271% of 1.2 V, limit 1.60%, at clkbuf_0_u_port0__0002_ (2144.88, 1633.47) in top
+   VDD_MON  layout   215.160 mW   9.420 mV  0.785% of 1.2 V, limit 1.60%, at u_part3/clkbuf_leaf_484__1516_ (3502.74, 1508.95) in u_part3
+   VSS      layout   254.617 mW   8.952 mV  0.746% of 1.2 V, limit 1.60%, at u_part0/clkbuf_7_50__f__1516_ (236.724, 1323.84) in u_part0
+   IR COMBINED PASS: VDD 0.271% (top), VDD_MON 0.785% (u_part3), VSS 0.746% (u_part0) against 1.6% at sweep power, worse of both solvers
+
+OpenROAD's own solver read VDD 2.761 mV, VDD_MON 7.562 mV and VSS 7.657 mV on the same grid. The drop maps below
+are those of this last run.
 
 Failure demonstrations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -465,16 +516,16 @@ as the maps of each level.
 
 .. figure:: ../doc/ir_combined_vdd_mon.png
 
-   Combined VDD_MON, final layouts, worst 7.630 mV (0.636%) in u_part3, fed at the four spine taps.
+   Combined VDD_MON, layout runs 34 and 35, worst 7.562 mV (0.630%) in u_part3, fed at the four spine taps.
 
 .. figure:: ../doc/ir_combined_vss.png
 
-   Combined VSS, final layouts, worst 7.704 mV (0.642%) in u_part0, fed at the four spine taps and the two north
+   Combined VSS, layout runs 34 and 35, worst 7.657 mV (0.638%) in u_part0, fed at the four spine taps and the two north
    taps.
 
 .. figure:: ../doc/ir_combined_vdd.png
 
-   Combined VDD, final layouts, worst 2.671 mV (0.223%). Only the strip's cells are on VDD.
+   Combined VDD, layout runs 34 and 35, worst 2.761 mV (0.230%). Only the strip's cells are on VDD.
 
 Not covered
 ~~~~~~~~~~~
