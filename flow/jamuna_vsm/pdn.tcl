@@ -174,6 +174,11 @@ foreach inst [find_macros vsm_partition] {
 }
 
 # taps along the north edge, on the northmost strap of each net
+set tech [ord::get_db_tech]
+if {![$tech hasManufacturingGrid]} {
+  error "the technology LEF gives no manufacturing grid"
+}
+set grid [$tech getManufacturingGrid]
 set die [$block getDieArea]
 foreach {net count} $north_taps {
   set northmost ""
@@ -184,7 +189,9 @@ foreach {net count} $north_taps {
   }
   set step [expr {[$die dx] / $count}]
   for {set i 0} {$i < $count} {incr i} {
+    # on the manufacturing grid: a pin off it breaks the kit's off-grid rule (topmetal2_pin_Offgrid)
     set x [expr {[$die xMin] + $step / 2 + $i * $step}]
+    set x [expr {round(double($x) / $grid) * $grid}]
     add_tap $net [expr {$x - $half_tap}] [$northmost yMin] [expr {$x + $half_tap}] [$northmost yMax]
   }
 }
