@@ -371,6 +371,16 @@ it counts that area over the placement rows.
      - 0
      - 510,349 (67.5%)
      - well rules on the partition's GDS
+   * - 36
+     - top, as run 35 with the north supply taps on the manufacturing grid
+     - ECO
+     - 0.390
+     - 0.000
+     - 0.138
+     - 491
+     - 0
+     - 510,349 (67.5%)
+     - sign-off on layout runs 34 to 36
 
 Records:
 
@@ -386,6 +396,7 @@ Records:
 * Scan output gates and port buffers (runs 31 and 32)
 * Power-up right after a supply loss (run 33), in the four-state simulation record
 * Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
+* Sign-off on layout runs 34 to 36, and the off-grid supply taps of run 35
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages

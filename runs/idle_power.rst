@@ -181,6 +181,21 @@ and 33, rebuilt from commit c388927::
 The partitions' figures are those of run 31, as before; the top's cells take 0.630 mW less in the sweep and 0.520
 mW less when idle than in run 32.
 
+Final layouts of runs 34 and 35
+-------------------------------
+
+Run 34 is the partition of run 31 with one row cut for the well spacing beside u_map0, run 35 the top on its views.
+The same command on their final databases::
+
+   BENCH PASS
+   window     from ns     to ns   top mW  parts mW  cells mW  SRAM mW
+   sweep      1076530   2283785   28.192   165.259   193.451    9.180
+   idle       2378730   2398730   15.158     4.520    19.679    0.004
+   POWER PASS: idle standard-cell power 19.679 mW is 10.2% of full load 193.451 mW (limit 15%)
+
+Layout run 36 differs from run 35 only in four supply pin shapes moved by 1 nm onto the manufacturing grid, and
+was not measured again.
+
 Earlier runs
 ------------
 
