@@ -161,10 +161,19 @@ define layout_gds
 	mv $@.new $@
 endef
 
-build/vsm_partition/final.gds: build/vsm_partition/final.def flow/gds.py
+# by content, like the stages: a GDS holds the time it was written, and sign-off binds a partition's run to its
+# GDS file, so a GDS is streamed again only when what it is made from changes
+build/vsm_partition/gds.md5: build/vsm_partition/final.def layout-force
+	$(call layout_stamp,build/vsm_partition/final.def flow/gds.py $(KIT_GDS) $(KIT_LEF))
+
+build/vsm_partition/final.gds: build/vsm_partition/gds.md5
 	$(call layout_gds,vsm_partition,,)
 
-build/jamuna_vsm/final.gds: build/jamuna_vsm/final.def flow/gds.py build/vsm_partition/final.gds
+build/jamuna_vsm/gds.md5: build/jamuna_vsm/final.def build/vsm_partition/final.gds abstract-partition layout-force
+	$(call layout_stamp,build/jamuna_vsm/final.def build/vsm_partition/final.gds $(ABSTRACT)/vsm_partition.lef \
+	    flow/gds.py $(KIT_GDS) $(KIT_LEF))
+
+build/jamuna_vsm/final.gds: build/jamuna_vsm/gds.md5
 	$(call layout_gds,jamuna_vsm,$(ABSTRACT)/vsm_partition.lef,build/vsm_partition/final.gds)
 
 # partition abstract: its LEF, and one timing view a session so that no corner leaks into another
