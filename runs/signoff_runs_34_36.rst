@@ -51,3 +51,18 @@ gave the same slack (setup 0.390 ns, hold 0.138 ns), and the first tap now start
 The rest of run 35: setup slack 0.454 ns, hold 0.113 ns, 254.6 mW for the block (the partitions at their signed-off
 power), IR drop VDD 0.230%, VDD_MON 0.205%, VSS 0.372% against 1.0%, 115,624 cells over both levels, lines 98.7%
 and branches 98.2%, mutants 30 of 30 (all) and 19 of 20 (control).
+
+Top, run 36
+-----------
+
+The first sign-off run of run 36 was stopped after 63 minutes. Its lvs stopped on the partition::
+
+   ERROR lvs          10 of 11 items passed, 571 s
+           error inside/vsm_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+and its drc, now reading the partition's cells too, had run an hour on four of the extra decks. Run 36 was laid out
+in a new checkout with run 34's partition copied in, and make had streamed the partition's GDS again because the
+checkout's flow/gds.py was newer than it. The new file differed from the signed-off one only in the time it was
+written (sha256 a4aea3fd... against eeb4c64e...), and the command binds the partition's run to its GDS file. The
+GDS rules now go by the content of their inputs, like the stages; the signed-off partition GDS was put back and
+the top's GDS streamed again from it.
