@@ -266,3 +266,29 @@ Sizing
 T (parameter TAPS of vsm_partition) divides 96, so it is 4, 6, 8, 12 or 16. It is set at the first synthesis to
 the value that brings a partition nearest 26,000 cells. A map takes P passes of 1,024 cycles, 131,072 cycles at
 T = 12.
+
+Outline
+-------
+
+The outline follows from the netlists of the RTL freeze (commit f7ed302) at 62% utilization at both levels,
+utilization being the standard-cell area at placement over the area that rows serve, with a die twice as wide as
+it is tall. The floorplan document (Partition, Outline; Top, Outline) gives every term of the sums below.
+
+* Partition width, from its SRAM stack: 784.48 um of epoch SRAM against the west edge of the core and an east
+  corridor of 69.92 um beside it make a core 854.40 um wide (1,780 sites of 0.48 um); with core margins of 2.88 um
+  the partition is 860.16 um wide.
+* Partition height, from its cell area: 396,737 um2 after synthesis, less 10,387 um2 of synthesis buffers, plus
+  56,844 um2 for 3,916 scan flops, 89 um2 of kept buffers and 28,071 um2 of repair gives 471,354 um2 at placement,
+  which asks 760,248 um2 of rows for 62%. 401 rows of 3.78 um give 761,422 um2 (61.9%), a core 1,515.78 um tall, and
+  with margins of 3.78 um a partition 1,523.34 um tall.
+* Die: the four partitions lie in a row 5 um from the south, west and east edges and 21.6 um (45 sites) apart, so
+  the die is 4 x 860.16 + 3 x 21.6 + 2 x 5 = 3,515.44 um wide and, at 2:1, 1,757.72 um tall.
+* Top rows: the north strip from the first row clear of the partitions' 10 um halo (1,538.46 um) to 1,753.92 um
+  holds 57 rows of 13,265.1 um2, 756,109 um2, against the top's 470,135 um2 at placement (62.2%).
+* Channels: 21.6 um between neighbouring partitions, whose 1.6 um between halos holds no rows; in the partition,
+  43.76 um between u_map1 and u_map0 and between u_map0 and u_epoch3, 55.10 um between u_epoch2 and u_epoch1, and
+  the east corridor of 69.92 um beside the epoch SRAMs.
+
+Later layouts keep this outline. Layout run 34 cuts one more partition row over the width of u_map0 for the well
+spacing (759,159 um2 of rows), and the top's netlist grew to 21,074 cells with the pwr_ctrl change after the
+freeze, which the floorplan check reads as 62.2% (partition) and 62.7% (top) at placement in runs 34 and 35.
