@@ -1,4 +1,24 @@
 name,figure,value
+jamuna_vsm,bench_idle_end_ns,2.39873e+06
+jamuna_vsm,bench_idle_start_ns,2.37873e+06
+jamuna_vsm,bench_map_cycles,196655
+jamuna_vsm,bench_sweep_end_ns,2.28378e+06
+jamuna_vsm,bench_sweep_start_ns,1.07653e+06
+jamuna_vsm,bench_taps,8
+jamuna_vsm,cell_area_um2,510349
+jamuna_vsm,core_area_um2,756109
+jamuna_vsm,die_area_um2,6.17916e+06
+jamuna_vsm,excepted_endpoints,5774
+jamuna_vsm,exceptions,21
+jamuna_vsm,hold_slack_ns,0.112778
+jamuna_vsm,map_pass_cycles,1024.24
+jamuna_vsm,max_delays_ns,6
+jamuna_vsm,period_ns,6.451
+jamuna_vsm,power_mw,254.617
+jamuna_vsm,setup_slack_ns,0.454203
+jamuna_vsm,synth_cells,21074
+jamuna_vsm,timed_endpoints,32914
+jamuna_vsm,wire_length_um,1.72332e+06
 vsm_partition,bench_idle_end_ns,2.39873e+06
 vsm_partition,bench_idle_start_ns,2.37873e+06
 vsm_partition,bench_map_cycles,196655

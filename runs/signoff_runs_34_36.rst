@@ -66,3 +66,26 @@ checkout's flow/gds.py was newer than it. The new file differed from the signed-
 written (sha256 a4aea3fd... against eeb4c64e...), and the command binds the partition's run to its GDS file. The
 GDS rules now go by the content of their inputs, like the stages; the signed-off partition GDS was put back and
 the top's GDS streamed again from it.
+
+``signoff run signoff/jamuna_vsm.toml -j 8 --record`` on run 36, with the partition's run 34 under build/signoff::
+
+   PASS  gatesim      24 of 24 items passed, 661 s
+   PASS  ir           3 of 3 items passed, 697 s
+   PASS  lvs          10 of 10 items passed, 750 s
+           note: black boxes, not checked inside: vsm_partition (passed in .../signoff/vsm_partition/report.json)
+   PASS  mutants      2 of 2 items passed, 1331 s
+   PASS  drc          3 of 3 items passed, 2490 s
+           note: black boxes, not checked inside: vsm_partition (passed in .../signoff/vsm_partition/report.json)
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS jamuna_vsm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Figures (runs/signoff.csv): setup slack 0.454 ns (u_port0/busy_stage[4] to u_scu/pick_op[1]), hold slack 0.113
+ns, 254.617 mW for the block with each partition at 53.790 mW, IR drop VDD 0.230%, VDD_MON 0.205% and VSS 0.372%
+against 1.0%, 115,624 cells over both levels, 1,024.24 cycles a map pass, lines 98.7% and branches 98.2%, mutants
+30 of 30 (all) and 19 of 20 (control). Both levels are signed off: the partition on run 34, the top on run 36.
+
+Not judged by these runs: the kit's density rules (the command's note: density was not checked), and, as the
+command states for a hardened block, flat timing across the levels, which the flat timing record covers on runs 34
+and 35.
