@@ -83,3 +83,7 @@ load_ff = 20
 figure = "map_pass_cycles"
 value = "bench_map_cycles * bench_taps / 1536"
 max = 1030
+
+[[goal]]
+figure = "die_area_um2"
+max = 6179200
