@@ -105,7 +105,7 @@ interface band along the north edge directly on top of the tap region.
 The partition's datapath follows the stack. Each SRAM's read data is registered at its pins. The epoch read word
 is selected in two registered stages, u_read_a in channel A for u_epoch1 to u_epoch3 and u_read0 beside the pins
 of u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
-epoch SRAMs, which write it under the bit mask. The memory test has its port registers and compares in a group
+epoch SRAMs, and each SRAM's wrapper decodes the bit mask by its pins. The memory test has its port registers and compares in a group
 for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each 16-bit power
 result south to power_rmw, and peak_search sends its results north one word a cycle to search_result.
 

@@ -5,7 +5,7 @@ module sram_256x64 (
   input  logic        ren,
   input  logic [7:0]  addr,
   input  logic [63:0] din,
-  input  logic [63:0] bm,
+  input  logic [3:0]  nibble,
   output logic [63:0] dout,
   input  logic        bist_en,
   input  logic        bist_men,
@@ -15,6 +15,15 @@ module sram_256x64 (
   input  logic [63:0] bist_din,
   input  logic [63:0] bist_bm
 );
+
+  // the write mask selects the 4-bit nibble that a sample is written to; it is decoded here, beside the macro's
+  // pins, so that only the 4-bit index reaches each SRAM (a decoder shared by the four epoch SRAMs sent its 64
+  // outputs along the east corridor of the partition)
+  logic [63:0] bm;
+
+  for (genvar index = 0; index < 16; index++) begin : g_mask
+    assign bm[4*index +: 4] = {4{nibble == 4'(index)}};
+  end
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK      (clk),

@@ -71,7 +71,6 @@ module vsm_partition #(
   logic [7:0]           capture_addr;
   logic [3:0]           capture_nibble;
   logic [3:0]           capture_sample;
-  logic [63:0]          capture_mask;
   logic [3:0]           replay_men;
   logic [7:0]           replay_addr;
   logic [3:0][63:0]     epoch_dout;
@@ -248,10 +247,6 @@ module vsm_partition #(
     .snapshot_ready  (snapshot_ready)
   );
 
-  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_mask
-    assign capture_mask[4*nibble +: 4] = {4{capture_nibble == 4'(nibble)}};
-  end
-
   // read select along the stack: u_epoch1 to u_epoch3 in channel A, u_epoch0 in the tap region
   read_merge #(
     .COUNT(3)
@@ -405,7 +400,7 @@ module vsm_partition #(
     .ren      (replay_men[0]),
     .addr     (capture_addr | replay_addr),
     .din      ({16{capture_sample}}),
-    .bm       (capture_mask),
+    .nibble   (capture_nibble),
     .dout     (epoch_dout[0]),
     .bist_en  (bist_en[0]),
     .bist_men (bist_men[0]),
@@ -423,7 +418,7 @@ module vsm_partition #(
     .ren      (replay_men[1]),
     .addr     (capture_addr | replay_addr),
     .din      ({16{capture_sample}}),
-    .bm       (capture_mask),
+    .nibble   (capture_nibble),
     .dout     (epoch_dout[1]),
     .bist_en  (bist_en[1]),
     .bist_men (bist_men[1]),
@@ -441,7 +436,7 @@ module vsm_partition #(
     .ren      (replay_men[2]),
     .addr     (capture_addr | replay_addr),
     .din      ({16{capture_sample}}),
-    .bm       (capture_mask),
+    .nibble   (capture_nibble),
     .dout     (epoch_dout[2]),
     .bist_en  (bist_en[2]),
     .bist_men (bist_men[2]),
@@ -459,7 +454,7 @@ module vsm_partition #(
     .ren      (replay_men[3]),
     .addr     (capture_addr | replay_addr),
     .din      ({16{capture_sample}}),
-    .bm       (capture_mask),
+    .nibble   (capture_nibble),
     .dout     (epoch_dout[3]),
     .bist_en  (bist_en[3]),
     .bist_men (bist_men[3]),
