@@ -81,7 +81,8 @@ build/$(1)/scan/$(1).odb: build/$(1)/scan/inputs.md5
 	$$(call layout_run,$(1),scan,flow/scan.tcl,$(3))
 
 build/$(1)/place/inputs.md5: build/$(1)/scan/$(1).odb layout-force
-	$$(call layout_stamp,$$< constraints/$(1).func.sdc flow/setup.tcl flow/$(1)/settings.tcl flow/place.tcl)
+	$$(call layout_stamp,$$< constraints/$(1).func.sdc flow/setup.tcl flow/$(1)/settings.tcl flow/place.tcl \
+	    flow/ties.tcl flow/scan_reorder.tcl)
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.md5
 	$$(call layout_run,$(1),place,flow/place.tcl,$(3))

@@ -8,6 +8,16 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# tie cells among the constant pins that they serve, before repair: repair would otherwise grow each of the two tie
+# cells of synthesis into a buffer tree across the block (one from u_map1 to all six SRAMs in layout run 34)
+source $flow_dir/ties.tcl
+detailed_placement
+
+# scan chains walked again by location before repair, which would otherwise buffer links of the first order that
+# pass an SRAM (seven nets beside u_epoch0 in layout run 37)
+source $flow_dir/scan_reorder.tcl
+detailed_placement
+
 # electrical repair and legal rows
 estimate_parasitics -placement
 repair_design

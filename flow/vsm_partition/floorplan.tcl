@@ -195,7 +195,7 @@ foreach {group_name sram patterns} $channel_groups {
     set channel_y0 [expr {[lindex $sram_boxes [expr {$index - 1}] 4] + $sram_halo}]
     set channel_y1 [expr {$y0 - $sram_halo}]
   }
-  set margin [expr {$channel_edge_rows * $row_height}]
+  set margin [expr {[dict get $channel_edge_rows $group_name] * $row_height}]
   set region [odb::dbRegion_create $block $group_name]
   odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu [expr {$channel_y0 + $margin}]] \
     [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu [expr {$channel_y1 - $margin}]]

@@ -24,7 +24,10 @@ set channel_groups {
   channel_a u_epoch1 {u_read_a/* u_mbist/u_group_a/*}
   channel_b u_epoch3 {u_mbist/u_group_b/*}
 }
-set channel_edge_rows 3
+# rows along each SRAM edge of a channel that stay outside its group, for the pin registers and repair buffers:
+# u_epoch1's 64 read-data registers and their buffers need four rows under the channel's density cap, and three
+# left 18 of them to be placed north of u_epoch0 (layout run 34)
+set channel_edge_rows {channel_a 4 channel_b 3}
 set corridor_density 50
 set pin_groups {
   {res_*}
