@@ -107,7 +107,8 @@ is selected in two registered stages, u_read_a in channel A for u_epoch1 to u_ep
 of u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
 epoch SRAMs, and each SRAM's wrapper decodes the bit mask by its pins. The memory test has its port registers and compares in a group
 for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each 16-bit power
-result south to power_rmw, and peak_search sends its results north one word a cycle to search_result.
+result south to power_rmw, which writes it back as one 16-bit value and a 2-bit lane that the map SRAMs' wrappers
+expand by their pins, and peak_search sends its results north one word a cycle to search_result.
 
 Placement by itself put u_read_a and the compares of channels A and B by the tap region, so two placement groups
 hold them in the middle rows of their channel (u_read_a and u_mbist/u_group_a in channel A, u_mbist/u_group_b in

@@ -257,9 +257,10 @@ Memories
      - Doppler bins 0 to 7 and 8 to 15
 
 The wrappers sram_256x64 and sram_256x48 tie A_DLY to 1 and bring out the BIST port. sram_256x64 takes the 4-bit
-nibble index of a write and decodes its bit mask beside the macro. Read data is registered right at the macro's
-pins. mbist runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with all-zero and all-one
-words on all six SRAMs together and records pass or fail for each.
+nibble index of a write and decodes its bit mask beside the macro, and sram_256x48 takes the 16-bit value and the
+lane of a write and repeats the value across the word under the lane's mask. Read data is registered right at the
+macro's pins. mbist runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with all-zero and all-
+one words on all six SRAMs together and records pass or fail for each.
 
 Sizing
 ------

@@ -13,8 +13,8 @@ module power_rmw #(
   output logic             wen,
   output logic             ren,
   output logic [7:0]       addr,
-  output logic [47:0]      din,
-  output logic [47:0]      bm,
+  output logic [15:0]      din,
+  output logic [1:0]       din_lane,
   input  logic [1:0][47:0] map_data,
   output logic             done
 );
@@ -126,8 +126,8 @@ module power_rmw #(
 
   always_ff @(posedge clk) begin
     if (rmw_data) begin
-      din <= {3{new_value}};
-      bm  <= {{16{lane == 2'd2}}, {16{lane == 2'd1}}, {16{lane == 2'd0}}};
+      din      <= new_value;
+      din_lane <= lane;
     end
   end
 

@@ -82,8 +82,8 @@ module vsm_partition #(
   logic                 power_wen;
   logic                 power_ren;
   logic [7:0]           power_addr;
-  logic [47:0]          power_din;
-  logic [47:0]          power_bm;
+  logic [15:0]          power_din;
+  logic [1:0]           power_lane;
   logic                 power_valid;
   logic [15:0]          power;
   logic [1:0]           search_men;
@@ -327,7 +327,7 @@ module vsm_partition #(
     .ren           (power_ren),
     .addr          (power_addr),
     .din           (power_din),
-    .bm            (power_bm),
+    .din_lane      (power_lane),
     .map_data      (map_data),
     .done          (map_done)
   );
@@ -473,7 +473,7 @@ module vsm_partition #(
     .ren      (power_ren | search_men[0]),
     .addr     (power_addr | search_addr),
     .din      (power_din),
-    .bm       (power_bm),
+    .lane     (power_lane),
     .dout     (map_dout[0]),
     .bist_en  (bist_en[4]),
     .bist_men (bist_men[4]),
@@ -491,7 +491,7 @@ module vsm_partition #(
     .ren      (power_ren | search_men[1]),
     .addr     (power_addr | search_addr),
     .din      (power_din),
-    .bm       (power_bm),
+    .lane     (power_lane),
     .dout     (map_dout[1]),
     .bist_en  (bist_en[5]),
     .bist_men (bist_men[5]),
