@@ -17,20 +17,25 @@ lassign [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$c
   ::core_x0 ::core_y0 ::core_x1 ::core_y1
 
 # a box found from the macros around it: east_of and above start it past a macro's halo, below ends it short of
-# one, bottom_of and top_of take a macro's own edge
+# one, bottom_of and top_of take a macro's own edge, width_of its west and east edges
 proc anchored_box {name anchors} {
   lassign [list $::core_x0 $::core_y0 $::core_x1 $::core_y1] x0 y0 x1 y1
+  set halo [expr {[info exists ::sram_halo] ? $::sram_halo : $::partition_halo}]
   foreach {side macro} $anchors {
     lassign [box_of $macro] mx0 my0 mx1 my1
     switch $side {
       east_of {
-        set x0 [expr {max($x0, $mx1 + $::sram_halo)}]
+        set x0 [expr {max($x0, $mx1 + $halo)}]
       }
       above {
-        set y0 [expr {max($y0, $my1 + $::sram_halo)}]
+        set y0 [expr {max($y0, $my1 + $halo)}]
       }
       below {
-        set y1 [expr {min($y1, $my0 - $::sram_halo)}]
+        set y1 [expr {min($y1, $my0 - $halo)}]
+      }
+      width_of {
+        set x0 [expr {max($x0, $mx0)}]
+        set x1 [expr {min($x1, $mx1)}]
       }
       bottom_of {
         set y0 [expr {max($y0, $my0)}]

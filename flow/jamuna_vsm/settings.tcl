@@ -27,8 +27,16 @@ set pin_groups {
 set pin_layers {west {Metal3 Metal5} east {Metal3 Metal5} north {Metal2 Metal4}}
 set pin_pitch 1.26
 set north_pin_span 400.0
-set module_regions {}
-set module_region_sizes {}
+# module regions for global placement: each port block over the pins of its partition. Placed freely, all four
+# sat by the register decoder in the east, and the register and residual buses of u_port0 and u_port1 ran over
+# partitions 0 and 1 to their pins (most of the strip's global-route overflow in layout run 40)
+set module_regions {
+  port0 {above u_part0 width_of u_part0} {u_port0/*}
+  port1 {above u_part1 width_of u_part1} {u_port1/*}
+  port2 {above u_part2 width_of u_part2} {u_port2/*}
+  port3 {above u_part3 width_of u_part3} {u_port3/*}
+}
+set module_region_sizes {port0 {860.16 90} port1 {860.16 90} port2 {860.16 90} port3 {860.16 90}}
 set keepouts {}
 
 # grid
