@@ -7,7 +7,9 @@ source flow/$level/settings.tcl
 # targets
 set utilization_target 62.0
 set utilization_tolerance 1.0
-set corridor_range {40.0 60.0}
+# east corridor of the partition: core width less the epoch SRAMs' width, from the outline at RTL freeze
+set corridor_width 69.92
+set corridor_tolerance 0.48
 set channel_least 30.0
 set track_share_limit 60.0
 set signal_top_layer Metal5
@@ -332,8 +334,8 @@ if {$level eq "vsm_partition"} {
   set widest [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
   set corridor [expr {$core_x1 - $widest}]
   set text [format "east corridor %.1f um beside the %.2f um srams" $corridor [expr {$widest - $core_x0}]]
-  if {$corridor < [lindex $corridor_range 0] || $corridor > [lindex $corridor_range 1]} {
-    miss "$text, outside [join $corridor_range { to }] um"
+  if {abs($corridor - $corridor_width) > $corridor_tolerance} {
+    miss "$text, against the outline's $corridor_width within $corridor_tolerance um"
   } else {
     pass $text
   }
