@@ -52,9 +52,10 @@ the east corridor beside it. Its height then follows from the cell area at place
 The width is kept from the first synthesis, so the height alone is derived. The rows above the SRAM stack are full
 rows, so each row taken off the north end removes 3,229.6 um2. The outline of the first synthesis had 767,881 um2
 of rows, 7,633 um2 more than 62% asks for, and 401 rows instead of 403 give 761,422 um2, the nearest to 62% (61.9%
-at placement, against 62.2% with 400 rows). The core width of 854.40 um leaves an east corridor of 69.92 um beside
-the epoch SRAMs. The corridor is wider than the targeted 40 to 60 um because the top's die must stay 2:1 with both
-levels at 62% (see Top, Outline).
+at placement, against 62.2% with 400 rows). The east corridor's width follows from the outline: the core's 854.40
+um less the epoch SRAMs' 784.48 um leaves 69.92 um, and the floorplan check holds the corridor to that figure
+within one site (0.48 um). A first estimate of 40 to 60 um, made before the outline existed, would have needed a
+narrower partition, and the top's die must stay 2:1 with both levels at 62% (see Top, Outline).
 
 SRAM stack
 ~~~~~~~~~~
@@ -102,20 +103,21 @@ and C open east onto a free area of 257.9 by 325 um, where power_rmw and peak_se
 Above u_epoch0 the rows run unbroken to the north edge: the tap region lies directly on top of u_epoch0, and the
 interface band along the north edge directly on top of the tap region.
 
-The partition's datapath follows the stack. Each SRAM's read data is registered at its pins. The epoch read word
-is selected in two registered stages, u_read_a in channel A for u_epoch1 to u_epoch3 and u_read0 beside the pins
-of u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
-epoch SRAMs, and each SRAM's wrapper decodes the bit mask by its pins. The memory test has its port registers and compares in a group
-for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each 16-bit power
-result south to power_rmw, which writes it back as one 16-bit value and a 2-bit lane that the map SRAMs' wrappers
-expand by their pins, and peak_search sends its results north one word a cycle to search_result.
+The partition's datapath follows the stack. Each SRAM's read data is registered at its pins. The epoch read word is
+selected in two registered stages, u_read_a in channel A for u_epoch1 to u_epoch3 and u_read0 beside the pins of
+u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
+epoch SRAMs, and each SRAM's wrapper decodes the bit mask by its pins. The memory test has its port registers and
+compares in a group for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each
+16-bit power result south to power_rmw, which writes it back as one 16-bit value and a 2-bit lane that the map
+SRAMs' wrappers expand by their pins, and peak_search sends its results north one word a cycle to search_result.
 
 Placement by itself put u_read_a and the compares of channels A and B by the tap region, so two placement groups
 hold them in the middle rows of their channel (u_read_a and u_mbist/u_group_a in channel A, u_mbist/u_group_b in
-channel B). Three rows along each SRAM edge stay outside a group's region, because placement keeps every other
-cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins must sit there. A
-region's box is trimmed to whole rows, since the legalizer gives a row that the box cuts to the region too. Channel
-A is wider than the others so that its region and three rows on each side fit.
+channel B). Three rows along each SRAM edge (four in channel A) stay outside a group's region, because placement
+keeps every other cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins
+must sit there. A region's box is trimmed to whole rows, since the legalizer gives a row that the box cuts to the
+region too. Channel A is wider than the others so that its region and four rows on each side fit, which u_epoch1's
+64 read-data registers and their repair buffers need under the channel's density cap.
 
 Two more regions hold units for global placement only: u_power_calc in 300 by 270 um against the east edge above
 u_epoch0, by the taps whose results it reads, and u_power, u_search and u_mbist/u_group_c in the free area east of
@@ -171,7 +173,7 @@ East corridor
 
 An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
 whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
-The table counts, in the placed partition of layout run 34, the nets whose pins span each SRAM segment of the
+The table counts, in the placed partition of layout run 41, the nets whose pins span each SRAM segment of the
 stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The
 floorplan check prints this table.
 
@@ -188,32 +190,32 @@ floorplan check prints this table.
      - 744.7 to 863.4
      - 69.9
      - 290
-     - 209
-     - 72%
+     - 170
+     - 59%
    * - u_epoch1
      - 623.7 to 742.5
      - 69.9
      - 290
-     - 221
-     - 76%
+     - 180
+     - 62%
    * - u_epoch2
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 181
-     - 62%
+     - 170
+     - 59%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 180
-     - 62%
+     - 163
+     - 56%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
      - 1074
-     - 60
-     - 6%
+     - 49
+     - 5%
    * - u_map1
      - 3.8 to 122.6
      - 257.9
@@ -221,10 +223,12 @@ floorplan check prints this table.
      - 0
      - 0%
 
-The four epoch segments are still over the limit. Beside u_epoch0 the selected read word takes 64 nets, the search
-results 35 and the power result 17; the rest are the SRAMs' address, write data and control, the memory test, and
-scan and reset lines. The refinement stage after placement (see Refinement) brings the four segments to 212, 199,
-180 and 192 nets, or 73%, 69%, 62% and 66% of the tracks, and the partition routes.
+Beside u_epoch1 the segment is still over the limit. The selected read word takes 48 of its nets, the search
+results 33 and the power result 16, and these buses must pass every epoch SRAM. The rest are the SRAMs' address,
+write data and control, the configuration of peak search, the memory test, and scan and reset lines. Each SRAM
+gets its own tie cells before placement repair, the write masks are decoded in the SRAMs' wrappers, and the scan
+chains are walked by location before repair, so none of these passes the stack any longer (see the run record of
+the corridor and the global route).
 
 Power grid
 ~~~~~~~~~~
@@ -258,10 +262,10 @@ Top
 Outline
 ~~~~~~~
 
-The four partitions lie in a row along the south edge, 5 um from the south, west and east edges of the die and
-21.6 um apart, and the die is twice as wide as it is tall. The width follows from the partitions and the height from
-the width. What is left above the partitions, less a halo of 10 um, is the north strip, which holds all of the
-top's rows.
+The four partitions lie in a row along the south edge, 5 um from the south, west and east edges of the die and 21.6
+um apart, and the die is twice as wide as it is tall. The width follows from the partitions and the height from the
+width. What is left above the partitions, less a halo of 10 um, is the north strip, which holds all of the top's
+rows.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +396,7 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
    * - partition
      - scan_in[0] to scan_out[0] ... scan_in[3] to scan_out[3]
      - clk_core
-     - 979, 979, 979, 979
+     - 960, 960, 960, 958
    * - top
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
      - clk_core
@@ -410,7 +414,7 @@ Placement results
 -----------------
 
 Timing is at slow_1p08V_125C with ideal clocks, 5% derates and 0.19 ns of setup uncertainty, from the functional
-constraints. Hold is reported as found, before any hold repair.
+constraints, on layout runs 41 (partition) and 42 (top). Hold is reported as found, before any hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -422,21 +426,29 @@ constraints. Hold is reported as found, before any hold repair.
      - Utilization
      - Congested gcell edges
    * - partition
-     - -0.05
-     - -0.05
-     - -0.55
-     - 61.9%
-     - 2,325
-   * - top
-     - 0.84
+     - 0.12
      - 0.00
-     - 0.20
-     - 62.2%
-     - 8
+     - -0.56
+     - 60.9%
+     - 937
+   * - top
+     - 0.50
+     - 0.00
+     - 0.19
+     - 63.0%
+     - 3
 
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
-time). The one failing endpoint at placement, a read of u_epoch1, is met from the clock tree on. Its hold misses are SRAM data inputs. The congested gcell edges come from a trial global route of the placed
-design, without clock nets.
+time). Its hold misses are SRAM data inputs, which the clock tree stage repairs. The utilizations lie 0.1 point
+below and 0.02 point above the band of 61% to 63%: the partition lost 78 repeated write registers after RTL freeze,
+and the top's port blocks now sit over their partitions' pins, with repair buffers on the register and residual
+buses that reach them. Both outlines stay as frozen. The congested gcell edges come from a trial global route of
+the placed design, without clock nets.
+
+In the top, four module regions hold u_port0 to u_port3 for global placement in 90 um of strip over their own
+partition, the way the port budgets assume. Placed freely, all four sat by the register decoder in the east
+(x about 2,740 um), and the register and residual buses of u_port0 and u_port1 crossed the strip to their pins.
+The refinement stage removes the regions again.
 
 Refinement
 ----------
@@ -448,25 +460,26 @@ after placement does it, in this order:
   placement repair put in front of it. The SRAM Liberty limits A_DOUT to 6.4e-14 pF, which no wire meets, so
   repair would otherwise string buffers on every read path; the read nets are kept from further repair.
 * A gate that feeds several SRAMs from inputs with a fanout of 4 or more is copied once for each SRAM and placed by
-  its pins. This splits the write-mask decoder, which the RTL shares between the four epoch SRAMs, so that only its
-  inputs cross the corridor.
-* Every tie net is rebuilt from its end loads with one tie cell for at most eight of them, in place of the single
-  tie cell and buffer tree that placement repair made for 3,223 reset pins and SRAM constant pins.
+  its pins, so that only its inputs cross the corridor.
+* Every tie net is rebuilt from its end loads with one tie cell for at most eight of them. The placement stage
+  does this once before its repair too, which would otherwise grow the two tie cells of synthesis into buffer trees
+  across the block (one of them ran from u_map1 to all six SRAMs).
 * The scan chains are reordered on the new places: each keeps its flops, ports and last flop, and is walked from
   its input to the nearest flop left, then shortened by reversing stretches. A chain that runs through a hardened
-  block is left to it.
+  block is left to it. The placement stage walks the chains once before its repair as well, so that repair buffers
+  no link of the first order across an SRAM.
 * Every port but the clocks gets a buffer, also inputs that case analysis holds.
 
 Clock tree
 ----------
 
-Each clock gets a tree below its root gates, which stay the only idle gating: the tree builder copies no gate. Leaves
-drive at most eight sinks within 50 um (Liberty's fanout limit of 8 holds on clock nets too), the root is
+Each clock gets a tree below its root gates, which stay the only idle gating: the tree builder copies no gate.
+Leaves drive at most eight sinks within 50 um (Liberty's fanout limit of 8 holds on clock nets too), the root is
 sg13g2_buf_16, and the tree uses sg13g2_buf_4, 8 and 16. The tree's own skew is bounded at 0.15 ns. After the tree
 the constraints are read again with the tree marked as built, so that port budgets count from the mean clock
 arrival, and repair then meets slew, capacitance (with 20% of each limit in hand), setup (0.05 ns in hand) and hold
-at both corners. Hold is repaired to 0.1 ns at the fast corner, as the SRAM inputs need about 0.35 ns of hold there.
-The table is from the outline of the first synthesis (runs 26 and 27).
+at both corners. Hold is repaired to 0.1 ns at the fast corner, as the SRAM inputs need about 0.35 ns of hold
+there. The table is from the outline of the first synthesis (runs 26 and 27).
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +520,9 @@ Routing
 Signals route on Metal1 to Metal5 at both levels; the partition's grid holds TopMetal1 and the top adds TopMetal2.
 The global route reduces the capacity of Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which
 leaves the lower layers to the router's pin access and puts long wires higher, and is judged on its overflow before
-any repair. Repair on the global routes follows at both corners. The incremental route that ends the repair can detour a net
-round a crowded gcell after repair has met it, so setup is repaired once more on the new routes when it is negative
-(in the partition, one memory test address net at -1.128 ns). Antenna repair follows with
+any repair. Repair on the global routes follows at both corners. The incremental route that ends the repair can
+detour a net round a crowded gcell after repair has met it, so setup is repaired once more on the new routes when
+it is negative (in the partition, one memory test address net at -1.128 ns). Antenna repair follows with
 sg13g2_antennanp diodes and 10% margin on the ratios. At the top, a diode is placed beside each partition input and
 beside each gate that a partition output drives before the global route, because the partitions' LEF abstract gives
 the router no view of the wire inside them.
@@ -517,10 +530,10 @@ the router no view of the wire inside them.
 The detailed route runs to zero violations, and antennas that it leaves get diodes and a second pass. Fill is
 sg13g2_fill_1 and sg13g2_fill_2 only, because the decap cells break Metal1 spacing. An ECO stage then repairs on
 extracted wires, or on sign-off's parasitics when a folder of them is given, whatever setup, hold, slew and
-capacitance is left: it reroutes the nets whose pins changed, fills again and extracts again, for up to three rounds.
-It writes final.odb and final.def, and the GDS is merged from the final DEF with the kit's cell and SRAM GDS, and at
-the top with the partition's GDS. The partition's pins are drawn on the metal layers themselves, so the top's wires
-meet them without a copy to another datatype.
+capacitance is left: it reroutes the nets whose pins changed, fills again and extracts again, for up to three
+rounds. It writes final.odb and final.def, and the GDS is merged from the final DEF with the kit's cell and SRAM
+GDS, and at the top with the partition's GDS. The partition's pins are drawn on the metal layers themselves, so the
+top's wires meet them without a copy to another datatype.
 
 Extraction uses the kit's nominal rules, with capacitance 12% higher at the slow corner and 12% lower at the fast
 one.
@@ -658,14 +671,14 @@ Each level runs in stages, one session each, and every stage writes its database
 build/LEVEL/STAGE: floorplan (outline, tracks, macros, halos, blockages, pins, the scan swap and the regions for
 global placement), grid, scan (timing-driven global placement, legalization, stitching and the scan_en tree), place
 (electrical and setup repair, detailed placement, reports and the trial global route), refine, cts, grt (global
-route, repair and antennas), route (detailed route), finish (fill) and eco, which writes final.odb and final.def; the
-GDS follows. The partition then writes its abstract and its three views from the final database. A stage runs again
-only when the content of one of its inputs changes: its scripts, the level's settings, the constraints, the netlist
-or the database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels, ``make
-route-partition`` and ``make route-top`` run them to the detailed route and print its violation count and slack,
-``make handoff-partition`` and ``make handoff-top`` write the hand-off views to build/handoff/LEVEL, and ``make
-check-floorplan`` runs the floorplan check on both. Options that only the team's router takes, such as the bound on
-the tree's skew, come from a hook file that the tools' make include names.
+route, repair and antennas), route (detailed route), finish (fill) and eco, which writes final.odb and final.def;
+the GDS follows. The partition then writes its abstract and its three views from the final database. A stage runs
+again only when the content of one of its inputs changes: its scripts, the level's settings, the constraints, the
+netlist or the database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels,
+``make route-partition`` and ``make route-top`` run them to the detailed route and print its violation count and
+slack, ``make handoff-partition`` and ``make handoff-top`` write the hand-off views to build/handoff/LEVEL, and
+``make check-floorplan`` runs the floorplan check on both. Options that only the team's router takes, such as the
+bound on the tree's skew, come from a hook file that the tools' make include names.
 
 Checks and open items
 ---------------------
@@ -676,12 +689,14 @@ orientation (R0 or MX) and the west edge, the channels faced by SRAM pins (30 um
 its track table, the signal and supply layers, the top's 2:1 die and partition row, the chains traced from each
 scan_in to its scan_out with one clock each, and the scan_en tree. It exits non-zero on any miss.
 
-These targets are not met:
+These targets are not met on layout runs 41 (partition) and 42 (top):
 
-* The east corridor is 69.9 um wide, over the targeted 40 to 60 um, so that the die can be 2:1 with both levels at
-  62%.
-* The four epoch segments of the corridor carry 62% to 76% of their tracks at placement (layout run 34), against
-  60%. The partition routes, with 2,285 gcell edges over the reduced capacity at global route in that run.
+* The corridor segment beside u_epoch1 carries 180 nets on 290 tracks (62%) at placement, against 60%, because the
+  read word, the search results and the power result must pass every epoch SRAM.
+* The global route exceeds the reduced capacity on 1,418 gcell edges in the partition and on 34 in the top.
+  Detailed routing closes both with no violation.
+* Utilization at placement is 60.9% in the partition and 63.0% in the top, against 61% to 63%, with both outlines
+  as frozen (see Placement results).
 
-Static IR drop, DRC and LVS of the merged GDS were not run with the layout, and sign-off's timing has not read the
-layouts of the outline at RTL freeze.
+The layouts' sign-off, with static IR drop, DRC and LVS of the merged GDS, is made by ``make signoff`` (see the
+README).

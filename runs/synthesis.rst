@@ -86,6 +86,14 @@ SRAMs, 24 bits of res_freq across the boundary) took 10 to 16% off every size, a
      - 34,906
      - 29,735
 
+Planned size
+------------
+
+The locked limits give each level a planned size (``cells``): 52,000 for vsm_partition and 34,000 for jamuna_vsm.
+Sign-off's size check allows 1.5 times that figure. The planned sizes are twice the specification's estimates
+(26,000 and 17,000) on purpose, because synthesis settings alone move the count by about half, so they do not
+misstate the specification's size. The README's size row compares the estimates with the synthesized counts.
+
 Both levels
 -----------
 
