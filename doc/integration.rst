@@ -1,95 +1,532 @@
 Integration notes
 =================
 
-Jamuna-VSM is delivered as one hard block (jamuna_vsm) that contains four instances of one hardened partition
-(vsm_partition). The chip sees only the block's ports, its supply taps and its hand-off views.
+Jamuna-VSM is delivered as one hard block, jamuna_vsm, of 3,515.44 x 1,757.72 um. Four copies of the hardened
+partition vsm_partition (u_part0 to u_part3, from west to east) lie in a row along the south edge and run on the
+switched supply VDD_MON. The top level's own cells fill a strip along the north edge and run on VDD. The chip sees
+the block's signal pins, its supply taps and its hand-off views. Nothing of the chip may be routed over the block,
+because the block uses every layer from Metal1 to TopMetal2 and its LEF view obstructs each of them.
 
-Supplies
---------
+Pins and supply taps
+--------------------
+
+The signal pins lie on three edges in groups, two on the west edge 40.74 um apart and four on the north edge
+68.16 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
+and 0.96 um on the north edge, alternating between the two layers given. The supply taps are 10 um stretches of
+TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's final
+DEF of layout run 36.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Feeds
-     - Taps on TopMetal2
-   * - VDD
-     - the top level (always on)
-     - five along the north edge
-   * - VDD_MON
-     - the four partitions
-     - one over the centre of each partition
-   * - VSS
-     - both, shared
-     - two along the north edge, one over the centre of each partition
+   * - Place
+     - Ports, in order
+     - Pins
+     - Layers
+     - Position (um)
+   * - west edge
+     - clk_adc, rst_adc_n, smp_i, smp_q, then epoch_strobe, trk_data, trk_ready, trk_valid
+     - 77
+     - Metal3 (39), Metal5 (38)
+     - y = 1,577.94 to 1,713.18
+   * - east edge
+     - rpt_data, rpt_ready, rpt_valid
+     - 34
+     - Metal3 (17), Metal5 (17)
+     - y = 1,624.56 to 1,666.14
+   * - north edge
+     - clk_core, clk_ring, rst_core_n, rst_ring_n, then ring_in_* and ring_out_*, then pwr_down_req and
+       pwr_good, then scan_en, scan_in, scan_out and test_mode
+     - 66
+     - Metal2 (33), Metal4 (33)
+     - x = 1,625.28 to 1,889.28
+   * - VDD taps, north edge
+     - VDD
+     - 5
+     - TopMetal2, 10 x 4 um
+     - y = 1,749.78, x = 351.545, 1,054.63, 1,757.72, 2,460.81 and 3,163.895
+   * - VSS taps, north edge
+     - VSS
+     - 2
+     - TopMetal2, 10 x 4 um
+     - y = 1,736.445, x = 878.86 and 2,636.58
+   * - VDD_MON taps, one on each partition's spine
+     - VDD_MON
+     - 4
+     - TopMetal2, 10 x 10 um
+     - y = 766.67, x = 405.08, 1,286.84, 2,168.60 and 3,050.36
+   * - VSS taps, one on each partition's spine
+     - VSS
+     - 4
+     - TopMetal2, 10 x 10 um
+     - y = 766.67, x = 465.08, 1,346.84, 2,228.60 and 3,110.36
 
-VDD_MON is switched outside the block. The chip must switch it only as pwr_down_req asks: off only after
-pwr_down_req has risen, and on again only after it has fallen. pwr_good must follow the switched supply and may be
-slow or glitch. The block filters it and times out every wait.
+The block's TopMetal2 straps run east and west across the whole die at a pitch of 20 um, so the eight spine taps
+cannot be reached by a TopMetal2 wire from outside the block. The block's design does not settle how the chip
+connects to them. The floorplan document (Top, Power grid) describes the straps and spines.
+
+Supplies
+--------
+
+The block has three supply ports. VDD feeds the top level and is always on, VDD_MON feeds the four partitions and
+is switched off by the chip in holdover, and VSS is the ground of both. VDD and VDD_MON are specified from 1.08 to
+1.32 V (1.2 V nominal). VDD_MON is one net in metal across the four partitions, so its four taps must be fed
+together from one switched supply. VSS is one net as well, and all six of its taps must be connected. The block
+has no power switch, level shifter or retention of its own.
+
+The block holds its static drop within 2% of 1.2 V on each net at 1.25 times its sweep power, the power of the
+testbench's workload while all four partitions correlate. Sign-off shares this as 1.0% for the top and 0.6% for a
+partition at the sweep power itself. The figure that counts is the analysis of both levels as one grid, fed at
+the block's taps alone. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
+are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
+
+Power comes from sign-off 1.6d on layout runs 34 (partition) and 36 (top). The drop of each level alone comes
+from the same runs, and the drop of both levels as one grid from the combined IR analysis on layout runs 34 and
+35, the worse of its two solvers. Run 36 differs from run 35 only in four VDD tap shapes moved by 1 nm onto the
+manufacturing grid, and its sign-off gave the same drop per level as run 35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VDD_MON
+     - VSS
+   * - taps
+     - 5, north edge
+     - 4, one on each partition's spine
+     - 2 on the north edge, 4 on the spines
+   * - sweep power (mW)
+     - 39.457
+     - 215.160, 53.790 for each partition
+     - 254.617
+   * - current at sweep power (mA)
+     - 32.9
+     - 179.3, 44.8 for each tap
+     - 212.2
+   * - current at 1.25 times sweep power (mA)
+     - 41.1
+     - 224.1, 56.0 for each tap
+     - 265.2
+   * - drop of the top alone (%, limit 1.0)
+     - 0.230
+     - 0.205
+     - 0.372
+   * - drop of a partition alone (%, limit 0.6)
+     - none
+     - 0.092, on the partition's VDD
+     - 0.067
+   * - drop of both levels as one grid (mV, limit 19.2)
+     - 3.252 (0.271%)
+     - 9.420 (0.785%)
+     - 8.952 (0.746%)
+   * - the same at 1.25 times sweep power (mV, limit 24)
+     - 4.07 (0.34%)
+     - 11.78 (0.98%)
+     - 11.19 (0.93%)
+   * - left to the chip's grid at 1.25 times sweep power (mV)
+     - 19.9 (1.66%)
+     - 12.2 (1.02%)
+     - 12.8 (1.07%)
+
+The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
+every partition draws the same sweep power.
+
+Power-down and power-up
+-----------------------
+
+pwr_ctrl switches the partitions off and on through a handshake with the chip's supply switch. pwr_down_req is a
+static level from a register. While it is high the chip may switch VDD_MON off, and while it is low the chip must
+switch VDD_MON on. pwr_good tells the block that VDD_MON is within its range. It is asynchronous and enters
+pwr_ctrl through a two-flop synchronizer and a filter, which takes a new level only after PWR_FILTER cycles in a
+row at that level. Every wait for pwr_good ends after PWR_TIMEOUT x 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Block
+     - Chip
+   * - after rst_core_n
+     - pwr_down_req low, partitions clamped and in reset (UP_WAIT)
+     - switches VDD_MON on and raises pwr_good
+   * - power-up (PWR_CMD bit 1, taken in OFF)
+     - pwr_down_req falls. Once pwr_good is seen high, the partition clocks start, their resets release 4 cycles
+       later and the clamps open 4 cycles after that (ON)
+     - switches VDD_MON on and raises pwr_good
+   * - power-down (PWR_CMD bit 0, taken in ON)
+     - every partition is aborted and waited for (ABORT). Then the clamps close, the resets assert 4 cycles later,
+       the clocks stop 4 cycles after that, and pwr_down_req rises 4 cycles later again (CLAMP)
+     - switches VDD_MON off and lowers pwr_good. OFF follows once pwr_good is seen low
+   * - supply loss in ON
+     - one synchronized low cycle of pwr_good closes the clamps, asserts the resets and stops the clocks in the
+       same cycle, and raises pwr_down_req (OFF with the supply-loss bit)
+     - may switch VDD_MON off. Power returns only after a new PWR_CMD
+   * - time-out of a wait
+     - OFF with the up or down time-out bit, pwr_down_req high
+     - none required
+
+The filter applies to the waits only, so pwr_good must not dip while the partitions are on. With the reset values
+(PWR_FILTER 255, PWR_TIMEOUT 0xFFFF) pwr_good is seen after 255 cycles (1.645 us) at a level, and a wait times
+out after 4,194,240 cycles (27.06 ms). PWR_STATUS gives the state and the three status bits, as the interface
+specification (Register map) describes.
+
+While the partitions are off, the clamps in part_port hold every partition output at 0 before it reaches a top
+register, and part_port holds every partition input at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Value while the clamps are closed
+   * - reg_ack, reg_rdata, rpt_valid, rpt_data, idle
+     - 0 at part_port (clamp enable clamp_pass)
+   * - scan_out
+     - 0 while test_mode is low (clamp enable test_mode)
+   * - res_*, reg_req, reg_we, reg_addr, reg_wdata, rpt_ready, scan_in, scan_en
+     - held at 0
+   * - clk_core, rst_core_n
+     - clock stopped by its gate in part_port, reset asserted
+
+The block's own outputs stay driven from VDD. A register access to a partition that is not in ON is answered with
+the error flag and data 0, and report words already in the alarm FIFO are still sent.
+
+The UPF of the block gives the domain PD_TOP on VDD and one domain for each partition (PD_MON_0 to PD_MON_3) on
+VDD_MON, with VSS shared. Its power states are func (VDD and VDD_MON on) and monoff (VDD_MON off). The isolation
+strategies describe the clamps above, which the RTL already contains as sg13g2_and2_1 cells in the parent domain
+on VDD, clamping to 0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low. No isolation
+cell is to be added. The router, reading the file before its floorplan, added none but counted the 284 clamped
+outputs as crossings without isolation, because the library marks no cell as an isolation cell. All supplies share
+one voltage range, so no level shifter is needed.
 
 Clocks and resets
 -----------------
 
-clk_core, clk_adc and clk_ring are asynchronous to one another. Each reset port may be asserted at any time and is
-released inside the block through a synchronizer. The ADC must deliver one sample per clk_adc cycle, with smp_i and
-smp_q stable 27 ns before the clk_adc edge that captures them.
+.. list-table::
+   :header-rows: 1
 
-Control ring
-------------
+   * - Port
+     - Function
+     - Period, func and monoff (ns)
+     - Period, shift (ns)
+   * - clk_core
+     - core clock, 155 MHz
+     - 6.451
+     - 40.0
+   * - clk_adc
+     - ADC sample clock, 16.368 MHz
+     - 61.09
+     - 40.0
+   * - clk_ring
+     - control ring clock, 20 MHz
+     - 50.0
+     - 40.0
 
-The block is node 0x4A on the control ring. The ring master must keep at most one request to this node outstanding
-and leave at least one idle cycle between frames. Frames for other nodes pass with a delay of one clk_ring cycle,
-and briefly more while an answer is inserted.
+The three clocks are asynchronous to one another, and every path between them is bounded at 6.0 ns inside the
+block. The block is timed with 0.19 ns of setup and 0.05 ns of hold uncertainty on every clock and 5% derates,
+setup at slow_1p08V_125C and hold also at fast_1p32V_m40C. Each reset port (rst_core_n, rst_adc_n, rst_ring_n) is
+active low, may be asserted at any time and is released inside the block through a synchronizer in each domain
+that it resets. The modes are func (all on), monoff (VDD_MON off, clamps closed) and shift (scan).
 
-Bring-up sequence
------------------
+Port budgets
+~~~~~~~~~~~~
+
+An input budget is the latest arrival of the input after the clock edge, and an output budget is the time that
+the chip needs from the pin to its capturing register, setup included. Both count from the mean clock arrival at
+the block's port registers, which the block's timing views carry. The minimum of every budget is 0 ns, for hold.
+Every input is timed with an sg13g2_buf_4 driving it and every output with a load of 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - func and monoff (ns)
+     - shift (ns)
+   * - smp_i, smp_q
+     - in
+     - clk_adc
+     - 27.0
+     - 27.0
+   * - trk_valid, trk_data, epoch_strobe, rpt_ready
+     - in
+     - clk_core
+     - 3.2
+     - 3.2
+   * - trk_ready, rpt_valid, rpt_data
+     - out
+     - clk_core
+     - 2.9
+     - 2.9
+   * - ring_in_data, ring_in_frame
+     - in
+     - clk_ring
+     - 20.0
+     - 20.0
+   * - ring_out_data, ring_out_frame
+     - out
+     - clk_ring
+     - 20.0
+     - 20.0
+   * - scan_in[1:0], scan_in[19:4]
+     - in
+     - clk_core
+     - 3.2
+     - 10.0
+   * - scan_out[1:0], scan_out[19:4]
+     - out
+     - clk_core
+     - 2.9
+     - 10.0
+   * - scan_in[2], scan_out[2]
+     - in, out
+     - clk_adc
+     - 10.0
+     - 10.0
+   * - scan_in[3], scan_out[3]
+     - in, out
+     - clk_ring
+     - 10.0
+     - 10.0
+   * - rst_core_n, rst_adc_n, rst_ring_n
+     - in
+     - none
+     - 6.0 to the registers it reaches, no hold check
+     - held high
+   * - pwr_good
+     - in
+     - none
+     - 6.0 to the synchronizer, no hold check
+     - same
+   * - pwr_down_req
+     - out
+     - none
+     - 6.0 from its register, no hold check
+     - same
+   * - test_mode, scan_en
+     - in
+     - static
+     - held low, not timed
+     - held high, not timed
+
+The scan ports keep a budget in functional modes, because the kit's scan flops check their scan data whatever
+scan_en holds. The timing views do not carry the exceptions that end on a port, so pwr_down_req appears in them
+as a clk_core clock-to-output arc.
+
+Control ring and bring-up
+-------------------------
+
+The block is node 0x4A on the control ring. The ring master must keep at most one request to this node
+outstanding and leave at least one idle cycle between frames. Frames for other nodes pass with a delay of one
+clk_ring cycle, and briefly more while an answer is inserted. The node is ready at the fourth clk_ring edge after
+rst_ring_n rises.
 
 After rst_core_n the block powers the partitions up by itself once pwr_good is seen high. Software then programs
-TARGET, the partition registers, and arms the partitions with CTRL.start. Tracking updates are sent for all eight
-channels, and epoch_strobe commits them. Cancellation and capture start at that commit.
+TARGET and the partition registers and arms the partitions with CTRL.start. Tracking updates are sent for all
+eight channels, and epoch_strobe commits them. Cancellation and capture start at that commit.
 
-Test
+Scan
 ----
 
-In scan test, test_mode and scan_en are driven by the tester, every clock port gets 25 MHz, and the twenty chains
-are reached through scan_in[19:0] and scan_out[19:0] (bits 3:0 the top, bits 4n+7 to 4n+4 partition n).
-test_mode holds the partitions powered, unclamped and out of reset, so VDD_MON must be on during scan test.
-With test_mode low every scan_out bit reads 0.
+The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
+clamp in part_port that opens only while test_mode is high. The chain lengths were traced by the scan
+shift check on the final netlists of layout runs 34 and 35, which shifts every chain end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops in each
+   * - top 0 and 1
+     - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
+     - clk_core
+     - 2,302 and 2,301
+   * - top 2
+     - scan_in[2] to scan_out[2]
+     - clk_adc
+     - 97
+   * - top 3
+     - scan_in[3] to scan_out[3]
+     - clk_ring
+     - 281
+   * - u_part0 to u_part3, chains 0 to 3
+     - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
+       u_part3)
+     - clk_core
+     - 979
+
+The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
+held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to test_mode:
+
+* test_mode and scan_en are low in functional operation. Neither is timed, so each must settle before the clocks
+  run and hold while they run.
+* test_mode forces pwr_down_req low, the clamps open, the input hold off, the partition clocks on and the
+  partition resets to follow rst_core_n. VDD_MON must therefore be on with pwr_good high whenever test_mode is
+  high.
+* While test_mode is low, every bit of scan_out reads 0.
+* Shifting loads every register, those of pwr_ctrl included. The block must therefore be reset through all three
+  reset ports before test_mode falls, so that pwr_down_req cannot rise from a shifted value.
+
+Capture cycles with test_mode high were neither timed nor simulated, and no test patterns were generated for the
+block.
+
+Memory BIST
+-----------
+
+Each partition tests its six SRAMs with March C-, all six together, once with all-zero and once with all-one
+words, in 5,120 cycles (about 33 us). The test is started and read through the control ring. The partition must
+be in ON (PWR_STATUS reads 2) and in IDLE, and the four partitions may test at once. Partition n's registers lie
+at 0x0100 x (n + 1) plus the offset, so CTRL of u_part2 is 0x0300 and its STATUS is 0x0301.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Frame for u_part2 (bytes 0 to 7)
+     - Result
+   * - start
+     - write 0x0000_0010 to CTRL (bit 4 BIST start, bits 7:5 no fault injection)
+     - 4A 01 03 00 00 00 00 10
+     - STATUS bits 3:0 read 7 (BIST), and bits 13:7 are cleared
+   * - poll
+     - read STATUS until bits 3:0 read 0 (IDLE)
+     - 4A 00 03 01 00 00 00 00
+     - bit 7 (BIST done) set
+   * - result
+     - STATUS bits 13:8
+     - (same read)
+     - one fail bit for each SRAM: 8 to 11 u_epoch0 to u_epoch3, 12 u_map0, 13 u_map1. All 0 is a pass
+
+A value k of 1 to 6 in CTRL bits 7:5 inverts one expected bit of SRAM k - 1, so the test must then report that
+SRAM alone as failing. This checks the comparators. A test clears the partition's map valid flag, and a start
+while the partition is not in IDLE is ignored.
+
+What the block leaves to the chip
+---------------------------------
+
+These checks were not run on the block, or were run only in part. The chip's own checks must cover them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - State at block level
+   * - metal density
+     - not checked at either level (sign-off notes that density was not checked), because the chip fills. The
+       block's fill is sg13g2_fill_1 and sg13g2_fill_2 cells only
+   * - the kit's other density rules
+     - not checked, for the same reason
+   * - antenna ratios of nets that cross a partition's edge
+     - the top's antenna check reads each partition as its LEF view, which has no antenna values, and the kit's
+       stricter antenna rules on the merged GDS, which see the gates inside the partition, were not run. The
+       layout places an sg13g2_antennanp diode beside every partition input and every gate that a partition
+       output drives
+   * - DRC and LVS of the merged GDS as one
+     - not run. The top's DRC and LVS took each partition as a black box, signed off in its own run, and the
+       partition's took the kit's SRAMs as black boxes
+   * - well rules with the SRAM layouts in place
+     - run on the partition's GDS only (well rules record), not on the top's
+   * - timing across the hierarchy
+     - not judged by sign-off, which times each partition through its views. The flat timing check on layout
+       runs 34 and 35 passes at the slow and fast corners and does not time the typical one
+   * - crosstalk
+     - not analysed in any run
+   * - dynamic IR drop and current density
+     - not analysed
+   * - scan capture and test patterns
+     - not run. The shift simulation has no delays, and shift timing comes from the shift mode
+   * - memory BIST at speed
+     - the SRAM models have no timing. BIST through a power cycle and during a map were not run
+   * - power sequence corner cases
+     - programmed PWR_FILTER and PWR_TIMEOUT values, a power-down with a busy partition or an outstanding access,
+       and the ABORT time-out were not simulated. Metastability of the pwr_good synchronizer was not modeled
+   * - power with VDD_MON off
+     - not measured. Leakage was taken at the typical corner only
+   * - UPF against the layout
+     - the UPF check read the synthesized netlist, not the supply pins of the placed cells
+   * - equivalence in scan mode
+     - the netlists were compared with scan_en at 0, and scan_out was left out of the comparison
+
+Open items
+----------
+
+The sign-off's pending list (signoff/pending) holds the following. None is a sign-off check.
+
+* The east corridor of the partition is 69.9 um wide, against the plan's 40 to 60 um, because a 2:1 die with
+  both levels at 62% leaves no narrower partition.
+* The corridor segments beside the four epoch SRAMs carry more than 60% of their tracks at placement (floorplan
+  document, East corridor). The partition still routes with no router violation.
+* The locked planned sizes (52,000 cells for the partition, 34,000 for the top) are twice the requirements'
+  estimates of 26,000 and 17,000. The size check passes against them, and the synthesis record compares the
+  netlists with the estimates.
 
 Hand-off views
 --------------
 
-``make handoff-partition handoff-top`` writes the views of both levels from their final layouts to
-build/handoff/.
+``make handoff`` writes the views of both levels from their final layouts to build/handoff/LEVEL/. The last
+column names the sign-off run or check that the view, or the layout that it was written from, has passed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - vsm_partition
-     - jamuna_vsm
-   * - GDS
-     - vsm_partition.gds
-     - jamuna_vsm.gds, with the partition's layout in each instance
-   * - netlist
-     - vsm_partition.v
-     - jamuna_vsm.v, with vsm_partition as a cell
-   * - parasitics
-     - vsm_partition_{slow,typ,fast}.spef
-     - jamuna_vsm_{slow,typ,fast}.spef, top nets only
-   * - constraints
-     - vsm_partition.sdc (functional mode)
-     - jamuna_vsm.sdc (functional mode)
-   * - abstract
-     - vsm_partition.lef and vsm_partition_{slow,typ,fast}.lib
-     - jamuna_vsm.lef and jamuna_vsm_{slow,typ,fast}.lib
-   * - power intent
-     - none
-     - jamuna_vsm.upf
-   * - static IR drop maps
-     - none
-     - ir_maps/, every rail of each level and of both levels together
+     - File
+     - Passed
+   * - GDS, top
+     - build/handoff/jamuna_vsm/jamuna_vsm.gds, with the partition's layout in each instance
+     - sign-off 1.6d on layout run 36 (drc and lvs, partitions as black boxes)
+   * - LEF, top
+     - build/handoff/jamuna_vsm/jamuna_vsm.lef
+     - none. Written from the final database of layout run 36, and no sign-off run reads it
+   * - Liberty, top
+     - build/handoff/jamuna_vsm/jamuna_vsm_slow.lib, jamuna_vsm_typ.lib, jamuna_vsm_fast.lib
+     - none. Written from layout run 36, with the partitions through their views, and no sign-off run reads them
+   * - netlist, top
+     - build/handoff/jamuna_vsm/jamuna_vsm.v, with vsm_partition as a cell
+     - sign-off 1.6d on layout run 36 (equivalence with the synthesized netlist, gate-level simulation), on its
+       own netlist of the same layout
+   * - netlist with supply pins, top
+     - build/handoff/jamuna_vsm/jamuna_vsm_pg.v
+     - none. Not yet checked by any run
+   * - SPEF, top
+     - build/handoff/jamuna_vsm/jamuna_vsm_slow.spef, jamuna_vsm_typ.spef, jamuna_vsm_fast.spef, top nets only
+     - none. The layout's own extraction of run 36, while sign-off extracts its own
+   * - SDC, top
+     - build/handoff/jamuna_vsm/jamuna_vsm_func.sdc, jamuna_vsm_monoff.sdc, jamuna_vsm_shift.sdc
+     - sign-off 1.6d on layout run 36 (sdc, constrained and slack in each mode)
+   * - UPF
+     - build/handoff/jamuna_vsm/jamuna_vsm.upf
+     - UPF check on the synthesized netlist. No layout run reads it
+   * - IR drop maps
+     - build/handoff/jamuna_vsm/ir_maps/, every net of each level and of both levels as one grid
+     - sign-off 1.6d (ir) on layout runs 34 and 35, and the combined IR analysis on runs 34 and 35
+   * - GDS, partition
+     - build/handoff/vsm_partition/vsm_partition.gds
+     - sign-off 1.6d on layout run 34 (drc and lvs, SRAMs as black boxes), and the well rules with the SRAMs in
+       place
+   * - LEF, partition
+     - build/handoff/vsm_partition/vsm_partition.lef
+     - read by sign-off 1.6d of the top on layout run 36
+   * - Liberty, partition
+     - build/handoff/vsm_partition/vsm_partition_slow.lib, vsm_partition_typ.lib, vsm_partition_fast.lib
+     - read by sign-off 1.6d of the top on layout run 36
+   * - netlist, partition
+     - build/handoff/vsm_partition/vsm_partition.v
+     - sign-off 1.6d on layout run 34 (equivalence, gate-level simulation), on its own netlist of the same layout
+   * - netlist with supply pins, partition
+     - build/handoff/vsm_partition/vsm_partition_pg.v
+     - none. Not yet checked by any run
+   * - SPEF, partition
+     - build/handoff/vsm_partition/vsm_partition_slow.spef, vsm_partition_typ.spef, vsm_partition_fast.spef
+     - none. The layout's own extraction of run 34
+   * - SDC, partition
+     - build/handoff/vsm_partition/vsm_partition_func.sdc, vsm_partition_shift.sdc
+     - sign-off 1.6d on layout run 34 (sdc, constrained and slack in each mode)
 
 Each timing view is written in a session with its corner alone, from the functional constraints without their
-driving cells. The top's views leave out the exceptions that end on a port, so pwr_down_req, a static level that
-the block bounds at 6 ns, appears as a clk_core clock-to-output arc (3.6 ns at the slow corner).
+driving cells. Extraction uses the kit's nominal rules, with capacitance 12% higher at the slow corner and 12%
+lower at the fast one, as sign-off does.
