@@ -1,60 +1,81 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
-from a reading of the plan alone. Each finding below came with a failing case and was fixed in the specification
-before the RTL was written. No requirement was eased. The last column names the testbench run, script or layout
-run that covers the finding.
+The plan was reviewed twice before design work, first against the requirements and the plan, and later from the
+plan alone. Each finding of these reviews came with a failing case and was fixed in the specification before the
+RTL was written. No requirement was eased. The third table lists the changes that runs showed during
+implementation.
+
+Each row names the test, run record or sign-off check that covers it on the final layouts, and its state. A bench
+run is the testbench run of that name, which sign-off 1.6d runs on the synthesized and the final netlists in its
+gate-level simulation, from four start states, on layout runs 34 (partition) and 36 (top). The four-state, scan
+shift, memory BIST, idle power and flat timing checks and the IR analysis of both levels as one grid ran on the
+final layouts of runs 34 and 35. Run 36 is run 35 with four VDD tap shapes moved by 1 nm onto the manufacturing
+grid, and none of these checks was run on it again. The states are:
+
+* closed: the named tests show the failing case fixed on the final layouts, and pass. A part of the fix that they
+  do not run is named beside them.
+* open: part of the failing case is run by no test, as stated.
+* listed as pending: the miss stands in the sign-off's pending list (signoff/pending).
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 30 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered on the layouts by
+     - State
    * - DR-1
      - The partition's root clock gate was ahead of every register, the pin registers and the gate's own enable
        included. Once closed, a start write was never sampled and the partition could not start again.
      - serious
-     - An ungated wake stage (reg_ and res_ pin registers, command and state registers, gate enable) sits ahead of
-       the root gate, which opens on a register request, in every busy state and during BIST.
-     - bench run restart
+     - An ungated wake stage (reg\_ and res\_ pin registers, command and state registers, gate enable) sits ahead
+       of the root gate, which opens on a register request, in every busy state and during BIST.
+     - bench run restart (register access and a start to every partition after it has gone idle, an abort early
+       in a replay and a start at once)
+     - closed
    * - DR-2
      - An epoch SRAM between the interface band and the tap region forced about 245 nets through the east corridor,
        against 208 Metal2 and Metal4 tracks at 50 um.
      - serious
      - The tap region lies directly south of the band. Words are packed, SRAMs addressed and BIST patterns made
        beside each SRAM pair, so only the residual, one read word, one result and a few control lines cross.
-     - corridor table of the floorplan document (over 60% beside the epoch SRAMs, a listed miss); the partition
-       routes with no router violation (layout run 29)
+     - floorplan check on the placed partition of layout run 34 (corridor table of the floorplan document, East
+       corridor), over 60% of the tracks beside the four epoch SRAMs. The partition routes with no router
+       violation and passes the sign-off routing check on run 34
+     - listed as pending (four corridor rows)
    * - DR-3
      - A register access to a partition that was off, in reset or clamped waited for ever for reg_ack, which the
        clamp held at 0, and the ring hung with the power-up command behind it.
      - serious
      - part_port answers such an access itself with data 0 and the error flag, and the clamps close only when no
        access is outstanding.
-     - bench run power
+     - bench run power (partition access refused in every state but ON)
+     - closed
    * - DR-4
      - An update sent between epoch_strobe and the commit at the next sample boundary was committed with the old
        epoch's set, mixing epochs and the strongest-first order.
      - serious
      - trk_ready is low from the cycle after the strobe until the commit. An update accepted in the strobe cycle
        belongs to that commit.
-     - bench run strobe
+     - bench run strobe (updates offered in every cycle around the strobe)
+     - closed
    * - DR-5
      - A stale or glitching pwr_good let power-up open the clamps onto a dead supply, a fall while on was ignored,
-       and a missing pwr_good hung pwr_ctrl. Unknown values reached rpt_ and the ring.
+       and a missing pwr_good hung pwr_ctrl. Unknown values reached rpt\_ and the ring.
      - serious
      - The off state is entered only after pwr_good is seen low, power-up needs it high for PWR_FILTER cycles, an
        unrequested fall closes the clamps at once, and every wait has a time-out and a status bit.
-     - bench run power; four-state power sequence with late, glitching, missing and stale pwr_good on the RTL, the
-       synthesized and the final netlists (runs/fourstate.rst)
+     - bench run power, and the four-state simulation's late, glitch, missing and stale cases on the final
+       netlists of layout runs 34 and 35. The ABORT time-out, which does not wait on pwr_good, is not run (four-state
+       simulation record, Not covered)
+     - closed
    * - DR-6
      - Each end of the sample FIFO and of the ring handshake had its own reset. A core reset alone replayed the last
        access, a ring reset alone made a spurious access, and an ADC reset alone moved the Gray pointer by three
@@ -62,156 +83,193 @@ First review
      - serious
      - A reset of either domain resets both ends of every crossing it touches, released through each side's own
        synchronizer, and neither side passes traffic until the other's reset has ended.
-     - bench runs reset_core, reset_adc, reset_ring
+     - bench runs reset_core, reset_adc and reset_ring
+     - closed
    * - DR-7
      - In shift mode the power controller's flops shifted, so the input hold toggled a partition's scan_en and
        scan_in and pwr_down_req toggled. In functional mode open clamps passed unreset scan_out as X.
      - serious
      - test_mode forces the clamps open, the hold off, the clocks on, the resets released and pwr_down_req low.
        The scan_out clamps open only with test_mode high.
-     - scan shift simulation of all 20 chains (runs/scan_shift.rst); idle output values checked in every bench run
+     - scan shift simulation of all 20 chains on the final netlists of layout runs 34 and 35, through the
+       partitions' input gates and scan_out clamps. Partition scan_out is checked at 0 with test_mode low in every
+       bench run and in the four-state simulation (runs 34 and 35), and pwr_down_req low with test_mode high and
+       scan_en low in bench run reset_core. No run watches pwr_down_req while the chains shift
+     - open (pwr_down_req during shift)
    * - DR-8
      - Two 596 um map SRAMs cannot both face the interface band of an 845 um partition.
      - minor
      - The map SRAMs sit at the south end, and u_map1 faces a channel that opens east of them.
-     - floorplan script and layout picture
+     - floorplan check on the placed partition of layout run 34 (SRAM orientation, west edge, channels faced by
+       SRAM pins at 30 um or more), and sign-off drc and lvs on run 34
+     - closed
    * - DR-9
      - res_prn[4:0] cannot carry PRN 32.
      - minor
      - res_prn[5:0], PRN 1 to 32.
-     - bench run prn32
+     - bench runs prn32 (two maps of PRN 32 on partition 3) and strobe (PRN 32 captured from its epoch)
+     - closed
    * - DR-10
      - Power-down waited for partitions to finish, for ever on an untracked PRN or a report port held not ready.
      - minor
      - An abort ends any partition state within 4 cycles, and ARMED ends after TIMEOUT cycles without an epoch.
-     - bench runs untracked, power
+     - bench runs untracked (epoch time-outs, power-down with rpt_ready held low) and power (power-down of an
+       armed partition). The bound of 4 cycles is not measured, since the bench reads STATUS over the ring
+     - closed
    * - DR-11
      - Leaving part_port and trk_intake ungated kept about 16% of the registers clocked in idle, close to the 15%
        idle power target.
      - minor
      - Root gates on trk_intake, res_pipe and part_port as well.
-     - idle power check on the workload's idle window: 10.8% of full load (runs/idle_power.rst)
+     - idle power check on layout runs 34 and 35, 10.2% of full load against 15% (idle power record)
+     - closed
    * - DR-12
      - The sign-off command's utilization counts macros and partitions, so 62% held on it fails by construction.
      - minor
      - 62% is measured on row area by the project's own check, and the outline is fixed at RTL freeze.
-     - floorplan check in CI
+     - floorplan check on the placed databases of layout runs 34 and 35, 62.2% (partition) and 62.7% (top)
+       within 1 point of 62%
+     - closed
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 30 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered on the layouts by
+     - State
    * - SR-1
      - While scu was stopped the FIFO kept eight stale samples, so a commit's code phase was applied eight samples
        late, half a chip off, and the commit itself waited for a sample boundary of a stopped scu.
      - serious
      - The FIFO is drained while cancellation is stopped, a commit proceeds while it is stopped, and the strobe
        marks the sample that its state refers to, carried through the FIFO.
-     - bench run workload (the map lies where the model puts it)
+     - bench run workload (every map where the reference model puts it)
+     - closed
    * - SR-2
      - The map was never cleared, so a new map for another PRN added to the old one and could report a stale
        reflection.
      - serious
      - A map is fresh unless accumulate is set and the previous map is valid for the same PRN. Reset, BIST, abort,
        error and a PRN change clear the valid flag.
-     - bench runs workload and prn32 (second map)
+     - bench runs workload (first map fresh with accumulate set), prn32 (a map accumulated on one of the same
+       PRN, valid cleared by an abort), bist (valid cleared by BIST) and ring (reset values). No run takes an
+       accumulating map after a PRN change
+     - open (the PRN change)
    * - SR-3
      - scu stopped when the last capture ended, so the sign-off power window never had all eight channels
        cancelled while four partitions replayed.
      - serious
      - scu runs while any partition is busy, and stops only when nothing is scheduled.
-     - bench run workload (SCU_STATUS read at both ends of the window)
+     - bench run workload (SCU_STATUS reads cancelling at both ends of the sweep window)
+     - closed
    * - SR-4
      - A partition's single VDD_MON and VSS taps feed only the TopMetal2 strap they touch. The IR figures of the two
        levels leave out the path to the other straps.
      - serious
      - A TopMetal2 spine joins each net's straps over a partition to its tap, in the top's grid and analysis.
-     - top power grid script; a combined IR analysis of both levels has not been run (listed in signoff/pending)
+     - IR analysis of both levels as one grid, fed at the top's taps alone, on layout runs 34 and 35 (static IR
+       drop record), which stops when one copy's TopMetal1 or TopVia1 is left out. The sign-off grid check of
+       the top on layout run 36 finds every net fed and connected
+     - closed
    * - SR-5
      - An ADC reset during capture joined two pieces of signal into one epoch with good status.
      - serious
      - smp_cdc signals a sample gap after a reset or overflow. Captures in progress end with an error, and
        cancellation restarts only at the next commit.
-     - bench run reset_adc
+     - bench run reset_adc (an ADC reset during a capture ends it with the gap error)
+     - closed
    * - SR-6
      - A register answer could collide with a frame passing on the ring, and a second frame for the block was lost
        while the handshake was busy.
      - serious
      - Frames are eight bytes with at least one idle cycle between them. The node buffers passing frames while an
        answer is inserted, and answers a second request in place with the busy flag.
-     - bench run ring
+     - bench run ring (passing frames, the busy answer, frames buffered around an answer)
+     - closed
 
 Changes found during implementation
 -----------------------------------
 
-These changes to the plan came from runs, not from a review. Each row gives the run that showed the failing case.
+These changes to the plan came from runs, not from a review. Each failing case was shown by a run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 30 10
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered on the layouts by
+     - State
    * - IM-1
      - When VDD_MON and pwr_good fell together, the partition drove unknown values for the cycles before pwr_ctrl
-       saw pwr_good low. An unknown report word entered the alarm FIFO and rpt_ stayed unknown.
+       saw pwr_good low. An unknown report word entered the alarm FIFO and rpt\_ stayed unknown.
      - serious
      - part_port passes partition outputs through five stages that empty when the clamps close.
-     - four-state simulation, sudden supply loss (runs/fourstate.rst)
+     - four-state simulation, sudden loss, on the final netlists of layout runs 34 and 35
+     - closed
    * - IM-2
      - The last report word of a burst stayed in the alarm FIFO until another word arrived.
      - serious
      - The FIFO presents its head as soon as it holds a word.
-     - bench runs workload and prn32
+     - bench runs workload and prn32 (every block word of each map counted and compared)
+     - closed
    * - IM-3
      - A frame that began in the first ring cycle after rst_ring_n rose left the node as a six-byte fragment.
      - serious
      - The node is ready at the fourth clk_ring edge after the release and drops a frame under way whole.
-     - bench run reset_ring
+     - bench run reset_ring (a frame from the first ring cycle after the reset answered in full or ignored)
+     - closed
    * - IM-4
      - A 2:1 die with both levels at 62% leaves no partition narrow enough for a corridor of 40 to 60 um.
      - minor
-     - The corridor is 69.9 um, and the partitions stand 17 um apart. The derivation is in the floorplan document.
-     - floorplan check (listed miss)
+     - The corridor is 69.9 um, and the partitions stand 21.6 um apart. The derivation is in the floorplan
+       document.
+     - floorplan check on the placed partition of layout run 34 (east corridor 69.9 um)
+     - listed as pending (east corridor)
    * - IM-5
      - The top drove the low byte of res_freq at 0, so 32 partition pins and their flops were constant and the
        timing check found them unconstrained.
      - minor
      - res_freq carries the 24 bits of the NCO word, and the partition appends the zero byte.
-     - early sign-off of the top
+     - sign-off constrained check (no unconstrained endpoint) on layout runs 34 and 36
+     - closed
    * - IM-6
      - On the final netlists the top's scan_out[3:0] came straight from each chain's last flop, which need not
        have a reset, so they read unknown in functional operation.
      - minor
      - The layout puts an and2 with test_mode between each of the top's last flops and its port.
-     - four-state simulation on the final netlists (runs/scan_gates.rst)
+     - four-state simulation on the final netlists of layout runs 34 and 35 (scan_out known and 0 with test_mode
+       low), and scan shift simulation through the gates on the same netlists
+     - closed
    * - IM-7
      - A timing repair after refinement removed the port buffer of scan_in[19].
      - minor
      - Port buffers are do-not-touch from refinement on.
-     - electrical check of the top's sign-off
+     - sign-off electrical check (port buffers) on layout runs 34 and 36
+     - closed
    * - IM-8
      - Summed level by level, the static drop leaves out the spread of each partition's current over its strap
        crossings, which is largest at a partition's north corners (0.64% combined against 0.28% summed on
        VDD_MON).
      - minor
      - No change: both levels solved as one grid from the top's taps stay within 1.6% at sweep power.
-     - IR analysis of both levels as one grid (runs/ir_drop.rst)
+     - IR analysis of both levels as one grid on layout runs 34 and 35, worst 0.785% on VDD_MON against 1.6%
+       (static IR drop record)
+     - closed
    * - IM-9
      - A power-up request within PWR_FILTER cycles of a supply loss in ON found the filtered pwr_good still high,
        so UP_WAIT passed to ON with the supply off and the clamps opened for one cycle.
      - serious
      - A supply loss in ON also sets the filtered pwr_good low, so the request waits for pwr_good to be seen
        high again.
-     - four-state simulation, stale case (runs/fourstate.rst)
+     - four-state simulation, stale case, on the final netlists of layout runs 34 and 35
+     - closed
