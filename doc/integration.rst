@@ -193,9 +193,9 @@ the error flag and data 0, and report words already in the alarm FIFO are still 
 
 The UPF of the block gives the domain PD_TOP on VDD and one domain for each partition (PD_MON_0 to PD_MON_3) on
 VDD_MON, with VSS shared. Its power states are func (VDD and VDD_MON on) and monoff (VDD_MON off). The isolation
-strategies describe the clamps above, which the RTL already contains as sg13g2_and2_1 cells in the parent domain
-on VDD, clamping to 0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low. No isolation
-cell is to be added. The router, reading the file before its floorplan, added none but counted the 284 clamped
+strategies describe the clamps above, which the RTL already contains (iso_clamp in part_port, on VDD). They clamp
+to 0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low, and the UPF names their cell
+as sg13g2_and2_1. No isolation cell is to be added. The router, reading the file before its floorplan, added none but counted the 284 clamped
 outputs as crossings without isolation, because the library marks no cell as an isolation cell. All supplies share
 one voltage range, so no level shifter is needed.
 
@@ -330,8 +330,9 @@ Scan
 ----
 
 The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
-clamp in part_port that opens only while test_mode is high. The chain lengths were traced by the scan
-shift check on the final netlists of layout runs 34 and 35, which shifts every chain end to end.
+clamp in part_port that opens only while test_mode is high. The lengths below come from the scan shift
+simulation record. On the final netlists of layout runs 34 and 35 that check shifts all 20 chains end to end, with
+the longest chain of the block at 2,302 flops and every partition chain at 979.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,8 @@ shift check on the final netlists of layout runs 34 and 35, which shifts every c
      - 979
 
 The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
-held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to test_mode:
+held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to
+test_mode:
 
 * test_mode and scan_en are low in functional operation. Neither is timed, so each must settle before the clocks
   run and hold while they run.
