@@ -193,11 +193,11 @@ the error flag and data 0, and report words already in the alarm FIFO are still 
 
 The UPF of the block gives the domain PD_TOP on VDD and one domain for each partition (PD_MON_0 to PD_MON_3) on
 VDD_MON, with VSS shared. Its power states are func (VDD and VDD_MON on) and monoff (VDD_MON off). The isolation
-strategies describe the clamps above, which the RTL already contains (iso_clamp in part_port, on VDD). They clamp
-to 0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low, and the UPF names their cell
-as sg13g2_and2_1. No isolation cell is to be added. The router, reading the file before its floorplan, added none but counted the 284 clamped
-outputs as crossings without isolation, because the library marks no cell as an isolation cell. All supplies share
-one voltage range, so no level shifter is needed.
+strategies describe the clamps above, which the RTL already contains (iso_clamp in part_port, on VDD). They clamp to
+0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low, and the UPF names their cell as
+sg13g2_and2_1. No isolation cell is to be added. The router, reading the file before its floorplan, added none but
+counted the 284 clamped outputs as crossings without isolation, because the library marks no cell as an isolation
+cell. All supplies share one voltage range, so no level shifter is needed.
 
 Clocks and resets
 -----------------
