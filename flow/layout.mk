@@ -1,5 +1,5 @@
 .PHONY: layout-partition layout-top abstract-partition check-floorplan layout-pictures layout-force \
-        handoff-partition handoff-top abstract-top \
+        handoff handoff-partition handoff-top abstract-top \
         $(foreach stage,floorplan pdn scan place refine cts grt route finish eco eco-check,$(stage)-partition $(stage)-top)
 
 LAYOUT_THREADS := 8
@@ -219,32 +219,88 @@ $(foreach level,vsm_partition jamuna_vsm,$(eval $(call floorplan_report,$(level)
 check-floorplan: $(FLOORPLAN_REPORTS)
 	@for report in $^; do grep -q -E '^check_floorplan [a-z_]+: 0 misses$$' $$report || exit 1; done
 
-# hand-off views of each level: gds, netlist, constraints and parasitics, and the partition's abstract
+# hand-off to chip integration: the views of both levels from their signed-off layouts, and a manifest that
+# gives each file's size, sha256, source, layout runs and commit
 HANDOFF := build/handoff
 
-handoff-partition: build/vsm_partition/final.gds abstract-partition
-	$(call layout_handoff,vsm_partition)
-	cp $(ABSTRACT)/vsm_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib) \
-	    $(HANDOFF)/vsm_partition/
+# the signed-off layout runs, which the manifest names; give others on the command line for other layouts
+LAYOUT_RUN_vsm_partition := 34
+LAYOUT_RUN_jamuna_vsm := 36
 
-handoff-top: build/jamuna_vsm/final.gds abstract-top
-	$(call layout_handoff,jamuna_vsm)
-	cp $(TOP_ABSTRACT)/jamuna_vsm.lef $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT)/jamuna_vsm_$(corner).lib) \
-	    $(HANDOFF)/jamuna_vsm/
-	cp upf/jamuna_vsm.upf $(HANDOFF)/jamuna_vsm/
-	mkdir -p $(HANDOFF)/jamuna_vsm/ir_maps
-	cp doc/ir_*.png $(HANDOFF)/jamuna_vsm/ir_maps/
+HANDOFF_MODES_vsm_partition := func shift
+HANDOFF_MODES_jamuna_vsm := func monoff shift
 
-# handoff LEVEL
-define layout_handoff
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	env LEVEL=$(1) BUILD_DIR=build/$(1) FLOW_DIR=flow THREADS=$(LAYOUT_THREADS) SDC=constraints/$(1).func.sdc \
-	    HANDOFF_DIR=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl > build/$(1)/eco/handoff.log 2>&1 \
-	    || { tail -n 20 build/$(1)/eco/handoff.log; exit 1; }
-	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	ls $(HANDOFF)/$(1)
+# the committed drop maps, from the sign-off runs on partition run 34 and top run 35 and from ir-combined on both.
+# Run 36 is run 35 with its north taps on the 5 nm grid, and its sign-off gave the same drop. Maps drawn from
+# build/ would need the sign-off's voltage files and power reports of the final layouts.
+IR_MAPS_vsm_partition := doc/ir_partition_vdd.png doc/ir_partition_vss.png
+IR_MAPS_jamuna_vsm := doc/ir_top_vdd.png doc/ir_top_vdd_mon.png doc/ir_top_vss.png \
+    doc/ir_combined_vdd.png doc/ir_combined_vdd_mon.png doc/ir_combined_vss.png
+IR_MAPS_RUNS_vsm_partition := 34:-
+IR_MAPS_RUNS_jamuna_vsm := 34:35
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
 endef
+
+# views LEVEL,ABSTRACT FOLDER,RUNS,EXTRA INPUTS: each file as FILE:SOURCE:PARTITION RUN:TOP RUN, and its rule
+define handoff_level
+HANDOFF_VIEWS_$(1) := \
+    $(1)/$(1).gds:build/$(1)/final.gds:$(3) \
+    $(1)/$(1).lef:$(2)/$(1).lef:$(3) \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(1)/$(1)_$(corner).lib:$(2)/$(1)_$(corner).lib:$(3)) \
+    $(1)/$(1).v:build/$(1)/final.odb:$(3) \
+    $(1)/$(1)_supplies.v:build/$(1)/final.odb:$(3) \
+    $(foreach corner,$(ABSTRACT_CORNERS),$(1)/$(1)_$(corner).spef:build/$(1)/final.odb:$(3)) \
+    $(foreach mode,$(HANDOFF_MODES_$(1)),$(1)/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:$(3)) \
+    $(foreach map,$(IR_MAPS_$(1)),$(1)/ir_maps/$(notdir $(map)):$(map):$(IR_MAPS_RUNS_$(1)))
+
+$(1)_HANDOFF_INPUTS := build/$(1)/final.odb flow/handoff.tcl $(BACK_END_SCRIPTS) flow/$(1)/settings.tcl
+$(1)_HANDOFF_SPEF := $(foreach corner,$(ABSTRACT_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	$$(handoff_copy)
+
+$(addprefix $(HANDOFF)/$(1)/ir_maps/,$(notdir $(IR_MAPS_$(1)))): $(HANDOFF)/$(1)/ir_maps/%: doc/%
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_supplies.v &: $$($(1)_HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF)/$(1)
+	$$(call layout_run,$(1),handoff/netlist,flow/handoff.tcl,,VIEW=netlist HANDOFF_DIR=$(HANDOFF)/$(1))
+
+$$($(1)_HANDOFF_SPEF) &: $$($(1)_HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF)/$(1)
+	$$(call layout_run,$(1),handoff/parasitics,flow/handoff.tcl,,VIEW=parasitics HANDOFF_DIR=$(HANDOFF)/$(1))
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $$($(1)_HANDOFF_INPUTS) $$($(1)_HANDOFF_SPEF) $(wildcard constraints/$(1).*.sdc) $(4)
+	$$(call layout_run,$(1),handoff/$$*,flow/handoff.tcl,,VIEW=constraints MODE=$$* SDC=constraints/$(1).$$*.sdc \
+	    HANDOFF_DIR=$(HANDOFF)/$(1))
+endef
+
+$(eval $(call handoff_level,vsm_partition,$(ABSTRACT),$(LAYOUT_RUN_vsm_partition):-,))
+$(eval $(call handoff_level,jamuna_vsm,$(TOP_ABSTRACT),$(LAYOUT_RUN_vsm_partition):$(LAYOUT_RUN_jamuna_vsm),\
+    $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib)))
+
+HANDOFF_VIEWS_jamuna_vsm += jamuna_vsm/jamuna_vsm.upf:upf/jamuna_vsm.upf:-:-
+
+$(HANDOFF)/jamuna_vsm/jamuna_vsm.upf: upf/jamuna_vsm.upf
+	$(handoff_copy)
+
+handoff_files = $(foreach view,$(1),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
+
+handoff-partition: $(call handoff_files,$(HANDOFF_VIEWS_vsm_partition))
+handoff-top: $(call handoff_files,$(HANDOFF_VIEWS_jamuna_vsm))
+
+handoff: handoff-partition handoff-top
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) \
+	    $(HANDOFF_VIEWS_vsm_partition) $(HANDOFF_VIEWS_jamuna_vsm)
 
 # pictures of the final levels, for the documents: cells coloured by unit, in the order given, macros dark grey
 PARTITION_PICTURE_UNITS := g_tap* u_replay* u_power_calc* u_ctrl* u_search* u_power/* u_read* u_mbist*
