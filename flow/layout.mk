@@ -298,6 +298,8 @@ handoff_files = $(foreach view,$(1),$(HANDOFF)/$(firstword $(subst :, ,$(view)))
 handoff-partition: $(call handoff_files,$(HANDOFF_VIEWS_vsm_partition))
 handoff-top: $(call handoff_files,$(HANDOFF_VIEWS_jamuna_vsm))
 
+# The views hang on the layout rules, so make lays a level out again or streams its GDS again when the stage
+# inputs have changed since its sign-off. Name the final files with -o to take them as they stand.
 handoff: handoff-partition handoff-top
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF) \
 	    $(HANDOFF_VIEWS_vsm_partition) $(HANDOFF_VIEWS_jamuna_vsm)
