@@ -91,7 +91,9 @@ if faults:
     print(f"HANDOFF FAIL: {count} in {len(views)} views, no manifest written")
     sys.exit(1)
 
-tree = f"dirty, {len(changed)} paths changed" if changed else "clean"
+tree = "clean"
+if changed:
+    tree = f"dirty, {len(changed)} path changed" if len(changed) == 1 else f"dirty, {len(changed)} paths changed"
 with open(out + ".new", "w") as stream:
     stream.write("\t".join(COLUMNS) + "\n")
     for row in rows:
