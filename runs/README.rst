@@ -397,6 +397,7 @@ Records:
 * Power-up right after a supply loss (run 33), in the four-state simulation record
 * Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
 * Sign-off on layout runs 34 to 36, and the off-grid supply taps of run 35
+* Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
 partition floorplan, grid, scan and place stages of 0, 0, 3 and 5 s, its four views 21 s, and the top's stages
