@@ -662,8 +662,9 @@ GDS follows. The partition then writes its abstract and its three views from the
 only when the content of one of its inputs changes: its scripts, the level's settings, the constraints, the netlist
 or the database of the stage before. ``make layout-partition`` and ``make layout-top`` run the levels, ``make
 route-partition`` and ``make route-top`` run them to the detailed route and print its violation count and slack,
-``make handoff-partition`` and ``make handoff-top`` write the hand-off views to build/handoff/LEVEL, and ``make
-check-floorplan`` runs the floorplan check on both. Options that only the team's router takes, such as the bound on
+``make handoff`` writes the hand-off views to build/handoff/LEVEL with a manifest of them (``make
+handoff-partition`` and ``make handoff-top`` write one level's views without it), and ``make check-floorplan``
+runs the floorplan check on both. Options that only the team's router takes, such as the bound on
 the tree's skew, come from a hook file that the tools' make include names.
 
 Checks and open items
