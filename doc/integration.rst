@@ -469,66 +469,69 @@ The sign-off's pending list (signoff/pending) holds the following. None is a sig
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final layouts to build/handoff/LEVEL/. The last
-column names the sign-off run or check that the view, or the layout that it was written from, has passed.
+``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
+and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
+runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, the signed-off layout runs
+41 and 42. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
+that it was written from, has passed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - vsm_partition
+     - jamuna_vsm
      - Passed
-   * - GDS, top
-     - build/handoff/jamuna_vsm/jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout run 36 (drc and lvs, partitions as black boxes)
-   * - LEF, top
-     - build/handoff/jamuna_vsm/jamuna_vsm.lef
-     - none. Written from the final database of layout run 36, and no sign-off run reads it
-   * - Liberty, top
-     - build/handoff/jamuna_vsm/jamuna_vsm_slow.lib, jamuna_vsm_typ.lib, jamuna_vsm_fast.lib
-     - none. Written from layout run 36, with the partitions through their views, and no sign-off run reads them
-   * - netlist, top
-     - build/handoff/jamuna_vsm/jamuna_vsm.v, with vsm_partition as a cell
-     - sign-off 1.6d on layout run 36 (equivalence with the synthesized netlist, gate-level simulation), on its
-       own netlist of the same layout
-   * - netlist with supply pins, top
-     - build/handoff/jamuna_vsm/jamuna_vsm_pg.v
-     - none. Not yet checked by any run
-   * - SPEF, top
-     - build/handoff/jamuna_vsm/jamuna_vsm_slow.spef, jamuna_vsm_typ.spef, jamuna_vsm_fast.spef, top nets only
-     - none. The layout's own extraction of run 36, while sign-off extracts its own
-   * - SDC, top
-     - build/handoff/jamuna_vsm/jamuna_vsm_func.sdc, jamuna_vsm_monoff.sdc, jamuna_vsm_shift.sdc
-     - sign-off 1.6d on layout run 36 (sdc, constrained and slack in each mode)
-   * - UPF
-     - build/handoff/jamuna_vsm/jamuna_vsm.upf
-     - UPF check on the synthesized netlist. No layout run reads it
-   * - IR drop maps
-     - build/handoff/jamuna_vsm/ir_maps/, every net of each level and of both levels as one grid
-     - sign-off 1.6d (ir) on layout runs 34 and 35, and the combined IR analysis on runs 34 and 35
-   * - GDS, partition
-     - build/handoff/vsm_partition/vsm_partition.gds
-     - sign-off 1.6d on layout run 34 (drc and lvs, SRAMs as black boxes), and the well rules with the SRAMs in
-       place
-   * - LEF, partition
-     - build/handoff/vsm_partition/vsm_partition.lef
-     - read by sign-off 1.6d of the top on layout run 36
-   * - Liberty, partition
-     - build/handoff/vsm_partition/vsm_partition_slow.lib, vsm_partition_typ.lib, vsm_partition_fast.lib
-     - read by sign-off 1.6d of the top on layout run 36
-   * - netlist, partition
-     - build/handoff/vsm_partition/vsm_partition.v
-     - sign-off 1.6d on layout run 34 (equivalence, gate-level simulation), on its own netlist of the same layout
-   * - netlist with supply pins, partition
-     - build/handoff/vsm_partition/vsm_partition_pg.v
-     - none. Not yet checked by any run
-   * - SPEF, partition
-     - build/handoff/vsm_partition/vsm_partition_slow.spef, vsm_partition_typ.spef, vsm_partition_fast.spef
-     - none. The layout's own extraction of run 34
-   * - SDC, partition
-     - build/handoff/vsm_partition/vsm_partition_func.sdc, vsm_partition_shift.sdc
-     - sign-off 1.6d on layout run 34 (sdc, constrained and slack in each mode)
+   * - GDS
+     - vsm_partition.gds
+     - jamuna_vsm.gds, with the partition's layout in each instance
+     - sign-off 1.6d on layout runs 41 and 42 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
+       black boxes), and the well rules on the partition with the SRAMs in place
+   * - abstract
+     - vsm_partition.lef
+     - jamuna_vsm.lef
+     - the partition's is read by the top's sign-off on layout run 42; the top's is read by no run
+   * - timing views
+     - vsm_partition_{slow,typ,fast}.lib
+     - jamuna_vsm_{slow,typ,fast}.lib
+     - the partition's are read by the top's sign-off on layout run 42; the top's are read by no run
+   * - netlist
+     - vsm_partition.v
+     - jamuna_vsm.v, with vsm_partition as a cell
+     - sign-off 1.6d (equivalence, gate-level simulation) on the same layouts, and layout equivalence
+   * - netlist for LVS
+     - vsm_partition_supplies.v, on VDD and VSS
+     - jamuna_vsm_supplies.v, on VDD, VDD_MON and VSS, each partition's VDD pin on VDD_MON
+     - none; no run reads it
+   * - parasitics
+     - vsm_partition_{slow,typ,fast}.spef
+     - jamuna_vsm_{slow,typ,fast}.spef, top nets only
+     - none; the layout's own extraction, while sign-off extracts its own
+   * - constraints
+     - vsm_partition.{func,shift}.sdc
+     - jamuna_vsm.{func,monoff,shift}.sdc
+     - sign-off 1.6d (sdc, constrained and slack in each mode) on the project's constraint files, of which these
+       are written
+   * - power intent
+     - none
+     - jamuna_vsm.upf
+     - UPF check on the synthesized netlist
+   * - static IR drop maps
+     - ir_maps/ir_partition_{vdd,vss}.png
+     - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
+       one grid
+     - sign-off 1.6d (ir) on layout runs 41 and 42, and the combined IR analysis of those runs
+
+Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
+database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower
+at the fast one.
+
+The constraints of each mode are written by the timer from the final tree with its extracted wires. The project's
+constraint files set the port budgets from the mean clock arrival through a helper of the sign-off command, which
+an integrator's timer lacks, so the written files hold plain SDC. Each budget names its reference pin, the clocks
+are propagated, and the driving cell is the slow library's sg13g2_buf_4.
 
 Each timing view is written in a session with its corner alone, from the functional constraints without their
-driving cells. Extraction uses the kit's nominal rules, with capacitance 12% higher at the slow corner and 12%
-lower at the fast one, as sign-off does.
+driving cells. The top's views leave out the exceptions that end on a port, so pwr_down_req, a static level that
+the block bounds at 6 ns, appears as a clk_core clock-to-output arc.
