@@ -381,6 +381,66 @@ it counts that area over the placement rows.
      - 0
      - 510,349 (67.5%)
      - sign-off on layout runs 34 to 36
+   * - 37
+     - partition, write mask decoded per SRAM (25,205 cells), tie cells before repair, four edge rows in channel A
+     - grt
+     - 0.372
+     - 0.000
+     - -0.033
+     - 2,089
+     - not routed
+     - 489,783 (64.5%)
+     - corridor and global-route congestion
+   * - 38
+     - partition, as run 37 with u_read0 held by u_epoch0 and the chains walked before repair
+     - grt
+     - 0.310
+     - 0.000
+     - 0.048
+     - 1,959
+     - not routed
+     - 488,163 (64.3%)
+     - corridor and global-route congestion
+   * - 39
+     - partition, as run 37 with the chains walked before repair
+     - ECO
+     - 0.149
+     - 0.000
+     - 0.127
+     - 1,646
+     - 0
+     - 489,240 (64.4%)
+     - corridor and global-route congestion
+   * - 40
+     - top, on the views of run 39, tie cells and chains before repair
+     - ECO
+     - 0.360
+     - 0.000
+     - 0.103
+     - 431
+     - 0
+     - 508,417 (67.2%)
+     - corridor and global-route congestion
+   * - 41
+     - partition, map write data as value and lane (25,019 cells)
+     - ECO
+     - 0.107
+     - 0.000
+     - 0.137
+     - 1,418
+     - 0
+     - 482,600 (63.6%)
+     - corridor and global-route congestion; sign-off
+   * - 42
+     - top, on the views of run 41, port blocks over their partitions
+     - ECO
+     - 0.227
+     - 0.000
+     - 0.131
+     - 34
+     - 0
+     - 512,597 (67.8%)
+     - corridor and global-route congestion; sign-off
 
 Records:
 
@@ -397,6 +457,7 @@ Records:
 * Power-up right after a supply loss (run 33), in the four-state simulation record
 * Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
 * Sign-off on layout runs 34 to 36, and the off-grid supply taps of run 35
+* Corridor and global-route congestion (runs 37 to 42)
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
