@@ -129,6 +129,31 @@ proc order_flops {start flops last} {
   lmap point [lrange $walk 1 end-1] {lindex $point 0}
 }
 
+# each synchronizer's second stage follows its first, so that its scan data is its own data net: another flop
+# there brings a register of an unrelated cone into the reset synchronizer's control cone, which the layout's
+# equivalence check refuses (u_ctrl/hold_q[1] ahead of u_rst_sync/held in layout run 41)
+proc keep_sync_pairs {flops} {
+  foreach first $flops {
+    if {![string match $::sync_first_stage [$first getName]]} {
+      continue
+    }
+    set q [[$first findITerm Q] getNet]
+    foreach second $flops {
+      if {$second eq $first || ![reaches $q [[$second findITerm D] getNet]]} {
+        continue
+      }
+      if {$second eq [lindex $flops end]} {
+        set flops [lsearch -all -inline -not -exact $flops $first]
+        set flops [linsert $flops end-1 $first]
+      } else {
+        set flops [lsearch -all -inline -not -exact $flops $second]
+        set flops [linsert $flops [expr {[lsearch -exact $flops $first] + 1}] $second]
+      }
+    }
+  }
+  return $flops
+}
+
 proc walk_length {start flops} {
   set length 0.0
   set here $start
@@ -199,7 +224,7 @@ while {[$block findBTerm "scan_in\[$bit\]"] ne "NULL"} {
   set last [lindex $flops end]
   set before [walk_length $start $flops]
   set middle [order_flops $start [lrange $flops 0 end-1] $last]
-  set ordered [concat $middle [list $last]]
+  set ordered [keep_sync_pairs [concat $middle [list $last]]]
   restitch $head $ordered
   puts [format "scan reorder: chain %d, %d flops, %.0f um of walk before, %.0f after" $bit [llength $flops] \
     [ord::dbu_to_microns [expr {round($before)}]] [ord::dbu_to_microns [expr {round([walk_length $start $ordered])}]]]
