@@ -144,7 +144,10 @@ ci: function-partition function-top early-partition early-top ci-floorplan ci-ro
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top
 
 # every level from the checkout to GDS, the whole sign-off of each level, the partition first, and the own checks;
-# each step runs even when an earlier one fails, and the target fails if any did
+# each step runs even when an earlier one fails, and the target fails if any did. RELEASE=1 applies the release
+# bars of the sign-off command, under which nothing may be open. The floorplan check allows the misses that
+# signoff/pending lists, as in CI.
+SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 FINAL_SPEF = build/$(1)/eco/$(1)_{corner}.spef
 
 # static drop of both levels as one grid, fed at the top's taps, with the power of both sign-off runs
@@ -156,8 +159,8 @@ build/%/final.v: build/%/final.odb
 
 signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vsm/final.v
 	@status=0; \
-	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) || status=1; \
 	scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
 	    --work build/checks/scan_shift/final || status=1; \
 	scripts/bist_gates/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
@@ -174,5 +177,5 @@ signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vs
 	scripts/upf_check || status=1; \
 	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb || status=1; \
 	$(MAKE) --no-print-directory ir-combined || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	exit $$status
