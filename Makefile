@@ -143,8 +143,9 @@ ci-route: build/vsm_partition/eco/check.txt build/jamuna_vsm/eco/check.txt
 ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top
 
-# every level from the checkout to GDS, the whole sign-off of each level, the partition first, and the own checks;
-# each step runs even when an earlier one fails, and the target fails if any did. RELEASE=1 applies the release
+# every level from the checkout to GDS, the whole sign-off of each level, the partition first, the own checks, the
+# drop maps, equivalence of both levels' netlists with the RTL and the hand-off views; each step runs even when an
+# earlier one fails, and the target fails if any did. RELEASE=1 applies the release
 # bars of the sign-off command, under which nothing may be open. The floorplan check allows the misses that
 # signoff/pending lists, as in CI.
 SIGNOFF_RELEASE = $(if $(RELEASE),--release)
@@ -176,6 +177,10 @@ signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vs
 	scripts/fourstate/run || status=1; \
 	scripts/upf_check || status=1; \
 	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb || status=1; \
+	tests/formal/report_buffer/run || status=1; \
+	scripts/ir_maps/run build/signoff/vsm_partition build/signoff/jamuna_vsm doc || status=1; \
 	$(MAKE) --no-print-directory ir-combined || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
+	$(MAKE) --no-print-directory equiv-partition equiv-top equiv-layout-partition equiv-layout-top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
