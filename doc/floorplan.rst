@@ -173,7 +173,7 @@ East corridor
 
 An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
 whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
-The table counts, in the placed partition of layout run 41, the nets whose pins span each SRAM segment of the
+The table counts, in the placed partition of layout run 43, the nets whose pins span each SRAM segment of the
 stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The
 floorplan check prints this table.
 
@@ -190,26 +190,26 @@ floorplan check prints this table.
      - 744.7 to 863.4
      - 69.9
      - 290
-     - 170
-     - 59%
+     - 168
+     - 58%
    * - u_epoch1
      - 623.7 to 742.5
      - 69.9
      - 290
-     - 180
+     - 179
      - 62%
    * - u_epoch2
      - 449.8 to 568.6
      - 69.9
      - 290
-     - 170
-     - 59%
+     - 169
+     - 58%
    * - u_epoch3
      - 328.9 to 447.6
      - 69.9
      - 290
-     - 163
-     - 56%
+     - 164
+     - 57%
    * - u_map0
      - 166.3 to 285.1
      - 257.9
@@ -414,7 +414,7 @@ Placement results
 -----------------
 
 Timing is at slow_1p08V_125C with ideal clocks, 5% derates and 0.19 ns of setup uncertainty, from the functional
-constraints, on layout runs 41 (partition) and 42 (top). Hold is reported as found, before any hold repair.
+constraints, on layout runs 43 (partition) and 44 (top). Hold is reported as found, before any hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -429,21 +429,21 @@ constraints, on layout runs 41 (partition) and 42 (top). Hold is reported as fou
      - 0.12
      - 0.00
      - -0.56
-     - 60.9%
-     - 937
+     - 61.0% (60.96%)
+     - 854
    * - top
-     - 0.50
+     - 0.90
      - 0.00
-     - 0.19
-     - 63.0%
-     - 3
+     - 0.20
+     - 63.0% (62.97%)
+     - 4
 
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
-time). Its hold misses are SRAM data inputs, which the clock tree stage repairs. The utilizations lie 0.1 point
-below and 0.02 point above the band of 61% to 63%: the partition lost 78 repeated write registers after RTL freeze,
-and the top's port blocks now sit over their partitions' pins, with repair buffers on the register and residual
-buses that reach them. Both outlines stay as frozen. The congested gcell edges come from a trial global route of
-the placed design, without clock nets.
+time). Its hold misses are SRAM data inputs, which the clock tree stage repairs. The partition's utilization lies
+0.04 point below the band of 61% to 63%, because it lost 78 repeated write registers after RTL freeze, and the
+top's lies at its upper end, with repair buffers on the register and residual buses that reach the port blocks over
+their partitions. Both outlines stay as frozen. The congested gcell edges come from a trial global route of the
+placed design, without clock nets.
 
 In the top, four module regions hold u_port0 to u_port3 for global placement in 90 um of strip over their own
 partition, the way the port budgets assume. Placed freely, all four sat by the register decoder in the east
@@ -690,14 +690,14 @@ orientation (R0 or MX) and the west edge, the channels faced by SRAM pins (30 um
 its track table, the signal and supply layers, the top's 2:1 die and partition row, the chains traced from each
 scan_in to its scan_out with one clock each, and the scan_en tree. It exits non-zero on any miss.
 
-These targets are not met on layout runs 41 (partition) and 42 (top):
+These targets are not met on layout runs 43 (partition) and 44 (top):
 
-* The corridor segment beside u_epoch1 carries 180 nets on 290 tracks (62%) at placement, against 60%, because the
+* The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because the
   read word, the search results and the power result must pass every epoch SRAM.
-* The global route exceeds the reduced capacity on 1,418 gcell edges in the partition and on 34 in the top.
+* The global route exceeds the reduced capacity on 1,367 gcell edges in the partition and on 26 in the top.
   Detailed routing closes both with no violation.
-* Utilization at placement is 60.9% in the partition and 63.0% in the top, against 61% to 63%, with both outlines
-  as frozen (see Placement results).
+* Utilization at placement is 60.96% in the partition, against 61% to 63%, with the outline as frozen (see
+  Placement results).
 
 The layouts' sign-off, with static IR drop, DRC and LVS of the merged GDS, is made by ``make signoff`` (see the
 README).

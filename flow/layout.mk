@@ -225,20 +225,18 @@ check-floorplan: $(FLOORPLAN_REPORTS)
 HANDOFF := build/handoff
 
 # the signed-off layout runs, which the manifest names; give others on the command line for other layouts
-LAYOUT_RUN_vsm_partition := 41
-LAYOUT_RUN_jamuna_vsm := 42
+LAYOUT_RUN_vsm_partition := 43
+LAYOUT_RUN_jamuna_vsm := 44
 
 HANDOFF_MODES_vsm_partition := func shift
 HANDOFF_MODES_jamuna_vsm := func monoff shift
 
-# the committed drop maps, from the sign-off runs on partition run 34 and top run 35 and from ir-combined on both.
-# Run 36 is run 35 with its north taps on the 5 nm grid, and its sign-off gave the same drop. Maps drawn from
-# build/ would need the sign-off's voltage files and power reports of the final layouts.
+# the drop maps in doc/, which make signoff draws from the sign-off runs of both levels and from ir-combined
 IR_MAPS_vsm_partition := doc/ir_partition_vdd.png doc/ir_partition_vss.png
 IR_MAPS_jamuna_vsm := doc/ir_top_vdd.png doc/ir_top_vdd_mon.png doc/ir_top_vss.png \
     doc/ir_combined_vdd.png doc/ir_combined_vdd_mon.png doc/ir_combined_vss.png
-IR_MAPS_RUNS_vsm_partition := 34:-
-IR_MAPS_RUNS_jamuna_vsm := 34:35
+IR_MAPS_RUNS_vsm_partition := $(LAYOUT_RUN_vsm_partition):-
+IR_MAPS_RUNS_jamuna_vsm := $(LAYOUT_RUN_vsm_partition):$(LAYOUT_RUN_jamuna_vsm)
 
 define handoff_copy
 	@mkdir -p $(@D)

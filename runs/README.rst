@@ -441,6 +441,26 @@ it counts that area over the placement rows.
      - 0
      - 512,597 (67.8%)
      - corridor and global-route congestion; sign-off
+   * - 43
+     - partition, as run 41 with each synchronizer's stages kept together in its chain
+     - ECO
+     - 0.261
+     - 0.000
+     - 0.136
+     - 1,367
+     - 0
+     - 482,064 (63.5%)
+     - corridor and global-route congestion; sign-off
+   * - 44
+     - top, on the views of run 43, with the same chain walk
+     - ECO
+     - 0.382
+     - 0.000
+     - 0.113
+     - 26
+     - 0
+     - 511,140 (67.6%)
+     - corridor and global-route congestion; sign-off
 
 Records:
 
@@ -457,7 +477,7 @@ Records:
 * Power-up right after a supply loss (run 33), in the four-state simulation record
 * Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
 * Sign-off on layout runs 34 to 36, and the off-grid supply taps of run 35
-* Corridor and global-route congestion (runs 37 to 42)
+* Corridor and global-route congestion (runs 37 to 44)
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:

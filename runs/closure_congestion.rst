@@ -1,7 +1,7 @@
 Corridor and global-route congestion
 ====================================
 
-Layout runs 37 to 42. Both levels passed sign-off on runs 34 and 36, but the partition's corridor segments beside
+Layout runs 37 to 44. Both levels passed sign-off on runs 34 and 36, but the partition's corridor segments beside
 u_epoch0 to u_epoch3 carried 72%, 76%, 62% and 62% of their tracks at placement, against 60%, and the global route
 exceeded the reduced capacity on 2,285 gcell edges in the partition and 491 in the top. A later ECO would have had
 no routing room. Each change below was judged on the floorplan check's corridor table at placement and on the
@@ -40,11 +40,11 @@ Fixes
   them, before its repair (the refinement stage already did so after it). Each SRAM now has its own tie cells.
 * Write mask (RTL, after freeze, with this report as its reason): sram_256x64 takes the 4-bit nibble index and
   decodes the mask beside the macro, so 4 lines reach each epoch SRAM in place of 64.
-* Channel A keeps four edge rows on each side of its placement group instead of three. The group still fits, at
-  52% of its five rows.
+* Channel A keeps four edge rows on each side of its placement group instead of three. The group still fits, at 52%
+  of its five rows.
 * Map write data (RTL, after freeze, same reason): power_rmw registers one 16-bit value and a 2-bit lane, and
-  sram_256x48 repeats the value and decodes the mask beside the macro. 18 lines pass the mouth of channel C in place
-  of 96, and 78 repeated registers are gone (3,916 to 3,838 registers).
+  sram_256x48 repeats the value and decodes the mask beside the macro. 18 lines pass the mouth of channel C in
+  place of 96, and 78 repeated registers are gone (3,916 to 3,838 registers).
 * The placement stage walks the scan chains by location once before its repair.
 * Top: a module region for global placement holds each port block in 90 um of strip over its own partition.
 
@@ -102,8 +102,15 @@ Corridor at placement, as the floorplan check prints it (nets crossing on 290 Me
      - 170 (59%)
      - 163 (56%)
      - 1,418
+   * - 43
+     - as 41, with each synchronizer's stages kept together in its chain
+     - 168 (58%)
+     - 179 (62%)
+     - 169 (58%)
+     - 164 (57%)
+     - 1,367
 
-Both levels, before and after (layout runs 34 and 36, then 41 and 42). Overflow is counted after the first global
+Both levels, before and after (layout runs 34 and 36, then 43 and 44). Overflow is counted after the first global
 route, before repair; setup and hold are the ECO stage's, at the slow and the fast corner.
 
 .. list-table::
@@ -111,24 +118,24 @@ route, before repair; setup and hold are the ECO stage's, at the slow and the fa
 
    * - Figure
      - Partition, run 34
-     - Partition, run 41
+     - Partition, run 43
      - Top, run 36
-     - Top, run 42
+     - Top, run 44
    * - global-route overflow (gcell edges)
      - 2,285
-     - 1,418
+     - 1,367
      - 491
-     - 34
+     - 26
    * - setup, ECO stage (ns)
      - 0.087
-     - 0.107
+     - 0.261
      - 0.390
-     - 0.227
+     - 0.382
    * - hold, ECO stage (ns)
      - 0.143
-     - 0.137
+     - 0.136
      - 0.138
-     - 0.131
+     - 0.113
    * - registers after synthesis
      - 3,916
      - 3,838
@@ -136,42 +143,66 @@ route, before repair; setup and hold are the ECO stage's, at the slow and the fa
      - 4,981
    * - cell area after ECO (um2)
      - 492,336
-     - 482,600
+     - 482,064
      - 510,349
-     - 512,597
+     - 511,140
    * - utilization at placement
      - 61.9%
-     - 60.9%
+     - 60.96%
      - 62.5% (run 40)
-     - 63.0%
+     - 62.97%
 
-The congestion maps of runs 34 and 41 (partition) and 40 and 42 (top) are committed beside this record as
-congestion_partition_34.png, congestion_partition_41.png, congestion_top_40.png and congestion_top_42.png. The
+The congestion maps of runs 34 and 43 (partition) and 40 and 44 (top) are committed beside this record as
+congestion_partition_34.png, congestion_partition_43.png, congestion_top_40.png and congestion_top_44.png. The
 figure in each map's corner is its count of gcell edges over capacity after repair on the global routes, and the
 worst overflow in tracks.
 
 ::
 
-   congestion map partition run 41: 1465 gcell edges over capacity, worst by 12 tracks
-   area channel_c_mouth: 73 edges; nets most often on them: map_data[] 933, ...
-   area west_edge: 68 edges; nets most often on them: (repair buffer nets) 377, ...
-   congestion map top run 42: 23 gcell edges over capacity, worst by 1 tracks
+   congestion map partition run 34: 1884 gcell edges over capacity, worst by 18 tracks
+   area channel_c_mouth: 146 edges; nets most often on them: map_data[] 1485, (repair buffer nets) 915, ...
+   congestion map partition run 43: 1439 gcell edges over capacity, worst by 13 tracks
+   area channel_c_mouth: 80 edges; nets most often on them: map_data[] 1044, (top-level logic nets) 438, ...
+   area west_edge: 68 edges; nets most often on them: (repair buffer nets) 239, epoch_data[] 204, ...
+   congestion map top run 40: 185 gcell edges over capacity, worst by 3 tracks
+   congestion map top run 44: 25 gcell edges over capacity, worst by 2 tracks
+
+Synchronizers in the scan chains
+--------------------------------
+
+The equivalence check of run 41's final partition netlist with the RTL stopped without an answer on its control
+rule::
+
+   Verdict: INCONCLUSIVE (exit 2): control-hazard u_ctrl/hold_q[1]$_DFFE_PN1P_ has no partner of its own in the
+   golden
+
+Walking the chains before placement repair had put u_ctrl/hold_q[1] ahead of u_rst_sync/held, so that the reset
+synchronizer's second stage took its scan data from a register of another cone. With that one scan data pin tied
+to 0 in a scratch copy of the netlist the check proved the copy equal. The chain walk now keeps each
+synchronizer's second stage right after its first, so that its scan data is its own data net, and run 43 is run
+41 with that change: its netlist is proved equal to the RTL. Run 44 is the top on run 43's views with the same
+walk. Runs 41 and 42 passed sign-off (setup 0.133 and 0.263 ns, hold 0.139 and 0.087 ns) but are superseded.
+
+An RTL-to-RTL comparison of the partition before and after the map write-data change was tried as well. It differs
+at the map SRAMs' data and mask pins in states that no reset sets, where the old 96 write registers could hold
+values that the new 18 cannot, and it is not a proof of either change. The bench, coverage, mutants and
+equivalence of sign-off on the new RTL stand for both.
 
 Open
 ----
 
-* The segment beside u_epoch1 carries 180 nets (62%). The read word (48 nets there), the search results (33) and
-  the power result (16) must pass every epoch SRAM, and with the SRAMs' address and control, the configuration of
-  peak search, the memory test and the scan and reset lines they leave no room for four or five attempts more. It
-  stays on the pending list with its best figure, from run 41.
-* The partition's global route still exceeds the reduced capacity on 1,418 edges: in the corridor beside u_epoch0
+* The segment beside u_epoch1 carries 179 nets (62%) in run 43. The read word (48 nets there), the search results
+  (33) and the power result (16) must pass every epoch SRAM, and with the SRAMs' address and control, the
+  configuration of peak search, the memory test and the scan and reset lines they leave no room for the four or
+  five nets more that the limit asks. It stays on the pending list with its best figure.
+* The partition's global route still exceeds the reduced capacity on 1,367 edges: in the corridor beside u_epoch0
   and u_epoch1, at the east end of channel A, where u_epoch3's read data enters and the read word leaves, and in
   the 2.88 um die margin west of the SRAMs, through which the router takes nets that cross the stack at its west
-  end (u_epoch3's westmost read data to u_read_a, clock nets). The top's 34 edges all have free tracks. Detailed
+  end (u_epoch3's westmost read data to u_read_a, clock nets). The top's 26 edges all have free tracks. Detailed
   routing closes both levels with no violation. Both stay on the pending list.
-* The partition's utilization at placement is 60.9% and the top's 63.0%, against 61% to 63%. The outlines stay as
-  frozen. Both are on the pending list.
-* The top's setup slack at the ECO stage fell from 0.390 to 0.227 ns. The port registers now sit by their
-  partitions' pins, so the register write data from u_reg_decode crosses up to 1,900 um of strip to u_port0 in one
-  cycle (0.29 ns), and scan_in[17] reaches u_part3 at 0.23 ns. Hold at the fast corner fell from 0.138 to 0.131 ns
-  in the top and from 0.143 to 0.137 ns in the partition.
+* The partition's utilization at placement is 60.96%, against 61% to 63%, with its outline as frozen. It is on the
+  pending list. The top's is 62.97%.
+* At the ECO stage the partition's setup slack rose from 0.087 to 0.261 ns, and the top's fell from 0.390 to
+  0.382 ns. Hold fell from 0.143 to 0.136 ns in the partition and from 0.138 to 0.113 ns in the top, where the
+  port blocks now sit by their partitions' pins. The sign-off figures are in the record of the sign-off on layout
+  runs 43 and 44.
