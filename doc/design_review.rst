@@ -8,9 +8,9 @@ implementation.
 
 Each row names the test, run record or sign-off check that covers it on the final layouts, and its state. A bench
 run is the testbench run of that name, which sign-off 1.6d runs on the synthesized and the final netlists in its
-gate-level simulation, from four start states, on layout runs 41 (partition) and 42 (top). The four-state, scan
+gate-level simulation, from four start states, on layout runs 43 (partition) and 44 (top). The four-state, scan
 shift, memory BIST, idle power and flat timing checks and the IR analysis of both levels as one grid ran on the
-final layouts of runs 41 and 42. The states are:
+final layouts of runs 43 and 44. The states are:
 
 * closed: the named tests show the failing case fixed on the final layouts, and pass. A part of the fix that they
   do not run is named beside them.
@@ -45,9 +45,9 @@ First review
      - serious
      - The tap region lies directly south of the band. Words are packed, SRAMs addressed and BIST patterns made
        beside each SRAM pair, so only the residual, one read word, one result and a few control lines cross.
-     - floorplan check on the placed partition of layout run 41 (corridor table of the floorplan document, East
-       corridor): 59%, 62%, 59% and 56% of the tracks beside the four epoch SRAMs, over 60% beside u_epoch1. The
-       partition routes with no router violation and passes the sign-off routing check on run 41
+     - floorplan check on the placed partition of layout run 43 (corridor table of the floorplan document, East
+       corridor): 58%, 62%, 58% and 57% of the tracks beside the four epoch SRAMs, over 60% beside u_epoch1. The
+       partition routes with no router violation and passes the sign-off routing check on run 43
      - listed as pending (corridor beside u_epoch1)
    * - DR-3
      - A register access to a partition that was off, in reset or clamped waited for ever for reg_ack, which the
@@ -72,7 +72,7 @@ First review
      - The off state is entered only after pwr_good is seen low, power-up needs it high for PWR_FILTER cycles, an
        unrequested fall closes the clamps at once, and every wait has a time-out and a status bit.
      - bench run power, and the four-state simulation's late, glitch, missing and stale cases on the final
-       netlists of layout runs 41 and 42. The ABORT time-out, which does not wait on pwr_good, is not run (four-state
+       netlists of layout runs 43 and 44. The ABORT time-out, which does not wait on pwr_good, is not run (four-state
        simulation record, Not covered)
      - closed
    * - DR-6
@@ -90,17 +90,17 @@ First review
      - serious
      - test_mode forces the clamps open, the hold off, the clocks on, the resets released and pwr_down_req low.
        The scan_out clamps open only with test_mode high.
-     - scan shift simulation of all 20 chains on the final netlists of layout runs 41 and 42, through the
+     - scan shift simulation of all 20 chains on the final netlists of layout runs 43 and 44, through the
        partitions' input gates and scan_out clamps. Partition scan_out is checked at 0 with test_mode low in every
-       bench run and in the four-state simulation (runs 41 and 42), and pwr_down_req low with test_mode high and
+       bench run and in the four-state simulation (runs 43 and 44), and pwr_down_req low with test_mode high and
        scan_en low in bench run reset_core. No run watches pwr_down_req while the chains shift
      - open (pwr_down_req during shift)
    * - DR-8
      - Two 596 um map SRAMs cannot both face the interface band of an 845 um partition.
      - minor
      - The map SRAMs sit at the south end, and u_map1 faces a channel that opens east of them.
-     - floorplan check on the placed partition of layout run 41 (SRAM orientation, west edge, channels faced by
-       SRAM pins at 30 um or more), and sign-off drc and lvs on run 41
+     - floorplan check on the placed partition of layout run 43 (SRAM orientation, west edge, channels faced by
+       SRAM pins at 30 um or more), and sign-off drc and lvs on run 43
      - closed
    * - DR-9
      - res_prn[4:0] cannot carry PRN 32.
@@ -120,15 +120,15 @@ First review
        idle power target.
      - minor
      - Root gates on trk_intake, res_pipe and part_port as well.
-     - idle power check on layout runs 41 and 42, 10.2% of full load against 15% (idle power record)
+     - idle power check on layout runs 43 and 44, 10.2% of full load against 15% (idle power record)
      - closed
    * - DR-12
      - The sign-off command's utilization counts macros and partitions, so 62% held on it fails by construction.
      - minor
      - 62% is measured on row area by the project's own check, and the outline is fixed at RTL freeze.
-     - floorplan check on the placed databases of layout runs 41 and 42: 60.9% (partition) and 63.0% (top),
+     - floorplan check on the placed databases of layout runs 43 and 44: 60.96% (partition) and 62.97% (top),
        against 62% within 1 point, with the outline as frozen at RTL freeze
-     - listed as pending (utilization of both levels)
+     - listed as pending (utilization of the partition)
 
 Second review
 -------------
@@ -173,9 +173,9 @@ Second review
        levels leave out the path to the other straps.
      - serious
      - A TopMetal2 spine joins each net's straps over a partition to its tap, in the top's grid and analysis.
-     - IR analysis of both levels as one grid, fed at the top's taps alone, on layout runs 41 and 42 (static IR
+     - IR analysis of both levels as one grid, fed at the top's taps alone, on layout runs 43 and 44 (static IR
        drop record), which stops when one copy's TopMetal1 or TopVia1 is left out. The sign-off grid check of
-       the top on layout run 42 finds every net fed and connected
+       the top on layout run 44 finds every net fed and connected
      - closed
    * - SR-5
      - An ADC reset during capture joined two pieces of signal into one epoch with good status.
@@ -213,7 +213,7 @@ These changes to the plan came from runs, not from a review. Each failing case w
        saw pwr_good low. An unknown report word entered the alarm FIFO and rpt\_ stayed unknown.
      - serious
      - part_port passes partition outputs through five stages that empty when the clamps close.
-     - four-state simulation, sudden loss, on the final netlists of layout runs 41 and 42
+     - four-state simulation, sudden loss, on the final netlists of layout runs 43 and 44
      - closed
    * - IM-2
      - The last report word of a burst stayed in the alarm FIFO until another word arrived.
@@ -232,7 +232,7 @@ These changes to the plan came from runs, not from a review. Each failing case w
      - minor
      - The corridor is 69.92 um, derived from the outline in the floorplan document (Partition, Outline), and the
        partitions stand 21.6 um apart. The floorplan check holds the corridor to the derived width.
-     - floorplan check on the placed partition of layout run 41 (east corridor 69.9 um against 69.92 within one
+     - floorplan check on the placed partition of layout run 43 (east corridor 69.9 um against 69.92 within one
        site)
      - closed
    * - IM-5
@@ -240,21 +240,21 @@ These changes to the plan came from runs, not from a review. Each failing case w
        timing check found them unconstrained.
      - minor
      - res_freq carries the 24 bits of the NCO word, and the partition appends the zero byte.
-     - sign-off constrained check (no unconstrained endpoint) on layout runs 41 and 42
+     - sign-off constrained check (no unconstrained endpoint) on layout runs 43 and 44
      - closed
    * - IM-6
      - On the final netlists the top's scan_out[3:0] came straight from each chain's last flop, which need not
        have a reset, so they read unknown in functional operation.
      - minor
      - The layout puts an and2 with test_mode between each of the top's last flops and its port.
-     - four-state simulation on the final netlists of layout runs 41 and 42 (scan_out known and 0 with test_mode
+     - four-state simulation on the final netlists of layout runs 43 and 44 (scan_out known and 0 with test_mode
        low), and scan shift simulation through the gates on the same netlists
      - closed
    * - IM-7
      - A timing repair after refinement removed the port buffer of scan_in[19].
      - minor
      - Port buffers are do-not-touch from refinement on.
-     - sign-off electrical check (port buffers) on layout runs 41 and 42
+     - sign-off electrical check (port buffers) on layout runs 43 and 44
      - closed
    * - IM-8
      - Summed level by level, the static drop leaves out the spread of each partition's current over its strap
@@ -262,7 +262,7 @@ These changes to the plan came from runs, not from a review. Each failing case w
        VDD_MON).
      - minor
      - No change: both levels solved as one grid from the top's taps stay within 1.6% at sweep power.
-     - IR analysis of both levels as one grid on layout runs 41 and 42, worst 0.785% on VDD_MON against 1.6%
+     - IR analysis of both levels as one grid on layout runs 43 and 44, worst 0.785% on VDD_MON against 1.6%
        (static IR drop record)
      - closed
    * - IM-9
@@ -271,7 +271,7 @@ These changes to the plan came from runs, not from a review. Each failing case w
      - serious
      - A supply loss in ON also sets the filtered pwr_good low, so the request waits for pwr_good to be seen
        high again.
-     - four-state simulation, stale case, on the final netlists of layout runs 41 and 42
+     - four-state simulation, stale case, on the final netlists of layout runs 43 and 44
      - closed
    * - IM-10
      - Placement repair grew the two tie cells of synthesis into buffer trees across the partition. One ran from a
@@ -279,20 +279,20 @@ These changes to the plan came from runs, not from a review. Each failing case w
        run 34).
      - minor
      - The placement stage rebuilds every tie net from its end loads, at most eight a tie cell, before its repair.
-     - floorplan check and congestion map on layout run 41 (no tie net crosses an epoch SRAM's corridor segment)
+     - floorplan check and congestion map on layout run 43 (no tie net crosses an epoch SRAM's corridor segment)
      - closed
    * - IM-11
      - The write-mask decoder, shared by the four epoch SRAMs, sent its 64 outputs along the corridor.
      - minor
      - sram_256x64 decodes the mask from the 4-bit nibble index beside the macro (RTL change after freeze).
-     - sign-off 1.6d on layout run 41 (bench, coverage, mutants, equiv, rtl) and the corridor table of that run
+     - sign-off 1.6d on layout run 43 (bench, coverage, mutants, equiv, rtl) and the corridor table of that run
      - closed
    * - IM-12
      - 18 of u_epoch1's 64 read-data registers found no room in channel A's three edge rows under the channel's
        density cap and were placed north of u_epoch0, so their nets passed it.
      - minor
      - Channel A keeps four edge rows on each side of its placement group.
-     - floorplan check on layout run 41 (no u_epoch1 read-data net crosses the segment beside u_epoch0)
+     - floorplan check on layout run 43 (no u_epoch1 read-data net crosses the segment beside u_epoch0)
      - closed
    * - IM-13
      - power_rmw's 48-bit write data and mask, three copies of one 16-bit value and a lane decode, and the map
@@ -300,23 +300,23 @@ These changes to the plan came from runs, not from a review. Each failing case w
      - minor
      - power_rmw sends a 16-bit value and a 2-bit lane, which sram_256x48 repeats and decodes beside the macro
        (RTL change after freeze); 78 repeated registers are gone.
-     - sign-off 1.6d on layout run 41 (bench, coverage, mutants, equiv, rtl), and the congestion map of run 41
-       (73 gcell edges at the mouth, 146 in run 34)
+     - sign-off 1.6d on layout run 43 (bench, coverage, mutants, equiv, rtl), and the congestion map of run 43
+       (80 gcell edges at the mouth, 146 in run 34)
      - closed
    * - IM-14
      - The top's four port blocks were placed by the register decoder in the east, and the buses of u_port0 and
        u_port1 crossed the strip to their partitions' pins (431 gcell edges over capacity in layout run 40).
      - minor
      - Module regions hold each port block over its own partition for global placement.
-     - congestion map and global route of layout run 42 (34 gcell edges over capacity, all with free tracks)
+     - congestion map and global route of layout run 44 (26 gcell edges over capacity, all with free tracks)
      - closed
    * - IM-15
-     - After the fixes above the partition's global route still exceeds the reduced capacity on 1,418 gcell
+     - After the fixes above the partition's global route still exceeds the reduced capacity on 1,367 gcell
        edges, in the corridor beside u_epoch0 and u_epoch1, at the east end of channel A and in the die margin
-       west of the SRAMs, and the top's on 34.
+       west of the SRAMs, and the top's on 26.
      - minor
      - None further. Detailed routing closes both levels with no violation.
-     - global route and detailed route of layout runs 41 and 42 (record of the corridor and global-route
+     - global route and detailed route of layout runs 43 and 44 (record of the corridor and global-route
        congestion)
      - listed as pending (global-route overflow of both levels)
    * - IM-16
@@ -324,19 +324,28 @@ These changes to the plan came from runs, not from a review. Each failing case w
        1.8 um (NW.b1).
      - serious
      - The floorplan cuts every row site whose cells' well would come closer than 1.8 um to an SRAM.
-     - sign-off drc on layout run 41, and the well rules with the SRAM layouts in place on the same GDS
+     - sign-off drc on layout run 43, and the well rules with the SRAM layouts in place on the same GDS
      - closed
    * - IM-17
      - Four of the five north VDD taps were centred off the kit's 5 nm grid (topmetal2_pin_Offgrid, layout run
        35).
      - minor
      - The grid stage rounds each tap's centre to the technology's manufacturing grid.
-     - sign-off drc on layout run 42
+     - sign-off drc on layout run 44
      - closed
    * - IM-18
      - A new checkout streamed the partition's GDS again because a script was newer than it, so the file no longer
        matched the partition's sign-off run, which the top's lvs binds to it.
      - minor
      - The GDS rules go by the content of their inputs, like the stages.
-     - sign-off lvs and levels of the top on layout run 42, after the partition's run on the same GDS
+     - sign-off lvs and levels of the top on layout run 44, after the partition's run on the same GDS
+     - closed
+   * - IM-19
+     - The chain walk before placement repair put u_ctrl/hold_q[1] ahead of the reset synchronizer's second
+       stage, and the equivalence check of the final partition netlist stopped on its control rule (layout run
+       41).
+     - minor
+     - The chain walk keeps each synchronizer's second stage right after its first.
+     - equivalence of the final netlists with the RTL on layout runs 43 and 44, and the scan shift simulation
+       of all 20 chains on the same netlists
      - closed

@@ -14,7 +14,7 @@ The signal pins lie on three edges in groups, two on the west edge 40.74 um apar
 68.16 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
 and 0.96 um on the north edge, alternating between the two layers given. The supply taps are 10 um stretches of
 TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's final
-DEF of layout run 36.
+DEF of layout run 44.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,8 @@ the error flag and data 0, and report words already in the alarm FIFO are still 
 
 The UPF of the block gives the domain PD_TOP on VDD and one domain for each partition (PD_MON_0 to PD_MON_3) on
 VDD_MON, with VSS shared. Its power states are func (VDD and VDD_MON on) and monoff (VDD_MON off). The isolation
-strategies describe the clamps above, which the RTL already contains (iso_clamp in part_port, on VDD). They clamp to
-0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low, and the UPF names their cell as
+strategies describe the clamps above, which the RTL already contains (iso_clamp in part_port, on VDD). They clamp
+to 0 while u_pwr_ctrl/clamp_pass is low and, for scan_out, while test_mode is low, and the UPF names their cell as
 sg13g2_and2_1. No isolation cell is to be added. The router, reading the file before its floorplan, added none but
 counted the 284 clamped outputs as crossings without isolation, because the library marks no cell as an isolation
 cell. All supplies share one voltage range, so no level shifter is needed.
@@ -331,8 +331,8 @@ Scan
 
 The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
 clamp in part_port that opens only while test_mode is high. The lengths below come from the scan shift
-simulation record. On the final netlists of layout runs 34 and 35 that check shifts all 20 chains end to end, with
-the longest chain of the block at 2,302 flops and every partition chain at 979.
+simulation record. On the final netlists of layout runs 43 and 44 that check shifts all 20 chains end to end, with
+the longest chain of the block at 2,302 flops and the partition's chains at 960, 960, 960 and 958.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ the longest chain of the block at 2,302 flops and every partition chain at 979.
      - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
        u_part3)
      - clk_core
-     - 979
+     - 960, 960, 960 and 958 for chains 0 to 3
 
 The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
 held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to
@@ -434,7 +434,7 @@ These checks were not run on the block, or were run only in part. The chip's own
      - run on the partition's GDS only (well rules record), not on the top's
    * - timing across the hierarchy
      - not judged by sign-off, which times each partition through its views. The flat timing check on layout
-       runs 34 and 35 passes at the slow and fast corners and does not time the typical one
+       runs 43 and 44 passes at the slow and fast corners and does not time the typical one
    * - crosstalk
      - not analysed in any run
    * - dynamic IR drop and current density
@@ -456,15 +456,16 @@ These checks were not run on the block, or were run only in part. The chip's own
 Open items
 ----------
 
-The sign-off's pending list (signoff/pending) holds the following. None is a sign-off check.
+The sign-off's pending list (signoff/pending) holds the following. None is a sign-off check, and each stands on
+layout run 43 (partition) or 44 (top).
 
-* The east corridor of the partition is 69.9 um wide, against the plan's 40 to 60 um, because a 2:1 die with
-  both levels at 62% leaves no narrower partition.
-* The corridor segments beside the four epoch SRAMs carry more than 60% of their tracks at placement (floorplan
-  document, East corridor). The partition still routes with no router violation.
-* The locked planned sizes (52,000 cells for the partition, 34,000 for the top) are twice the requirements'
-  estimates of 26,000 and 17,000. The size check passes against them, and the synthesis record compares the
-  netlists with the estimates.
+* The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because
+  the read word, the search results and the power result pass every epoch SRAM (floorplan document, East
+  corridor). The other three segments are within the limit.
+* The partition's utilization at placement is 60.96%, against 62% within 1 point, with its outline as frozen
+  after 78 repeated write registers were removed.
+* The global route exceeds the reduced capacity on 1,367 gcell edges in the partition and on 26 in the top.
+  Detailed routing closes both levels with no violation.
 
 Hand-off views
 --------------
@@ -472,7 +473,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
 and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
 runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, the signed-off layout runs
-41 and 42. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+43 and 44. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
 holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
 that it was written from, has passed.
 
@@ -486,16 +487,16 @@ that it was written from, has passed.
    * - GDS
      - vsm_partition.gds
      - jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout runs 41 and 42 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
+     - sign-off 1.6d on layout runs 43 and 44 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
        black boxes), and the well rules on the partition with the SRAMs in place
    * - abstract
      - vsm_partition.lef
      - jamuna_vsm.lef
-     - the partition's is read by the top's sign-off on layout run 42; the top's is read by no run
+     - the partition's is read by the top's sign-off on layout run 44; the top's is read by no run
    * - timing views
      - vsm_partition_{slow,typ,fast}.lib
      - jamuna_vsm_{slow,typ,fast}.lib
-     - the partition's are read by the top's sign-off on layout run 42; the top's are read by no run
+     - the partition's are read by the top's sign-off on layout run 44; the top's are read by no run
    * - netlist
      - vsm_partition.v
      - jamuna_vsm.v, with vsm_partition as a cell
@@ -521,7 +522,7 @@ that it was written from, has passed.
      - ir_maps/ir_partition_{vdd,vss}.png
      - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
        one grid
-     - sign-off 1.6d (ir) on layout runs 41 and 42, and the combined IR analysis of those runs
+     - sign-off 1.6d (ir) on layout runs 43 and 44, and the combined IR analysis of those runs
 
 Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
 database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower
