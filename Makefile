@@ -144,11 +144,16 @@ ci: function-partition function-top early-partition early-top ci-floorplan ci-ro
     equiv-partition equiv-top equiv-layout-partition equiv-layout-top
 
 # every level from the checkout to GDS, the whole sign-off of each level, the partition first, the own checks, the
-# drop maps, equivalence of both levels' netlists with the RTL and the hand-off views; each step runs even when an
-# earlier one fails, and the target fails if any did. RELEASE=1 applies the release
-# bars of the sign-off command, under which nothing may be open. The floorplan check allows the misses that
-# signoff/pending lists, as in CI.
+# drop maps, equivalence of both levels' netlists with the RTL and the hand-off views. Run it as make -k -j3
+# signoff, so that the own checks go beside the sign-off runs and a failed step stops only what needs it; the
+# target fails if any step did. RELEASE=1 applies the release bars of the sign-off command, under which nothing
+# may be open. The floorplan check allows the misses that signoff/pending lists, as in CI.
 SIGNOFF_RELEASE = $(if $(RELEASE),--release)
+SIGNOFF_STEPS := signoff-partition signoff-top check-scan check-bist check-flat check-idle check-fourstate \
+    check-upf check-wells check-report-buffer drop-maps ci-floorplan equiv-partition equiv-top \
+    equiv-layout-partition equiv-layout-top signoff-handoff
+.PHONY: $(SIGNOFF_STEPS)
+
 FINAL_SPEF = build/$(1)/eco/$(1)_{corner}.spef
 
 # static drop of both levels as one grid, fed at the top's taps, with the power of both sign-off runs
@@ -158,29 +163,50 @@ ir-combined: build/vsm_partition/final.odb build/jamuna_vsm/final.odb
 build/%/final.v: build/%/final.odb
 	$(call layout_netlist,$<,$@)
 
-signoff: layout-partition layout-top build/vsm_partition/final.v build/jamuna_vsm/final.v
-	@status=0; \
-	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) || status=1; \
-	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) || status=1; \
+signoff: $(SIGNOFF_STEPS)
+
+signoff-partition: layout-partition build/vsm_partition/final.v
+	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
+
+# the top's lvs and levels checks read the partition's report of the same GDS
+signoff-top: signoff-partition layout-top build/jamuna_vsm/final.v
+	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
+
+check-scan: layout-partition layout-top
 	scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
-	    --work build/checks/scan_shift/final || status=1; \
+	    --work build/checks/scan_shift/final
+
+check-bist: layout-partition layout-top
 	scripts/bist_gates/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
-	    --work build/checks/bist_gates/final || status=1; \
+	    --work build/checks/bist_gates/final
+
+check-flat: layout-partition layout-top
 	scripts/flat_timing/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
 	    --top-spef '$(call FINAL_SPEF,jamuna_vsm)' --partition-spef '$(call FINAL_SPEF,vsm_partition)' \
-	    --work build/checks/flat_timing/final || status=1; \
+	    --work build/checks/flat_timing/final
+
+check-idle: layout-partition layout-top
 	scripts/idle_power/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
 	    --top-spef build/jamuna_vsm/eco/jamuna_vsm.spef --partition-spef build/vsm_partition/eco/vsm_partition.spef \
-	    --work build/checks/idle_power/final || status=1; \
-	TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v \
-	    scripts/fourstate/run --netlist || status=1; \
-	scripts/fourstate/run || status=1; \
-	scripts/upf_check || status=1; \
-	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb || status=1; \
-	tests/formal/report_buffer/run || status=1; \
-	scripts/ir_maps/run build/signoff/vsm_partition build/signoff/jamuna_vsm doc || status=1; \
-	$(MAKE) --no-print-directory ir-combined || status=1; \
-	$(MAKE) --no-print-directory ci-floorplan || status=1; \
-	$(MAKE) --no-print-directory equiv-partition equiv-top equiv-layout-partition equiv-layout-top || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	exit $$status
+	    --work build/checks/idle_power/final
+
+check-fourstate: build/vsm_partition/final.v build/jamuna_vsm/final.v
+	TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v scripts/fourstate/run --netlist
+	scripts/fourstate/run
+
+check-upf:
+	scripts/upf_check
+
+check-wells: layout-partition
+	scripts/drc_wells/run build/vsm_partition/final.gds vsm_partition build/checks/drc_wells/partition.lyrdb
+
+check-report-buffer:
+	tests/formal/report_buffer/run
+
+# the drop maps of each level and of both as one grid, from the sign-off runs' voltage files and power reports
+drop-maps: signoff-top
+	scripts/ir_maps/run build/signoff/vsm_partition build/signoff/jamuna_vsm doc
+	$(MAKE) --no-print-directory ir-combined
+
+signoff-handoff: drop-maps
+	$(MAKE) --no-print-directory handoff
