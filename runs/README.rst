@@ -478,6 +478,7 @@ Records:
 * Well spacing beside the SRAMs (runs 34 and 35), in the record of the well rules on the partition's GDS
 * Sign-off on layout runs 34 to 36, and the off-grid supply taps of run 35
 * Corridor and global-route congestion (runs 37 to 44)
+* Sign-off on layout runs 43 and 44, with the own checks on them
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
