@@ -80,10 +80,9 @@ partition at the sweep power itself. The figure that counts is the analysis of b
 the block's taps alone. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
 are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
 
-Power comes from sign-off 1.6d on layout runs 34 (partition) and 36 (top). The drop of each level alone comes
-from the same runs, and the drop of both levels as one grid from the combined IR analysis on layout runs 34 and
-35, the worse of its two solvers. Run 36 differs from run 35 only in four VDD tap shapes moved by 1 nm onto the
-manufacturing grid, and its sign-off gave the same drop per level as run 35.
+Power comes from sign-off 1.6d on layout runs 43 (partition) and 44 (top). The drop of each level alone comes
+from the same runs, and the drop of both levels as one grid from the combined IR analysis on those layouts, the
+worse of its two solvers.
 
 .. list-table::
    :header-rows: 1
@@ -97,37 +96,37 @@ manufacturing grid, and its sign-off gave the same drop per level as run 35.
      - 4, one on each partition's spine
      - 2 on the north edge, 4 on the spines
    * - sweep power (mW)
-     - 39.457
-     - 215.160, 53.790 for each partition
-     - 254.617
+     - 38.211
+     - 213.896, 53.474 for each partition
+     - 252.107
    * - current at sweep power (mA)
-     - 32.9
-     - 179.3, 44.8 for each tap
-     - 212.2
+     - 31.8
+     - 178.2, 44.6 for each tap
+     - 210.1
    * - current at 1.25 times sweep power (mA)
-     - 41.1
-     - 224.1, 56.0 for each tap
-     - 265.2
+     - 39.8
+     - 222.8, 55.7 for each tap
+     - 262.6
    * - drop of the top alone (%, limit 1.0)
-     - 0.230
-     - 0.205
-     - 0.372
+     - 0.207
+     - 0.204
+     - 0.354
    * - drop of a partition alone (%, limit 0.6)
      - none
-     - 0.092, on the partition's VDD
+     - 0.149, on the partition's VDD
      - 0.067
    * - drop of both levels as one grid (mV, limit 19.2)
-     - 3.252 (0.271%)
-     - 9.420 (0.785%)
-     - 8.952 (0.746%)
+     - 2.943 (0.245%)
+     - 9.260 (0.772%)
+     - 9.070 (0.756%)
    * - the same at 1.25 times sweep power (mV, limit 24)
-     - 4.07 (0.34%)
-     - 11.78 (0.98%)
-     - 11.19 (0.93%)
+     - 3.68 (0.31%)
+     - 11.57 (0.96%)
+     - 11.34 (0.94%)
    * - left to the chip's grid at 1.25 times sweep power (mV)
-     - 19.9 (1.66%)
-     - 12.2 (1.02%)
-     - 12.8 (1.07%)
+     - 20.3 (1.69%)
+     - 12.4 (1.04%)
+     - 12.7 (1.06%)
 
 The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
 every partition draws the same sweep power.
