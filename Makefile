@@ -194,7 +194,7 @@ check-fourstate: build/vsm_partition/final.v build/jamuna_vsm/final.v
 	TOP_NETLIST=build/jamuna_vsm/final.v PARTITION_NETLIST=build/vsm_partition/final.v scripts/fourstate/run --netlist
 	scripts/fourstate/run
 
-check-upf:
+check-upf: build/jamuna_vsm/synth/synth.v abstract-partition
 	scripts/upf_check
 
 check-wells: layout-partition
