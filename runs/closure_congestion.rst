@@ -154,8 +154,10 @@ route, before repair; setup and hold are the ECO stage's, at the slow and the fa
 
 The congestion maps of runs 34 and 43 (partition) and 40 and 44 (top) are committed beside this record as
 congestion_partition_34.png, congestion_partition_43.png, congestion_top_40.png and congestion_top_44.png. The
-figure in each map's corner is its count of gcell edges over capacity after repair on the global routes, and the
-worst overflow in tracks.
+caption of the maps of runs 43 and 44 gives the count of gcell edges over capacity after repair on the global
+routes (OVERFLOW) and the worst overflow in tracks (WORST). The maps of runs 34 and 40 were drawn with the same two
+figures unlabelled. Their reports no longer exist to draw them again, so that caption was blanked, and their figures
+stand in the listing below.
 
 ::
 

@@ -20,7 +20,7 @@ BACKGROUND = 0
 OUTLINE = 1
 TEXT = 2
 CANVAS = 3
-# 5 x 7 glyphs of the figures in the caption, one string of five bits a row
+# 5 x 7 glyphs of the caption, one string of five bits a row
 GLYPHS = {
     "0": "01110 10001 10011 10101 11001 10001 01110",
     "1": "00100 01100 00100 00100 00100 00100 01110",
@@ -33,6 +33,18 @@ GLYPHS = {
     "8": "01110 10001 10001 01110 10001 10001 01110",
     "9": "01110 10001 10001 01111 00001 00010 01100",
     " ": "00000 00000 00000 00000 00000 00000 00000",
+    "D": "11100 10010 10001 10001 10001 10010 11100",
+    "E": "11111 10000 10000 11110 10000 10000 11111",
+    "F": "11111 10000 10000 11110 10000 10000 10000",
+    "G": "01110 10001 10000 10111 10001 10001 01111",
+    "L": "10000 10000 10000 10000 10000 10000 11111",
+    "O": "01110 10001 10001 10001 10001 10001 01110",
+    "R": "11110 10001 10001 11110 10100 10010 10001",
+    "S": "01111 10000 10000 01110 00001 00001 11110",
+    "T": "11111 00100 00100 00100 00100 00100 00100",
+    "V": "10001 10001 10001 10001 10001 01010 00100",
+    "W": "10001 10001 10001 10101 10101 10101 01010",
+    ":": "00000 00100 00100 00000 00100 00100 00000",
 }
 
 LEVELS = 8
@@ -176,8 +188,7 @@ def main():
     image[bottom - 1, left:right] = OUTLINE
     image[top:bottom, left] = OUTLINE
     image[top:bottom, right - 1] = OUTLINE
-    # the drawn caption holds only figures (the glyph set has digits): overflow edges and the worst overflow
-    draw_text(image, f"{len(entries)} {worst}", margin, 12, 2)
+    draw_text(image, f"OVERFLOW {len(entries)} WORST {worst}", margin, 12, 2)
     write_png(arguments.png, image, palette())
 
     print(f"congestion map {arguments.title}: {len(entries)} gcell edges over capacity, worst by {worst} tracks")
