@@ -5,7 +5,7 @@ Release notes
 ---
 
 Release 1.0 hands the block to chip integration as the layouts of run 43 (vsm_partition) and run 44 (jamuna_vsm),
-built from the RTL and flow of the release commit, which carries the tag v1.0. Both levels pass the sign-off
+built from the RTL and flow of the release commit, 7fea51c. Both levels pass the sign-off
 command (signoff 1.6d) in whole runs with its release bars, partition first, and the project's own checks pass on
 the same layouts. The run record of release 1.0 holds the verdicts and report excerpts, and the integration notes
 name the sign-off run that each hand-off view passed.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release commit is 7fea51c, tagged v1.0. It was cloned into a new folder beside the project, with an empty
+The release commit is 7fea51c. A release is named by its commit, since a clone carries no tag. It was cloned into a new folder beside the project, with an empty
 build folder, and built and signed off there in one command, with a bare environment (PATH, PDK_ROOT, PYTHON_EXE,
 an empty HOME)::
 
