@@ -44,6 +44,7 @@ close $channel
 set ::env(SDC) $view_sdc
 read_sdc_on_tree
 source $platform/setRC.tcl
+lef_via_resistance
 
 # the routed partition's own tree and extracted wires
 extract_parasitics -ext_model_file $extraction_rules

@@ -42,6 +42,15 @@ proc corner_files {corner} {
   return $files
 }
 
+# the platform's wire values give each cut a tenth of the technology LEF's resistance, and the database keeps what
+# it is given, so the flow's extracted clock trunks were faster than sign-off's and hold read up to 70 ps better at
+# the top's ports (layout run 44); the cuts get the LEF's resistance, in kilohms once the libraries are read
+proc lef_via_resistance {} {
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # a stage's database with the libraries of each corner named, the constraints and the wire values
 proc load_corners {stage {corners {slow fast}}} {
   set ::corners $corners
@@ -54,6 +63,7 @@ proc load_corners {stage {corners {slow fast}}} {
   }
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
+  lef_via_resistance
   set_dont_use $::back_end_dont_use
 }
 
