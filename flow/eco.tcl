@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/back_end.tcl
 
 load_corners finish
-read_sdc_on_tree
+source $flow_dir/$level/eco_nets.tcl
 set block [ord::get_db_block]
 set reports $build_dir/eco/reports
 file mkdir $reports
@@ -15,6 +15,9 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 } else {
   extract_for_timing eco
 }
+
+# port budgets count from the register nearest the mean clock arrival on these wires, as at sign-off
+read_sdc_on_tree
 
 # pins over their capacitance limit, but for sram outputs, whose limit no wire meets
 proc capacitance_misses {} {
@@ -65,7 +68,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   set before [net_signatures]
-  remove_fillers
+
+  # fill cells out; decoupling cells stay where the routes were made round them
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in $fill_cells} {
+      odb::dbInst_destroy $inst
+    } elseif {[dict exists $decap_cells $master_name]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin
@@ -97,6 +109,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_for_timing eco
 }
 puts "eco: $changed_nets nets routed again"
+
+# nets that sign-off's extraction, from the DEF, read in two parts are routed afresh
+if {[llength $eco_reroute_nets] > 0} {
+  global_route -start_incremental
+  foreach name $eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "no routed net $name to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_iterations -verbose 1
+  extract_for_timing eco
+  puts "eco: [llength $eco_reroute_nets] listed nets routed afresh"
+}
 
 save_stage eco
 write_db $build_dir/final.odb

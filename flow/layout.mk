@@ -82,7 +82,7 @@ build/$(1)/scan/$(1).odb: build/$(1)/scan/inputs.md5
 
 build/$(1)/place/inputs.md5: build/$(1)/scan/$(1).odb layout-force
 	$$(call layout_stamp,$$< constraints/$(1).func.sdc flow/setup.tcl flow/$(1)/settings.tcl flow/place.tcl \
-	    flow/ties.tcl flow/scan_reorder.tcl)
+	    flow/ties.tcl flow/scan_reorder.tcl flow/spares.tcl)
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.md5
 	$$(call layout_run,$(1),place,flow/place.tcl,$(3))
@@ -113,7 +113,7 @@ build/$(1)/grt/$(1).odb: build/$(1)/grt/inputs.md5
 	$$(call layout_run,$(1),grt,flow/grt.tcl,$(3))
 
 build/$(1)/route/inputs.md5: build/$(1)/grt/$(1).odb layout-force
-	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/route.tcl)
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/route.tcl flow/decap.tcl)
 
 build/$(1)/route/$(1).odb: build/$(1)/route/inputs.md5
 	$$(call layout_run,$(1),route,flow/route.tcl,$(3))
@@ -136,7 +136,8 @@ build/$(1)/finish/$(1).odb: build/$(1)/finish/inputs.md5
 
 # ECO_PARASITICS_LEVEL may name a folder of sign-off's SPEF files of that level's final layout, one a corner
 build/$(1)/eco/inputs.md5: build/$(1)/finish/$(1).odb layout-force
-	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/eco.tcl $$(wildcard $$(ECO_PARASITICS_$(1))/*.spef))
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/eco.tcl flow/$(1)/eco_nets.tcl \
+	    $$(wildcard $$(ECO_PARASITICS_$(1))/*.spef))
 
 build/$(1)/final.odb: build/$(1)/eco/inputs.md5
 	$$(call layout_run,$(1),eco,flow/eco.tcl,$(3),ECO_PARASITICS=$$(ECO_PARASITICS_$(1)))

@@ -27,6 +27,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# spare cells on free sites, after repair, so that no placed cell moves for them
+source $flow_dir/spares.tcl
 check_placement
 
 save_stage place
@@ -39,10 +42,16 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/hold.rpt
 report_design_area > $reports/area.rpt
 set cell_area 0.0
+set spare_area 0.0
 set row_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller]} {
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [$master getArea]}]
+  } else {
     set cell_area [expr {$cell_area + [$master getArea]}]
   }
 }
@@ -57,6 +66,8 @@ puts $summary "worst_hold_slack_ns [format %.3f [worst_slack -min]]"
 puts $summary "cell_area_um2 [format %.0f [expr {$cell_area / 1e6}]]"
 puts $summary "row_area_um2 [format %.0f [expr {$row_area / 1e6}]]"
 puts $summary "utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]"
+puts $summary "spare_area_um2 [format %.0f [expr {$spare_area / 1e6}]]"
+puts $summary "utilization_with_spares_pct [format %.1f [expr {100.0 * ($cell_area + $spare_area) / $row_area}]]"
 close $summary
 
 # congestion from a trial global route without the clock nets, which have no tree yet

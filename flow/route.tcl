@@ -8,6 +8,8 @@ file mkdir $reports
 
 set_routing_layers -signal $signal_layers
 
+source $flow_dir/decap.tcl
+
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $route_iterations -verbose 1
 

@@ -185,7 +185,9 @@ proc remove_dangling {} {
     set again 0
     foreach inst [$::block getInsts] {
       set master_name [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master_name]} {
+      if {[$inst isDoNotTouch]} {
+        continue
+      } elseif {[string match sg13g2_buf_* $master_name]} {
         set output [[$inst findITerm X] getNet]
       } elseif {[string match sg13g2_inv_* $master_name]} {
         set output [[$inst findITerm Y] getNet]

@@ -51,7 +51,7 @@ set removed 0
 foreach tie $ties {
   set master_name [[$tie getMaster] getName]
   set net [[$tie findITerm [dict get $tie_masters $master_name]] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$tie isDoNotTouch]} {
     continue
   }
   set loads {}

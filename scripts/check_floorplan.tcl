@@ -60,11 +60,19 @@ foreach inst [$block getInsts] {
 }
 
 # utilization over the rows
+# the spare cells are counted apart, since they are sized for changes and not for the target
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 set row_area 0.0
@@ -76,8 +84,9 @@ if {$row_area == 0} {
   miss "utilization: the design has no rows"
 } else {
   set utilization [expr {100.0 * $cell_area / $row_area}]
-  set text [format "utilization %.1f%% (cells %.0f um2 over rows %.0f um2), target %.1f%% within %.1f" \
-    $utilization [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}] $utilization_target $utilization_tolerance]
+  set text [format "utilization %.1f%% (cells %.0f um2 over rows %.0f um2), target %.1f%% within %.1f; %.1f%% with %.0f um2 of spare cells" \
+    $utilization [expr {$cell_area / 1e6}] [expr {$row_area / 1e6}] $utilization_target $utilization_tolerance \
+    [expr {100.0 * ($cell_area + $spare_area) / $row_area}] [expr {$spare_area / 1e6}]]
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     miss $text
   } else {
@@ -467,9 +476,48 @@ proc sinks_of {net} {
   }
   list $sinks $widest
 }
+# spare cells: outputs free and inputs tied, the spare flops left out of the chains
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_cells 0
+set spare_flops 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_tielo"} {
+    continue
+  }
+  incr spare_cells
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend spare_faults "[$inst getName]/$pin drives a net"
+    } elseif {[$iterm isInputSignal] && $pin ne "CLK" && ![tied_low $iterm]} {
+      lappend spare_faults "[$inst getName]/$pin is not tied low"
+    }
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    incr spare_flops
+  }
+}
+if {[llength $spare_faults] > 0} {
+  miss "spares: [llength $spare_faults] faults, such as [lrange $spare_faults 0 2]"
+} else {
+  pass "spares: $spare_cells spare cells, $spare_flops of them flops, outputs free and inputs tied low"
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && !([string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]])} {
     dict set scan_flops [$inst getName] 0
   }
 }

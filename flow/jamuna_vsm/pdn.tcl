@@ -133,6 +133,7 @@ proc add_tap {net_name x0 y0 x1 y1} {
 set clearance [microns $top_strap_width]
 set half_spine [expr {[microns $spine_width] / 2}]
 set half_tap [expr {[microns $tap_size] / 2}]
+set half_site [expr {[microns $landing_site] / 2}]
 foreach inst [find_macros vsm_partition] {
   set box [$inst getBBox]
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -169,7 +170,18 @@ foreach inst [find_macros vsm_partition] {
     }
     set swire [lindex [[$block findNet $net] getSWires] 0]
     odb::dbSBox_create $swire $top_layer $x0 $y0 $x1 $y1 STRIPE
-    add_tap $net $x0 [expr {$centre_y - $half_tap}] $x1 [expr {$centre_y + $half_tap}]
+
+    # a landing site on the spine for a bump from above, with the other nets' straps kept clear of it
+    set site_x [expr {$centre_x + $offset}]
+    set site_x0 [expr {$site_x - $half_site}]
+    set site_x1 [expr {$site_x + $half_site}]
+    set site_y0 [expr {$centre_y - $half_site}]
+    set site_y1 [expr {$centre_y + $half_site}]
+    foreach other $others {
+      cut_for_spine $other $site_x0 $site_x1 [expr {$site_y0 - $clearance}] [expr {$site_y1 + $clearance}] $clearance
+    }
+    odb::dbSBox_create $swire $top_layer $site_x0 $site_y0 $site_x1 $site_y1 STRIPE
+    add_tap $net $site_x0 $site_y0 $site_x1 $site_y1
   }
 }
 

@@ -48,7 +48,10 @@ set top_strap_width 4.0
 set top_strap_pitch 20.0
 set top_strap_offset 6.0
 set spine_width 10.0
-set spine_offset 30.0
+# landing sites on the spines: a copper pillar pad of 35 um inside the kit's 7.5 um of TopMetal2, and the two
+# spines of a partition far enough apart for the kit's 40 um between pads
+set spine_offset 40.0
+set landing_site 50.0
 set tap_size 10.0
 set north_taps {VDD 5 VSS 2}
 
@@ -65,6 +68,14 @@ set place_density 0.70
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set setup_margin 0.05
 set trial_route_fanout 200
+
+# spare cells
+set spare_pitch 160.0
+set spare_cells {
+  sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_buf_4 1
+}
+set spare_macro_clearance 2.0
 
 # refinement
 set block_views [list $abstract_dir/vsm_partition]
@@ -95,6 +106,13 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+
+# decoupling cells before detailed routing: every free stretch outside the congested gcells; capacitance of a cell in
+# pF, from a circuit simulation of the kit's cell netlist (floorplan document, Decoupling capacitance)
+set decap_net VDD
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 1.0e6
+set decap_keepout_margin 7.2
 
 # detailed route and finish
 set route_iterations 64

@@ -73,6 +73,14 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set setup_margin 0.05
 set trial_route_fanout 200
 
+# spare cells
+set spare_pitch 160.0
+set spare_cells {
+  sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_inv_2 1 sg13g2_buf_2 1 sg13g2_buf_4 1
+}
+set spare_macro_clearance 2.0
+
 # refinement
 set shared_input_fanout 4
 set tie_fanout 8
@@ -97,6 +105,13 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+
+# decoupling cells before detailed routing: every free stretch outside the congested gcells; capacitance of a cell in
+# pF, from a circuit simulation of the kit's cell netlist (floorplan document, Decoupling capacitance)
+set decap_net VDD
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 1.0e6
+set decap_keepout_margin 7.2
 
 # detailed route and finish
 set route_iterations 64
