@@ -177,20 +177,22 @@ class SecondMap:
             amplitude = self.amplitudes[(word >> 61) & 7]
             self.updates.append((word & ~(0xFF << 47)) | (amplitude << 47))
 
-    def run_model(self):
+    def residual(self, total):
         workload = self.workload
-        count = workload.sample_count
-        total = 100 + (max(self.candidates) + 1) * ref.EPOCH_SAMPLES
-        indices = np.arange(total) % count
+        indices = np.arange(total) % workload.sample_count
         intake = ref.TrackingIntake()
         for word in self.updates:
             intake.accept(word)
         scu = ref.Cancellation()
         scu.commit(intake)
         residual_i, residual_q, epochs = scu.run(workload.smp_i[indices], workload.smp_q[indices])
-        self.saturated = int(np.sum(np.abs(residual_i) >= 511) + np.sum(np.abs(residual_q) >= 511))
-        res_data = ref.requantize(residual_i, residual_q, ref.RES_THRESH_RESET)
-        flags, res_prn, res_freq = ref.residual_fields(scu.channels, epochs, self.prn)
+        saturated = int(np.sum(np.abs(residual_i) >= 511) + np.sum(np.abs(residual_q) >= 511))
+        return ref.requantize(residual_i, residual_q, ref.RES_THRESH_RESET), scu.channels, epochs, saturated
+
+    def run_model(self):
+        total = 100 + (max(self.candidates) + 1) * ref.EPOCH_SAMPLES
+        res_data, channels, epochs, self.saturated = self.residual(total)
+        flags, res_prn, res_freq = ref.residual_fields(channels, epochs, self.prn)
         starts = np.flatnonzero(flags)
         self.results = []
         for candidate in self.candidates:
@@ -207,6 +209,48 @@ class SecondMap:
             sent = [word for word in block if word is not None]
             self.results.append((candidate, int(starts[0]), int(starts[candidate]), first, model, sent,
                                  alarm.alarm_count))
+        return self.results
+
+
+class PrnChange:
+    # Partition 0 runs beside the second case: a map of PRN 5, then, once TARGET names PRN 7, a map with accumulate
+    # set that must start fresh. Which epoch of PRN 7 it starts at depends on TAPS, so every candidate is written.
+    partition = 0
+    first_prn = 5
+    second_prn = 7
+    shift = 16
+    ctrl = 0x8
+    candidates = (1, 2, 3)
+
+    def __init__(self, second):
+        self.second = second
+
+    def run_model(self):
+        res_data, channels, epochs, _ = self.second.residual((max(self.candidates) + 2) * ref.EPOCH_SAMPLES)
+        flags, first_prn, first_freq = ref.residual_fields(channels, epochs, self.first_prn)
+        self.first = int(np.flatnonzero(flags)[0])
+        flags, second_prn, second_freq = ref.residual_fields(channels, epochs, self.second_prn)
+        starts = np.flatnonzero(flags)
+        self.results = []
+        for candidate in self.candidates:
+            start = int(starts[candidate])
+            assert start + ref.EPOCH_SAMPLES <= len(res_data)
+            model = ref.Partition()
+            model.write(0x04, self.shift)
+            model.write(0x00, self.ctrl)
+            alarm = ref.AlarmFilter()
+            words = model.map(res_data[self.first:self.first + ref.EPOCH_SAMPLES], first_prn, first_freq)
+            sent = [alarm.offer(self.partition, word) for word in words]
+            first_cells = model.cells.copy()
+            self.first_map = (model.peak0, model.peak1, model.map_sum)
+            words = model.map(res_data[start:start + ref.EPOCH_SAMPLES], second_prn, second_freq)
+            sent += [alarm.offer(self.partition, word) for word in words]
+            accumulated = int(np.minimum(65535, first_cells + model.cells).sum()) & 0xFFFFFFFF
+
+            # the bench checks partition 3's words and ALARM_COUNT alone, so partition 0 must send none
+            assert not any(sent) and alarm.alarm_count == 0
+            assert accumulated != model.map_sum
+            self.results.append((candidate, start, model, accumulated))
         return self.results
 
 
@@ -316,6 +360,28 @@ def write_second_map(second, folder):
             handle.write("%08x // spare\n" % 0)
 
 
+def write_prn_change(change, folder):
+    with open(os.path.join(folder, "prn_change_expect.hex"), "w") as handle:
+        header(handle)
+        handle.write("%08x // PRN of the first map\n" % change.first_prn)
+        handle.write("%08x // PRN of the second map\n" % change.second_prn)
+        handle.write("%08x // SHIFT\n" % change.shift)
+        handle.write("%08x // CTRL without start\n" % change.ctrl)
+        handle.write("%08x // first map from sample\n" % change.first)
+        handle.write("%08x // first map PEAK0\n" % change.first_map[0])
+        handle.write("%08x // first map PEAK1\n" % change.first_map[1])
+        handle.write("%08x // first map MAP_SUM\n" % change.first_map[2])
+        for candidate, start, model, accumulated in change.results:
+            handle.write("%08x // epoch of the second PRN\n" % candidate)
+            handle.write("%08x // second map from sample\n" % start)
+            handle.write("%08x // second map PEAK0\n" % model.peak0)
+            handle.write("%08x // second map PEAK1\n" % model.peak1)
+            handle.write("%08x // second map MAP_SUM\n" % model.map_sum)
+            handle.write("%08x // MAP_SUM if added to the first map\n" % accumulated)
+            handle.write("%08x // spare\n" % 0)
+            handle.write("%08x // spare\n" % 0)
+
+
 def write_strong(strong, folder):
     with open(os.path.join(folder, "strong_samples.hex"), "w") as handle:
         header(handle)
@@ -352,6 +418,9 @@ def main():
     second = SecondMap(workload)
     second.run_model()
     write_second_map(second, args.out)
+    change = PrnChange(second)
+    change.run_model()
+    write_prn_change(change, args.out)
     strong = StrongSignal()
     strong.run_model()
     write_strong(strong, args.out)
@@ -367,6 +436,11 @@ def main():
         print("second map at epoch %d (sample %d): peak0 %08x peak1 %08x sum %08x sent %s alarm count %d"
               % (candidate, start, model.peak0, model.peak1, model.map_sum,
                  " ".join("%08x" % word for word in sent), alarm_count))
+    print("PRN change: first map of PRN %d from sample %d: peak0 %08x peak1 %08x sum %08x"
+          % (change.first_prn, change.first, change.first_map[0], change.first_map[1], change.first_map[2]))
+    for candidate, start, model, accumulated in change.results:
+        print("PRN change: PRN %d from epoch %d (sample %d): peak0 %08x peak1 %08x sum %08x, %08x if accumulated"
+              % (change.second_prn, candidate, start, model.peak0, model.peak1, model.map_sum, accumulated))
     print("strong case: largest correlation sum %d, peak0 %08x peak1 %08x sum %08x"
           % (strong.largest, strong.model.peak0, strong.model.peak1, strong.model.map_sum))
 

@@ -13,13 +13,17 @@ the four partitions' netlists in place:
 * traces each chain in the netlist (``chains.py``) from scan_out back to scan_in through the scan flops' SCD
   pins, buffers and inverters. At the top it follows the clamp and the input gate of each partition chain into
   the partition's netlist. A chain that ends anywhere but on its own scan_in, or a scan flop on no chain,
+  fails. Spare scan flops (instances named ``spare_*``) are counted apart on a ``CHAIN SPARE`` line. Each must
+  have every input but CLK tied, through tie cells, buffers or inverters, and RESET_B tied low, or the trace
   fails.
 * simulates the netlist with the kit's cell and SRAM models read in place (FUNCTIONAL defined, specify blocks
   off). It shifts 0011 repeated with a run of seven ones from cycle 18 into every scan_in, for the longest
   chain plus 89 cycles. From cycle L on, scan_out of a chain of L flops must show the input of cycle 0 onwards
   exactly. Any other value, an unknown one included, is a miss.
-* fails unless 4 chains (partition) and 20 chains (top) are traced and every simulation prints its pass line
-  and exits 0.
+* watches the top's pwr_down_req through the whole shift, at both edges of every cycle and at every change.
+  Any value but 0, an unknown one included, fails the top's simulation.
+* fails unless 4 chains (partition) and 20 chains (top) are traced, the trace reports no error, every
+  simulation prints its pass line and exits 0, and the top's simulation prints that pwr_down_req stayed low.
 
 The simulator command is taken from SIMULATOR, else from the tools include. The first runs gave it in the
 environment with three threads, before the tools include had one. Both levels take 5 to 7 s together.
@@ -151,6 +155,63 @@ On layout runs 34 (partition, one row cut for the well spacing beside u_map0) an
      SCAN PASS 4 chains, 1068 shift cycles
      SCAN PASS 20 chains, 2391 shift cycles
    SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths
+
+Final layouts of runs 43 and 44, with pwr_down_req watched
+----------------------------------------------------------
+
+The pwr_down_req watch answers item DR-7 of the design review, and the spare flops prepare the trace for the
+spare cells of later layouts. The inputs were copies of the final netlists of layout runs 43 (partition) and 44
+(top), as the router wrote them beside the final databases, in ``build/scan/inputs``::
+
+   $ scripts/scan_shift/run --top build/scan/inputs/jamuna_vsm_final.v \
+       --partition build/scan/inputs/vsm_partition_final.v --work build/scan/final
+     SCAN PASS 4 chains, 1049 shift cycles
+     SCAN pwr_down_req low in all 2391 shift cycles, 4786 checks
+     SCAN PASS 20 chains, 2391 shift cycles
+   SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths, pwr_down_req low throughout
+
+The chains trace at 960, 960, 960 and 958 flops in the partition and 2,302, 2,301, 97 and 281 in the top.
+
+Copies of both netlists with spare cells added before ``endmodule`` (a tie-low and a tie-high cell, four
+``spare_flop_*`` of sg13g2_sdfrbpq_1 on a leaf clock net with D, SCD and SCE tied low and RESET_B driven by an
+inverter from the tie-high cell, and four unconnected NAND and NOR gates) pass, with the spares counted apart at
+both levels::
+
+     CHAIN SPARE 4 spare flops on no chain, 0 of them not tied
+   SCAN PASS: 4 partition chains alone and 20 chains of the block shift with their traced lengths, pwr_down_req low throughout
+
+The trace before this change failed the same partition copy with ``CHAIN ERROR 4 scan flops on no chain``.
+
+Failures on bad input, pwr_down_req and spares
+----------------------------------------------
+
+A copy of the top netlist in which test_mode no longer reaches the gate that drives pwr_down_req (pin A of
+``u_pwr_ctrl/_269_``, a sg13g2_nor2b_1 whose B_N input is down_request, tied to 1'b0) traces and shifts every
+chain, and fails on pwr_down_req. Its down_request flop starts unknown and then shifts the pattern, so the
+output is unknown or 1 at most checks::
+
+   $ scripts/scan_shift/run --top build/scan/broken/jamuna_vsm_pwr_down_req.v \
+       --partition build/scan/inputs/vsm_partition_final.v --work build/scan/broken_pwr_down_req
+     SCAN FAIL pwr_down_req not 0 at 4541 of 4948 checks (4126 unknown), first in cycle 0
+   SCAN FAIL: top shift (exit 1), see build/scan/broken_pwr_down_req/top.log
+   SCAN FAIL: pwr_down_req not seen low through the top shift, see build/scan/broken_pwr_down_req/top.log
+
+The spare copies with one more scan flop, named ``hold_flop`` and tied like the spares, fail at both levels,
+while the spares are still counted apart::
+
+     CHAIN SPARE 4 spare flops on no chain, 0 of them not tied
+     CHAIN ERROR 1 scan flops on no chain, such as ['hold_flop']
+   SCAN FAIL: partition, trace errors in build/scan/spares_unchained/partition_chains.txt
+     CHAIN ERROR 1 scan flops on no chain, such as ['hold_flop']
+   SCAN FAIL: top, trace errors in build/scan/spares_unchained/top_chains.txt
+
+A partition copy with a fifth spare flop whose D input is scan_en fails its trace::
+
+     CHAIN SPARE 5 spare flops on no chain, 1 of them not tied
+     CHAIN ERROR spare flop spare_flop_live has D untied (every input but CLK tied, RESET_B low)
+   SCAN FAIL: partition, trace errors in build/scan/spares_live/partition_chains.txt
+
+Each of these exits 1. The broken copies lie in the run's build folder and are not kept as tests.
 
 Not checked
 -----------

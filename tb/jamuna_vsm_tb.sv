@@ -114,6 +114,7 @@ module jamuna_vsm_tb;
   logic [47:0] register_writes [0:63];
   logic [31:0] expected [0:31];
   logic [31:0] second_map [0:47];
+  logic [31:0] prn_change [0:31];
   logic [63:0] strong_tracking [0:0];
   logic [47:0] strong_writes [0:7];
   logic [31:0] strong_expected [0:4];
@@ -127,6 +128,11 @@ module jamuna_vsm_tb;
   real         last_adc_edge = 0.0;
   bit          output_checks = 1'b0;
   bit          power_cycling = 1'b0;
+  bit          test_mode_watch = 1'b0;
+  bit          scan_toggling = 1'b0;
+  bit          scan_shifting = 1'b0;
+  longint      test_mode_cycles = 0;
+  longint      test_mode_high = 0;
   bit          unexpected_reports = 1'b1;
   longint      vector_start = 0;
 
@@ -248,7 +254,7 @@ module jamuna_vsm_tb;
       end
       ready_after_accept = 1'b0;
       report_held = 1'b0;
-    end else begin
+    end else if (!scan_shifting) begin
       if (commit_watch && core_cycles > strobe_edge) begin
         if ($realtime <= mark_time) begin
           if (trk_ready !== 1'b0) begin
@@ -297,6 +303,40 @@ module jamuna_vsm_tb;
     end
   end
 
+  // Scan inputs change on the falling core edge. A netlist's scan flops shift whenever scan_en is high, which
+  // scrambles its state, so the port checks of the core and ring sides pause while a run shifts.
+  always @(negedge clk_core) begin
+    logic [31:0] draw;
+    if (scan_toggling) begin
+      scan_in = 20'(next_random());
+      draw = next_random();
+      scan_en = scan_shifting && draw[1:0] != 2'd0;
+    end
+  end
+
+  // pwr_down_req with test_mode high, at every core edge and at every change
+  always @(posedge clk_core) begin
+    if (test_mode_watch) begin
+      test_mode_cycles = test_mode_cycles + 1;
+      if (pwr_down_req !== 1'b0) begin
+        test_mode_rise();
+      end
+    end
+  end
+
+  always @(pwr_down_req) begin
+    if (test_mode_watch && pwr_down_req !== 1'b0) begin
+      test_mode_rise();
+    end
+  end
+
+  function automatic void test_mode_rise();
+    test_mode_high = test_mode_high + 1;
+    if (test_mode_high == 1) begin
+      miss($sformatf("pwr_down_req %b with test_mode high", pwr_down_req));
+    end
+  endfunction
+
   // ring output
   always @(posedge clk_ring) begin
     ring_cycles = ring_cycles + 1;
@@ -305,7 +345,9 @@ module jamuna_vsm_tb;
       miss("unknown value on the ring output");
     end
 
-    if (rst_ring_n !== 1'b1) begin
+    if (scan_shifting) begin
+      out_count = 0;
+    end else if (rst_ring_n !== 1'b1) begin
       if (output_checks && (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)) begin
         miss("ring_out_frame or ring_out_data not 0 during the ring reset");
       end
@@ -688,6 +730,7 @@ module jamuna_vsm_tb;
     $readmemh("tests/cases/workload_expect.hex", expected);
     $readmemh("tests/cases/prn32_tracking.hex", overload_tracking);
     $readmemh("tests/cases/prn32_expect.hex", second_map);
+    $readmemh("tests/cases/prn_change_expect.hex", prn_change);
     for (int index = 0; index < 8; index++) begin
       strong_writes[index] = '1;
     end
@@ -1272,6 +1315,78 @@ module jamuna_vsm_tb;
     wait_power_state(POWER_ON, 5000.0);
     reg_expect(PWR_STATUS, 32'h3F, POWER_ON, "ON again, supply-loss bit cleared");
     reg_expect(part_address(0, STATUS), '1, 32'h0, "partition read after the power-up");
+
+    power_test_mode();
+  endtask
+
+  // Power-down, power-up and a supply loss with test_mode high, where pwr_down_req must stay low in every
+  // cycle. scan_in toggles throughout and scan_en once pwr_ctrl sits in OFF after the last register access,
+  // because shifting scrambles a netlist's state. Every reset is applied before test mode ends.
+  task automatic power_test_mode();
+    @(posedge clk_core);
+    #1;
+    test_mode = 1'b1;
+    test_mode_watch = 1'b1;
+    scan_toggling = 1'b1;
+
+    // power-down with pwr_good kept high: DOWN_WAIT, then OFF at the time-out
+    reg_write(PWR_CMD, 32'h1);
+    reg_expect(PWR_STATUS, 32'h3F, POWER_DOWN_WAIT, "DOWN_WAIT in test mode");
+    wait_power_state(POWER_OFF, 30000.0);
+    reg_expect(PWR_STATUS, 32'h3F, 32'h08 | POWER_OFF, "OFF with the down time-out bit in test mode");
+
+    // power-up, then a supply loss
+    reg_write(PWR_CMD, 32'h2);
+    wait_power_state(POWER_ON, 5000.0);
+    pwr_good = 1'b0;
+    #100;
+    pwr_good = 1'b1;
+    #200;
+    reg_expect(PWR_STATUS, 32'h3F, 32'h20 | POWER_OFF, "OFF with the supply-loss bit in test mode");
+
+    // in OFF only test_mode holds pwr_down_req low
+    test_mode_watch = 1'b0;
+    test_mode = 1'b0;
+    @(posedge clk_core);
+    if (pwr_down_req !== 1'b1) begin
+      miss("pwr_down_req low in OFF once test_mode fell");
+    end
+    #1;
+    test_mode = 1'b1;
+    test_mode_watch = 1'b1;
+
+    // shift
+    scan_shifting = 1'b1;
+    repeat (600) @(posedge clk_core);
+    scan_toggling = 1'b0;
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = 20'd0;
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #100;
+    scan_shifting = 1'b0;
+    test_mode_watch = 1'b0;
+    test_mode = 1'b0;
+    if (test_mode_high > 1) begin
+      miss($sformatf("pwr_down_req not 0 at %0d checks in %0d core cycles with test_mode high", test_mode_high,
+                     test_mode_cycles));
+    end
+    $display("note: pwr_down_req watched in %0d core cycles with test_mode high", test_mode_cycles);
+
+    // power sequencing again from the resets
+    power_cycling = 1'b0;
+    #100.3;
+    rst_adc_n = 1'b1;
+    #23.1;
+    rst_ring_n = 1'b1;
+    #17.7;
+    rst_core_n = 1'b1;
+    #1000;
+    wait_power_state(POWER_ON, 20000.0);
+    reg_expect(PWR_STATUS, 32'h3F, POWER_ON, "ON after the resets that ended test mode");
+    reg_expect(part_address(2, PART_ID), 32'hFFFF_FF00, 32'h5653_0000, "partition read after test mode");
   endtask
 
   task automatic run_untracked();
@@ -1595,14 +1710,17 @@ module jamuna_vsm_tb;
   endtask
 
   // PRN 32 on partition 3, continuous and accumulating: a fresh map, then one added to it at the first
-  // epoch after the re-arm, which depends on TAPS
+  // epoch after the re-arm, which depends on TAPS. Beside them partition 0 maps one PRN and then another with
+  // accumulate set, which must start fresh.
   task automatic run_prn32();
     logic [31:0] value;
     int taps;
     int passes;
     int base;
+    int change_base;
     real first_end;
     real second_end;
+    real change_end;
 
     watchdog_ns = 9000000.0;
     unexpected_reports = 1'b0;
@@ -1622,9 +1740,11 @@ module jamuna_vsm_tb;
     end
     second_end = (second_map[base + 2] + EPOCH_SAMPLES) * ADC_PERIOD + passes * 1024 * core_period;
 
-    reg_write(TARGET, 32'd32 << 24);
+    reg_write(TARGET, (32'd32 << 24) | prn_change[0]);
     reg_write(part_address(3, SHIFT), 32'd14);
     reg_write(part_address(3, CTRL), 32'hD);
+    reg_write(part_address(0, SHIFT), prn_change[2]);
+    reg_write(part_address(0, CTRL), prn_change[3] | 32'h1);
     for (int channel = 0; channel < 8; channel++) begin
       send_update(overload_tracking[channel]);
     end
@@ -1642,6 +1762,7 @@ module jamuna_vsm_tb;
     reg_expect(part_address(3, MAP_SUM), '1, second_map[base + 5], "first map MAP_SUM");
     reg_expect(SCU_STATUS, 32'h7, 32'h1, "cancelling between the maps");
     if (reports.size() != 0) miss("report word of the first map passed the persistence filter");
+    prn_change_first(passes, change_base, change_end);
 
     // second map: accumulated on the first
     wait_until(mark_time + second_end + 20000.0);
@@ -1657,6 +1778,7 @@ module jamuna_vsm_tb;
     reg_expect(part_address(3, MAP_SUM), '1, second_map[base + 8], "second map MAP_SUM");
     reg_write(part_address(3, CTRL), 32'h2);
     reg_expect(part_address(3, STATUS), 32'hFF, 32'h0, "partition 3 idle, map invalid after the abort");
+    prn_change_second(change_base, change_end);
     #3000;
     if (reports.size() != second_map[base + 9]) begin
       miss($sformatf("%0d block words, expected %0d", reports.size(), second_map[base + 9]));
@@ -1667,6 +1789,59 @@ module jamuna_vsm_tb;
       end
     end
     reg_expect(ALARM_COUNT, '1, second_map[base + 14], "ALARM_COUNT");
+  endtask
+
+  // partition 0 in the PRN 32 run: once its first map is checked, TARGET names another PRN and a start with
+  // accumulate set is written; the epoch that the second map takes depends on TAPS
+  task automatic prn_change_first(input int passes, output int base, output real second_end);
+    logic [31:0] value;
+    real first_end;
+
+    first_end = (prn_change[4] + EPOCH_SAMPLES) * ADC_PERIOD + passes * 1024 * core_period;
+    wait_until(mark_time + first_end + 20000.0);
+    wait_partition_idle(0, 50000.0, value);
+    if (value !== 32'h0001_0040) begin
+      miss($sformatf("partition 0 STATUS %h after its map of PRN %0d, expected 00010040", value, prn_change[0]));
+    end
+    reg_expect(part_address(0, PEAK0), '1, prn_change[5], "partition 0 first map PEAK0");
+    reg_expect(part_address(0, PEAK1), '1, prn_change[6], "partition 0 first map PEAK1");
+    reg_expect(part_address(0, MAP_SUM), '1, prn_change[7], "partition 0 first map MAP_SUM");
+
+    // the first candidate epoch that leaves time for the writes, after the one before it has passed
+    base = -1;
+    for (int candidate = 0; candidate < 3; candidate++) begin
+      if (base < 0 && mark_time + prn_change[8 * candidate + 9] * ADC_PERIOD > $realtime + 30000.0) begin
+        base = 8 * candidate + 8;
+      end
+    end
+    if (base < 0) begin
+      miss($sformatf("no expected map of PRN %0d for %0d passes", prn_change[1], passes));
+      base = 8;
+    end
+    wait_until(mark_time + (prn_change[base + 1] - EPOCH_SAMPLES) * ADC_PERIOD + 5000.0);
+    reg_write(TARGET, (32'd32 << 24) | prn_change[1]);
+    reg_write(part_address(0, CTRL), prn_change[3] | 32'h1);
+    reg_expect(part_address(0, STATUS), 32'hF, STATE_ARMED, "partition 0 armed for the other PRN");
+    second_end = (prn_change[base + 1] + EPOCH_SAMPLES) * ADC_PERIOD + passes * 1024 * core_period;
+  endtask
+
+  task automatic prn_change_second(input int base, input real second_end);
+    logic [31:0] value;
+
+    wait_until(mark_time + second_end + 20000.0);
+    wait_partition_idle(0, 50000.0, value);
+    if (value !== 32'h0002_0040) begin
+      miss($sformatf("partition 0 STATUS %h after its map of PRN %0d, expected 00020040", value, prn_change[1]));
+    end
+    reg_read(part_address(0, MAP_SUM), value);
+    if (value === prn_change[base + 5]) begin
+      miss($sformatf("partition 0 MAP_SUM %h: the map of PRN %0d was added to the map of PRN %0d (fresh: %h)",
+                     value, prn_change[1], prn_change[0], prn_change[base + 4]));
+    end else if (value !== prn_change[base + 4]) begin
+      miss($sformatf("partition 0 MAP_SUM %h after the PRN change, expected %h", value, prn_change[base + 4]));
+    end
+    reg_expect(part_address(0, PEAK0), '1, prn_change[base + 2], "partition 0 PEAK0 after the PRN change");
+    reg_expect(part_address(0, PEAK1), '1, prn_change[base + 3], "partition 0 PEAK1 after the PRN change");
   endtask
 
   // Partitions restarted after they went idle: after epoch time-outs, and after an abort early in a replay,

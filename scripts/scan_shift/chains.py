@@ -201,6 +201,40 @@ class Level:
                 return driver
             net = nets[inputs[0]]
 
+    def constant(self, net):
+        """the value of a net tied through tie cells, buffers and inverters, else None"""
+        inverted = 0
+        while True:
+            if net in ("1'b0", "1'b1"):
+                return int(net[-1]) ^ inverted
+            driver = self.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                return None
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            cell, directions, nets = self.pins[driver[1]]
+            if cell.startswith("sg13g2_tielo"):
+                return inverted
+            if cell.startswith("sg13g2_tiehi"):
+                return 1 ^ inverted
+            inputs = [pin for pin, direction in directions.items() if direction == "INPUT"]
+            if "SCD" in directions or cell in self.blocks or len(inputs) != 1 or inputs[0] not in nets:
+                return None
+            inverted ^= "_inv_" in cell
+            net = nets[inputs[0]]
+
+    def untied_pin(self, name):
+        """the first pin of a spare flop that is not tied as a spare's must be, else None"""
+        cell, directions, nets = self.pins[name]
+        for pin, direction in sorted(directions.items()):
+            if direction != "INPUT" or pin == "CLK":
+                continue
+            value = self.constant(nets[pin]) if pin in nets else None
+            if value is None or (pin == "RESET_B" and value != 0):
+                return pin
+        return None
+
     def data_input(self, name):
         """the one input of a gate on a chain that comes from chain logic, not from an enable"""
         cell, directions, nets = self.pins[name]
@@ -272,7 +306,9 @@ class Level:
             if not error and port != f"scan_in[{chain}]":
                 error = f"reaches input {port}"
             results[chain] = (length, inverted, error)
-        return results, self.flops - self.chained
+        unchained = self.flops - self.chained
+        spares = {name for name in unchained if name.startswith("spare_")}
+        return results, unchained - spares, spares
 
 
 def main():
@@ -293,7 +329,7 @@ def main():
         print(f"CHAIN ERROR no module {arguments.module} in {arguments.netlist}")
         return 1
     level = Level(modules[arguments.module], pins, blocks)
-    results, unchained = level.chains()
+    results, unchained, spares = level.chains()
     if not results:
         print(f"CHAIN ERROR {arguments.module} has no scan_out port")
         return 1
@@ -304,6 +340,14 @@ def main():
             status = 1
         else:
             print(f"CHAIN {chain} length {length} inverted {int(inverted)}")
+    untied = {name: level.untied_pin(name) for name in sorted(spares)}
+    untied = {name: pin for name, pin in untied.items() if pin}
+    if spares:
+        print(f"CHAIN SPARE {len(spares)} spare flops on no chain, {len(untied)} of them not tied")
+    for name, pin in list(untied.items())[:3]:
+        print(f"CHAIN ERROR spare flop {name} has {pin} untied (every input but CLK tied, RESET_B low)")
+    if untied:
+        status = 1
     if unchained:
         print(f"CHAIN ERROR {len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")
         status = 1

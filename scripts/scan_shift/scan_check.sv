@@ -1,9 +1,11 @@
 module scan_check #(
-  parameter int CHAINS = 4
+  parameter int    CHAINS = 4,
+  parameter string LOW_NAME = ""
 ) (
   input  logic              clock,
   input  logic [CHAINS-1:0] scan_out,
-  output logic [CHAINS-1:0] scan_in
+  output logic [CHAINS-1:0] scan_in,
+  input  logic              low
 );
 
   localparam int MARKER_START = 18;
@@ -15,6 +17,33 @@ module scan_check #(
   int cycles = 0;
   logic [CHAINS-1:0] seen [$];
   int failed = 0;
+
+  // an output that must stay 0 through the whole shift, watched at both clock edges and at every change
+  bit shifting = 1'b0;
+  int low_misses = 0;
+  int low_unknown = 0;
+  int low_first = -1;
+  int low_cycle = 0;
+  int low_checks = 0;
+
+  function automatic void check_low();
+    low_checks++;
+    if (low !== 1'b0) begin
+      low_misses++;
+      if ($isunknown(low)) begin
+        low_unknown++;
+      end
+      if (low_first < 0) begin
+        low_first = low_cycle;
+      end
+    end
+  endfunction
+
+  always @(clock or low) begin
+    if (shifting) begin
+      check_low();
+    end
+  end
 
   // 0011 repeated, with a run of seven ones that the repeat never shows
   function automatic logic pattern(input int cycle);
@@ -46,12 +75,16 @@ module scan_check #(
     cycles = cycles + MARKER_START + MARKER_LENGTH + TAIL;
 
     // sample what the last edge shifted out, then present the next bit
+    shifting = 1'b1;
+    check_low();
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clock);
+      low_cycle = cycle;
       seen.push_back(scan_out);
       scan_in = {CHAINS{pattern(cycle)}};
     end
     @(negedge clock);
+    shifting = 1'b0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int misses;
@@ -99,10 +132,20 @@ module scan_check #(
                  chain, lengths[chain], measured, misses, unknown, first_miss);
       end
     end
-    if (failed == 0) begin
+    if (LOW_NAME != "") begin
+      if (low_misses == 0) begin
+        $display("SCAN %s low in all %0d shift cycles, %0d checks", LOW_NAME, cycles, low_checks);
+      end else begin
+        $display("SCAN FAIL %s not 0 at %0d of %0d checks (%0d unknown), first in cycle %0d", LOW_NAME,
+                 low_misses, low_checks, low_unknown, low_first);
+      end
+    end
+    if (failed == 0 && low_misses == 0) begin
       $display("SCAN PASS %0d chains, %0d shift cycles", CHAINS, cycles);
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+      if (failed > 0) begin
+        $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+      end
       $error("scan shift failed");
     end
     $finish;

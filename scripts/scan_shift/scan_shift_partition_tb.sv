@@ -41,7 +41,8 @@ module scan_shift_partition_tb;
   scan_check #(.CHAINS(4)) u_check (
     .clock   (clock),
     .scan_out(scan_out),
-    .scan_in (scan_in)
+    .scan_in (scan_in),
+    .low     (1'b0)
   );
 
   always #(SHIFT_PERIOD / 2) clock = !clock;

@@ -43,10 +43,11 @@ module scan_shift_top_tb;
     .test_mode     (1'b1)
   );
 
-  scan_check #(.CHAINS(20)) u_check (
+  scan_check #(.CHAINS(20), .LOW_NAME("pwr_down_req")) u_check (
     .clock   (clock),
     .scan_out(scan_out),
-    .scan_in (scan_in)
+    .scan_in (scan_in),
+    .low     (pwr_down_req)
   );
 
   always #(SHIFT_PERIOD / 2) clock = !clock;
