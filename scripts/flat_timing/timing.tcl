@@ -47,7 +47,7 @@ foreach instance {u_part0 u_part1 u_part2 u_part3} {
   read_parasitics $::env(PARTITION_SPEF) -path $instance
 }
 
-# drivers without parasitics, apart from those whose net has no load
+# drivers without parasitics, apart from those with no net or whose net has no load, such as a spare cell's output
 set listing $::env(REPORTS)/$::env(MODE)_unannotated.txt
 report_parasitic_annotation -report_unannotated > $listing
 set channel [open $listing]
@@ -61,8 +61,15 @@ foreach line [split [read $channel] \n] {
   if {$driver eq ""} {
     set driver [get_ports -quiet $name]
   }
-  set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+  if {$driver eq ""} {
+    incr unannotated
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     incr unannotated
   }
