@@ -173,10 +173,15 @@ build/vsm_partition/final.gds: build/vsm_partition/gds.md5
 
 build/jamuna_vsm/gds.md5: build/jamuna_vsm/final.def build/vsm_partition/final.gds abstract-partition layout-force
 	$(call layout_stamp,build/jamuna_vsm/final.def build/vsm_partition/final.gds $(ABSTRACT)/vsm_partition.lef \
-	    flow/gds.py $(KIT_GDS) $(KIT_LEF))
+	    flow/gds.py flow/pad_markers.py $(KIT_GDS) $(KIT_LEF))
 
+# the spine taps' landing sites carry the kit's pillar-pad marker: they are pads for the chip's bumps, and wider
+# than TopMetal2 may be without slits elsewhere (Slt.c.TM2)
 build/jamuna_vsm/final.gds: build/jamuna_vsm/gds.md5
 	$(call layout_gds,jamuna_vsm,$(ABSTRACT)/vsm_partition.lef,build/vsm_partition/final.gds)
+	$(PYTHON_EXE) flow/pad_markers.py --def build/jamuna_vsm/final.def --gds $@ --top jamuna_vsm \
+	    --nets VDD_MON VSS --size 50 --count 8 --out $@.new
+	mv $@.new $@
 
 # partition abstract: its LEF, and one timing view a session so that no corner leaks into another
 abstract-partition: $(ABSTRACT)/vsm_partition.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/vsm_partition_$(corner).lib)
@@ -226,8 +231,8 @@ check-floorplan: $(FLOORPLAN_REPORTS)
 HANDOFF := build/handoff
 
 # the signed-off layout runs, which the manifest names; give others on the command line for other layouts
-LAYOUT_RUN_vsm_partition := 43
-LAYOUT_RUN_jamuna_vsm := 44
+LAYOUT_RUN_vsm_partition := 53
+LAYOUT_RUN_jamuna_vsm := 54
 
 HANDOFF_MODES_vsm_partition := func shift
 HANDOFF_MODES_jamuna_vsm := func monoff shift
