@@ -90,11 +90,13 @@ First review
      - serious
      - test_mode forces the clamps open, the hold off, the clocks on, the resets released and pwr_down_req low.
        The scan_out clamps open only with test_mode high.
-     - scan shift simulation of all 20 chains on the final netlists of layout runs 43 and 44, through the
-       partitions' input gates and scan_out clamps. Partition scan_out is checked at 0 with test_mode low in every
-       bench run and in the four-state simulation (runs 43 and 44), and pwr_down_req low with test_mode high and
-       scan_en low in bench run reset_core. No run watches pwr_down_req while the chains shift
-     - open (pwr_down_req during shift)
+     - scan shift simulation of all 20 chains on the final netlists of layout runs 53 and 54, through the
+       partitions' input gates and scan_out clamps, with pwr_down_req watched at both edges of every shift cycle
+       and at every change. Bench run power holds test_mode high through a power-down that times out, a power-up,
+       a supply loss and 600 cycles of scan_en and scan_in toggling, with pwr_down_req low at every core edge and
+       change. Partition scan_out is checked at 0 with test_mode low in every bench run and in the four-state
+       simulation
+     - closed
    * - DR-8
      - Two 596 um map SRAMs cannot both face the interface band of an 845 um partition.
      - minor
@@ -158,9 +160,9 @@ Second review
      - A map is fresh unless accumulate is set and the previous map is valid for the same PRN. Reset, BIST, abort,
        error and a PRN change clear the valid flag.
      - bench runs workload (first map fresh with accumulate set), prn32 (a map accumulated on one of the same
-       PRN, valid cleared by an abort), bist (valid cleared by BIST) and ring (reset values). No run takes an
-       accumulating map after a PRN change
-     - open (the PRN change)
+       PRN, valid cleared by an abort, and on partition 0 a map of PRN 7 with accumulate set after a valid map of
+       PRN 5, fresh against the reference model), bist (valid cleared by BIST) and ring (reset values)
+     - closed
    * - SR-3
      - scu stopped when the last capture ended, so the sign-off power window never had all eight channels
        cancelled while four partitions replayed.
@@ -348,4 +350,63 @@ These changes to the plan came from runs, not from a review. Each failing case w
      - The chain walk keeps each synchronizer's second stage right after its first.
      - equivalence of the final netlists with the RTL on layout runs 43 and 44, and the scan shift simulation
        of all 20 chains on the same netlists
+     - closed
+   * - IM-20
+     - Neither level had decoupling capacitance. The fill after routing held fill cells alone, because decap cells
+       placed there break Metal1 spacing.
+     - serious
+     - Decap cells take the free row stretches before the detailed route, on each level's own rails, outside the
+       gcells that the global route found over capacity. The floorplan document derives the amount.
+     - sign-off drc of both levels on layout runs 53 and 54, with the kit's extra rules, and the counts in their
+       final databases
+     - closed
+   * - IM-21
+     - Neither level had spare cells, so any change after tape-out would need every mask.
+     - serious
+     - 52 clusters in the partition and 43 in the top, on free sites after placement repair, with every input
+       tied low and no output connected. The combinational spares are dont_touch, the flops are on the tree.
+     - floorplan check (spares) and equivalence of both final netlists with the RTL on layout runs 53 and 54, and
+       the scan shift simulation, which counts the spare flops apart
+     - closed
+   * - IM-22
+     - The eight spine taps lay under the block's own TopMetal2 straps, and the chip had no settled way to reach
+       them.
+     - serious
+     - Each spine tap is a 50 um landing site for a copper pillar pad, 80 um from its neighbour, with the other
+       nets' TopMetal2 kept 4 um clear and the kit's pillar-pad marker over it, without which the site broke the
+       TopMetal2 slit rule (first sign-off of layout run 54). The drop analyses feed each net over its taps' whole
+       shapes.
+     - sign-off drc, lvs and ir of the top on layout run 54, and the combined drop analysis on runs 53 and 54
+     - closed
+   * - IM-23
+     - The flow's extraction gave each via a tenth of the technology LEF's resistance, from the platform's wire
+       values, so the flow read the top's worst port hold 70 ps better than sign-off (0.129 against 0.058 ns on
+       trk_data[8], layout run 44) and repaired none of it.
+     - serious
+     - The flow extracts with the LEF's cut resistance, and the ECO stage takes the port budgets on extracted
+       wires.
+     - sign-off hold on layout runs 53 and 54 against the ECO stage's own figure at each level
+     - closed
+   * - IM-24
+     - Sign-off's extraction read one spare tie net (spare_35_tie_1) from the partition's DEF in two parts, and its
+       parasitics check failed (layout run 51).
+     - minor
+     - The ECO stage routes the nets that a sign-off parasitics check names afresh.
+     - sign-off parasitics of the partition on layout run 53
+     - closed
+   * - IM-25
+     - Spare clusters legalized before placement repair moved their neighbours, and the corridor beside u_epoch1
+       rose from 179 to 185 nets (layout run 46). The ECO stage also removed every decap cell with the fill (run
+       45).
+     - minor
+     - The clusters take free sites after repair, and the ECO stage removes fill cells alone and holds the decap
+       cells in place.
+     - floorplan check on layout run 53 (the corridor as in run 43) and the decap counts of the final databases
+     - closed
+   * - IM-26
+     - The congestion maps carried two unlabelled figures, and the release record of 1.0 named a tag that a clone
+       does not carry.
+     - minor
+     - The maps label their caption, and releases are named by commit.
+     - the congestion maps of runs 43 and 44 and the release notes
      - closed

@@ -173,9 +173,9 @@ East corridor
 
 An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
 whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
-The table counts, in the placed partition of layout run 43, the nets whose pins span each SRAM segment of the
-stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of the tracks. The
-floorplan check prints this table.
+The table counts, in the placed partition of layout run 53 (as in run 43), the nets whose pins span each SRAM
+segment of the stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of
+the tracks. The floorplan check prints this table.
 
 .. list-table::
    :header-rows: 1
@@ -346,9 +346,18 @@ and VSS. Over each partition TopMetal2 straps of the same width and pitch carry 
 the partition's TopMetal1 pins at every crossing. They continue across the 21.6 um channels, so that VDD_MON is one
 net in metal.
 
-Over the centre of each partition a TopMetal2 spine of 10 um joins each net's straps: VDD_MON 30 um west of the
-centre, VSS 30 um east of it. The other net's straps stop 4 um short of a spine. The VSS spine runs on north into
+Over the centre of each partition a TopMetal2 spine of 10 um joins each net's straps: VDD_MON 40 um west of the
+centre, VSS 40 um east of it. The other net's straps stop 4 um short of a spine. The VSS spine runs on north into
 the strip to the strip's last VSS strap. It is the only metal between the strip's ground and the partitions'.
+
+Each spine carries a landing site at the partition's centre height: a 50 um square of TopMetal2 on the spine's
+net, which the chip reaches from above with a bump. The square holds the kit's copper pillar pad of 35 um inside
+its 7.5 um of TopMetal2 enclosure (rules Padc.a and Padc.c), and the other nets' straps stop 4 um short of it. The
+two sites of a partition lie 80 um apart, centre to centre, which leaves the 40 um between pads that rule Padc.b
+asks for. Each site carries the kit's copper pillar pad marker (layer 41, datatype 35) over its square, added to the
+GDS after the merge: a 50 um square of metal elsewhere needs slits (rule Slt.c.TM2), and the marker exempts it as a
+pad, as in the first sign-off of layout run 54, which failed drc on the eight sites without it. The block draws no
+passivation opening or bump of its own.
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +373,13 @@ the strip to the strip's last VSS strap. It is the only metal between the strip'
      - along the north edge, on the northmost VSS strap
    * - 4
      - VSS
-     - on the VSS spine at the centre of each partition
+     - the landing site on the VSS spine of each partition
    * - 4
      - VDD_MON
-     - on the VDD_MON spine at the centre of each partition
+     - the landing site on the VDD_MON spine of each partition
 
-Each tap is a 10 um stretch of TopMetal2 and a supply pin of the block.
+A north-edge tap is a 10 um stretch of TopMetal2, and a spine tap is its whole landing site. Each tap is a supply
+pin of the block, and sign-off's drop analysis feeds each net over the whole area of these pins.
 
 Scan
 ----
@@ -414,7 +424,8 @@ Placement results
 -----------------
 
 Timing is at slow_1p08V_125C with ideal clocks, 5% derates and 0.19 ns of setup uncertainty, from the functional
-constraints, on layout runs 43 (partition) and 44 (top). Hold is reported as found, before any hold repair.
+constraints, on layout runs 53 (partition) and 54 (top). Hold is reported as found, before any hold repair.
+Utilization counts the standard cells without the spare cells, and the next column with them.
 
 .. list-table::
    :header-rows: 1
@@ -424,18 +435,21 @@ constraints, on layout runs 43 (partition) and 44 (top). Hold is reported as fou
      - Total negative slack (ns)
      - Worst hold slack (ns)
      - Utilization
+     - With spare cells
      - Congested gcell edges
    * - partition
      - 0.12
      - 0.00
      - -0.56
      - 61.0% (60.96%)
-     - 854
+     - 62.7%
+     - 848
    * - top
-     - 0.90
+     - 0.91
      - 0.00
-     - 0.20
-     - 63.0% (62.97%)
+     - 0.19
+     - 63.0% (63.00%)
+     - 64.4%
      - 4
 
 The partition's worst paths run from the SRAMs' clock to the read-data registers at their pins (5.44 ns of access
@@ -469,6 +483,70 @@ after placement does it, in this order:
   block is left to it. The placement stage walks the chains once before its repair as well, so that repair buffers
   no link of the first order across an SRAM.
 * Every port but the clocks gets a buffer, also inputs that case analysis holds.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later change can be made in the metal layers alone. A cluster
+holds these cells, 252.2 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sg13g2_sdfrbpq_1 (scan flop)
+     - 2
+   * - sg13g2_mux2_1
+     - 1
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+   * - sg13g2_inv_2, sg13g2_buf_2, sg13g2_buf_4
+     - 1 each
+   * - sg13g2_tielo
+     - 4
+
+Every input but the clock is tied low, by tie cells of at most eight loads each, so a spare flop is held in reset
+and its output stays 0. No output of a spare drives a net. The combinational spares, the tie cells and the tie nets
+are dont_touch. The flops are left free, because a dont_touch flop stops the tree builder. They hang on the clock
+net with the most registers (the gated core clock behind u_root_gate in the partition, u_scu's gated clock in the
+top), so they sit on the tree with a balanced clock. A change that needs another clock moves the flop's clock pin to
+a nearby leaf net.
+
+A cluster serves the registers of each 160 um square of the core that holds any. It is placed on the free sites
+nearest to their centroid, at the end of the placement stage after repair, so no placed cell moves for it and the
+corridor and channels get their own clusters where their registers are. A cell that lands in a module region's box
+joins the region's group, and none straddles a region's edge. The pitch follows from two aims, the usual share of
+2 to 3% of the standard-cell area and a cluster within reach of every register group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare area (um2)
+     - Share of the cell area
+     - Farthest register from a spare flop (um)
+   * - partition
+     - 52
+     - 13,114
+     - 2.8%
+     - 158.3 (u_replay)
+   * - top
+     - 43
+     - 10,845
+     - 2.3%
+     - 178.5 (u_scu)
+
+The figures are from layout runs 53 (partition) and 54 (top). The distance is Manhattan, from each register to the
+nearest spare flop. The corridor beside the epoch SRAMs and the top's port blocks have clusters of their own.
+
+The spares stay out of the synthesis cell count, since they are added in layout. Utilization is judged without them
+and reported with them (see Placement results). Equivalence of each level's final netlist with its RTL proves with
+the spares in place. The floorplan check fails on a spare output that drives a net or a spare input that is not
+tied low, and the floorplan and scan shift checks count the spare flops apart from the chains.
 
 Clock tree
 ----------
@@ -527,8 +605,9 @@ sg13g2_antennanp diodes and 10% margin on the ratios. At the top, a diode is pla
 beside each gate that a partition output drives before the global route, because the partitions' LEF abstract gives
 the router no view of the wire inside them.
 
-The detailed route runs to zero violations, and antennas that it leaves get diodes and a second pass. Fill is
-sg13g2_fill_1 and sg13g2_fill_2 only, because the decap cells break Metal1 spacing. An ECO stage then repairs on
+The detailed route runs to zero violations, and antennas that it leaves get diodes and a second pass. The decap
+cells go in before it (see Decoupling capacitance), and the fill after it is sg13g2_fill_1 and sg13g2_fill_2 only.
+An ECO stage then repairs on
 extracted wires, or on sign-off's parasitics when a folder of them is given, whatever setup, hold, slew and
 capacitance is left: it reroutes the nets whose pins changed, fills again and extracts again, for up to three
 rounds. It writes final.odb and final.def, and the GDS is merged from the final DEF with the kit's cell and SRAM
@@ -537,6 +616,113 @@ top's wires meet them without a copy to another datatype.
 
 Extraction uses the kit's nominal rules, with capacitance 12% higher at the slow corner and 12% lower at the fast
 one.
+
+Decoupling capacitance
+----------------------
+
+Both levels fill the free stretches of their rows with decap cells before the detailed route, each on the rails of
+its own level: VDD_MON and VSS in the partition (its VDD and VSS pins), VDD and VSS in the top.
+
+The amount starts from the charge that a level draws in one clock cycle at sweep power, Q = P / (V f), and the
+capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 43
+and 44 at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Power (mW)
+     - Charge a cycle (pC)
+     - Switched capacitance (pF)
+   * - one partition
+     - VDD_MON
+     - 53.474
+     - 287.5
+     - 239.6
+   * - top's own cells
+     - VDD
+     - 38.211
+     - 205.4
+     - 171.2
+
+Holding the droop of a whole cycle's charge to 5% of the supply would take Q / 0.06 V, about 4.8 nF a partition,
+several times what its whitespace can hold. The decap cells therefore take all of the whitespace that the router can
+spare, and the chip's grid and package supply the rest.
+
+The kit's Liberty gives the decap cells no capacitance. Each holds an NMOS with its gate on VDD and a PMOS with its
+gate on VSS, both in inversion. Their oxide capacitance follows from the drawn gate area in the kit's cell netlist and
+Cox = epsroxo x epsilon0 / toxo of the kit's model cards at the typical corner (15.41 fF/um2 for sg13_lv_nmos at
+toxo 2.2404 nm, 17.52 fF/um2 for sg13_lv_pmos at 1.9704 nm). An AC simulation of each cell with the kit's models at
+1.2 V and 25 C gives about three quarters of that, because the models add the depletion of the gate polysilicon and
+the depth of the inversion layer in series with the oxide. The simulated figure is used.
+``scripts/decap_capacitance --simulate DIR`` prints this table from the kit's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Width (sites)
+     - Gate area (um2)
+     - Oxide (fF)
+     - Simulated at 1.2 V (fF)
+     - Leakage, typ_1p20V_25C (pW)
+   * - sg13g2_decap_4
+     - 4
+     - 1.42
+     - 24.00
+     - 17.92
+     - 395.59
+   * - sg13g2_decap_8
+     - 7
+     - 2.84
+     - 48.00
+     - 35.47
+     - 791.20
+
+The cells go in after the global route and its repairs, and before the detailed route, so that the router sees
+their Metal1 and the fill that follows the route is fill cells alone. The flow's insert_decap fills every free
+stretch of four sites or more. The decap cells in the gcells whose edges the global route found over capacity, and
+in a margin of one gcell (7.2 um) round them, are taken out again, so that fill cells leave Metal1 and the pin tracks
+there to the router. The ECO stage keeps the decap cells in place and repairs in the sites that are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - decap_8, decap_4
+     - Capacitance (pF)
+     - Ratio to switched capacitance
+     - Kept out for routing (pF)
+     - Leakage (uW)
+   * - one partition
+     - VDD_MON
+     - 12,764, 3,738
+     - 519.7
+     - 2.17
+     - 134.0, in 1,298 gcells
+     - 11.6
+   * - four partitions
+     - VDD_MON
+     - 51,056, 14,952
+     - 2,078.9
+     - 2.17
+     - 536.0
+     - 46.3
+   * - top's own cells
+     - VDD
+     - 14,242, 3,227
+     - 563.0
+     - 3.29
+     - 1.3, in 5 gcells
+     - 12.5
+
+The figures are from layout runs 53 (partition) and 54 (top), counted in the final databases. VSS carries the sum
+of both rails, 2,641.9 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
+held, a fifth of the partition's and almost none of the top's. The leakage is the Liberty's at the typical corner,
+and the idle power check counts it with the other cells. The intrinsic capacitance of the cells that do not switch,
+of the SRAMs and of the grid adds to these figures and is not counted.
 
 Partition abstract
 ------------------
@@ -687,14 +873,15 @@ Checks and open items
 The floorplan check holds the placed design and the flow's settings to the targets above: utilization over the
 rows within 1 point of 62%, the halos, pin edges and layers and the order of the partition's pin groups, SRAM
 orientation (R0 or MX) and the west edge, the channels faced by SRAM pins (30 um or more), the corridor width and
-its track table, the signal and supply layers, the top's 2:1 die and partition row, the chains traced from each
-scan_in to its scan_out with one clock each, and the scan_en tree. It exits non-zero on any miss.
+its track table, the signal and supply layers, the top's 2:1 die and partition row, the spare cells (outputs free,
+inputs tied low), the chains traced from each scan_in to its scan_out with one clock each, and the scan_en tree.
+Utilization leaves the spare cells out. It exits non-zero on any miss.
 
-These targets are not met on layout runs 43 (partition) and 44 (top):
+These targets are not met on layout runs 53 (partition) and 54 (top):
 
 * The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because the
   read word, the search results and the power result must pass every epoch SRAM.
-* The global route exceeds the reduced capacity on 1,367 gcell edges in the partition and on 26 in the top.
+* The global route exceeds the reduced capacity on 1,203 gcell edges in the partition and on 9 in the top.
   Detailed routing closes both with no violation.
 * Utilization at placement is 60.96% in the partition, against 61% to 63%, with the outline as frozen (see
   Placement results).

@@ -14,7 +14,7 @@ The signal pins lie on three edges in groups, two on the west edge 40.74 um apar
 68.16 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
 and 0.96 um on the north edge, alternating between the two layers given. The supply taps are 10 um stretches of
 TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's final
-DEF of layout run 44.
+DEF of layout run 54.
 
 .. list-table::
    :header-rows: 1
@@ -50,20 +50,33 @@ DEF of layout run 44.
      - 2
      - TopMetal2, 10 x 4 um
      - y = 1,736.445, x = 878.86 and 2,636.58
-   * - VDD_MON taps, one on each partition's spine
+   * - VDD_MON landing sites, one on each partition's spine
      - VDD_MON
      - 4
-     - TopMetal2, 10 x 10 um
-     - y = 766.67, x = 405.08, 1,286.84, 2,168.60 and 3,050.36
-   * - VSS taps, one on each partition's spine
+     - TopMetal2, 50 x 50 um
+     - y = 766.67, x = 395.08, 1,276.84, 2,158.60 and 3,040.36
+   * - VSS landing sites, one on each partition's spine
      - VSS
      - 4
-     - TopMetal2, 10 x 10 um
-     - y = 766.67, x = 465.08, 1,346.84, 2,228.60 and 3,110.36
+     - TopMetal2, 50 x 50 um
+     - y = 766.67, x = 475.08, 1,356.84, 2,238.60 and 3,120.36
 
-The block's TopMetal2 straps run east and west across the whole die at a pitch of 20 um, so the eight spine taps
-cannot be reached by a TopMetal2 wire from outside the block. The block's design does not settle how the chip
-connects to them. The floorplan document (Top, Power grid) describes the straps and spines.
+The block's TopMetal2 straps run east and west across the whole die at a pitch of 20 um, so no TopMetal2 wire from
+outside can reach the eight spine taps. The chip reaches each of them from above, with a bump on its landing site.
+A site is a 50 um square of TopMetal2 on the tap's net, with room for the kit's copper pillar pad of 35 um inside
+7.5 um of TopMetal2 (rules Padc.a and Padc.c). Within 4 um of a site the block draws no TopMetal2 of another net.
+The two sites of a partition lie 80 um apart, centre to centre, so their pads keep the 40 um that rule Padc.b asks
+for. Each site carries the kit's copper pillar pad marker (layer 41, datatype 35) over its square, which exempts it
+from the TopMetal2 slit rule. The chip draws the passivation opening and the pillar or bump. The block's LEF shows
+each site as a pin shape.
+The floorplan document (Top, Power grid) describes the straps, spines and sites.
+
+.. image:: landing_sites.png
+   :width: 400
+
+The landing sites of u_part0 in the top's GDS of layout run 54, VDD_MON on the left and VSS on the right, with
+TopMetal2 in orange and TopMetal1 in blue, 180 um square (``scripts/site_picture.py build/jamuna_vsm/final.gds
+doc/landing_sites.png --centre 435.08 766.67``).
 
 Supplies
 --------
@@ -77,10 +90,12 @@ has no power switch, level shifter or retention of its own.
 The block holds its static drop within 2% of 1.2 V on each net at 1.25 times its sweep power, the power of the
 testbench's workload while all four partitions correlate. Sign-off shares this as 1.0% for the top and 0.6% for a
 partition at the sweep power itself. The figure that counts is the analysis of both levels as one grid, fed at
-the block's taps alone. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
+the block's taps alone. Both that analysis and sign-off's take each tap as an ideal source over its whole pin
+shape, so they assume that the chip's bump holds a whole landing site, and its wire a whole north-edge tap, at the
+supply voltage. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
 are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
 
-Power comes from sign-off 1.6d on layout runs 43 (partition) and 44 (top). The drop of each level alone comes
+Power comes from sign-off 1.6d on layout runs 53 (partition) and 54 (top). The drop of each level alone comes
 from the same runs, and the drop of both levels as one grid from the combined IR analysis on those layouts, the
 worse of its two solvers.
 
@@ -93,40 +108,40 @@ worse of its two solvers.
      - VSS
    * - taps
      - 5, north edge
-     - 4, one on each partition's spine
-     - 2 on the north edge, 4 on the spines
+     - 4, the landing sites on the partitions' spines
+     - 2 on the north edge, 4 landing sites on the spines
    * - sweep power (mW)
-     - 38.211
-     - 213.896, 53.474 for each partition
-     - 252.107
+     - 39.663
+     - 218.788, 54.697 for each partition
+     - 258.451
    * - current at sweep power (mA)
-     - 31.8
-     - 178.2, 44.6 for each tap
-     - 210.1
+     - 33.1
+     - 182.3, 45.6 for each tap
+     - 215.4
    * - current at 1.25 times sweep power (mA)
-     - 39.8
-     - 222.8, 55.7 for each tap
-     - 262.6
+     - 41.3
+     - 227.9, 57.0 for each tap
+     - 269.2
    * - drop of the top alone (%, limit 1.0)
-     - 0.207
-     - 0.204
-     - 0.354
+     - 0.212
+     - 0.174
+     - 0.283
    * - drop of a partition alone (%, limit 0.6)
      - none
-     - 0.149, on the partition's VDD
-     - 0.067
+     - 0.132, on the partition's VDD
+     - 0.074
    * - drop of both levels as one grid (mV, limit 19.2)
-     - 2.943 (0.245%)
-     - 9.260 (0.772%)
-     - 9.070 (0.756%)
+     - 2.890 (0.241%)
+     - 9.063 (0.755%)
+     - 8.620 (0.718%)
    * - the same at 1.25 times sweep power (mV, limit 24)
-     - 3.68 (0.31%)
-     - 11.57 (0.96%)
-     - 11.34 (0.94%)
+     - 3.61 (0.30%)
+     - 11.33 (0.94%)
+     - 10.78 (0.90%)
    * - left to the chip's grid at 1.25 times sweep power (mV)
-     - 20.3 (1.69%)
-     - 12.4 (1.04%)
+     - 20.4 (1.70%)
      - 12.7 (1.06%)
+     - 13.2 (1.10%)
 
 The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
 every partition draws the same sweep power.
@@ -330,7 +345,7 @@ Scan
 
 The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
 clamp in part_port that opens only while test_mode is high. The lengths below come from the scan shift
-simulation record. On the final netlists of layout runs 43 and 44 that check shifts all 20 chains end to end, with
+simulation record. On the final netlists of layout runs 53 and 54 that check shifts all 20 chains end to end, with
 the longest chain of the block at 2,302 flops and the partition's chains at 960, 960, 960 and 958.
 
 .. list-table::
@@ -418,7 +433,11 @@ These checks were not run on the block, or were run only in part. The chip's own
      - State at block level
    * - metal density
      - not checked at either level (sign-off notes that density was not checked), because the chip fills. The
-       block's fill is sg13g2_fill_1 and sg13g2_fill_2 cells only
+       block's fill is decap cells (sg13g2_decap_4 and sg13g2_decap_8), and sg13g2_fill_1 and sg13g2_fill_2 in
+       the gaps and the congested gcells
+   * - bumps on the landing sites
+     - the block draws the landing sites and their pillar-pad marker only. The passivation openings, the pillars
+       or bumps and the copper pillar rules that need them (Padc.a, Padc.b, Padc.d) are the chip's
    * - the kit's other density rules
      - not checked, for the same reason
    * - antenna ratios of nets that cross a partition's edge
@@ -433,7 +452,7 @@ These checks were not run on the block, or were run only in part. The chip's own
      - run on the partition's GDS only (well rules record), not on the top's
    * - timing across the hierarchy
      - not judged by sign-off, which times each partition through its views. The flat timing check on layout
-       runs 43 and 44 passes at the slow and fast corners and does not time the typical one
+       runs 53 and 54 passes at the slow and fast corners and does not time the typical one
    * - crosstalk
      - not analysed in any run
    * - dynamic IR drop and current density
@@ -456,15 +475,29 @@ Open items
 ----------
 
 The sign-off's pending list (signoff/pending) holds the following. None is a sign-off check, and each stands on
-layout run 43 (partition) or 44 (top).
+layout run 53 (partition) or 54 (top).
 
 * The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because
   the read word, the search results and the power result pass every epoch SRAM (floorplan document, East
   corridor). The other three segments are within the limit.
 * The partition's utilization at placement is 60.96%, against 62% within 1 point, with its outline as frozen
   after 78 repeated write registers were removed.
-* The global route exceeds the reduced capacity on 1,367 gcell edges in the partition and on 26 in the top.
+* The global route exceeds the reduced capacity on 1,203 gcell edges in the partition and on 9 in the top.
   Detailed routing closes both levels with no violation.
+
+Spare cells and decap cells
+---------------------------
+
+Both levels hold clusters of spare cells for changes in the metal layers alone: 52 in each partition and 43 in
+the top, each of two scan flops (sg13g2_sdfrbpq_1), a multiplexer, an AOI and an OAI, two NAND2, two NOR2, an
+inverter and two buffers, with four tie-low cells. Their instances are named spare_N_CELL_I, and their inputs are
+tied low (the flops' RESET_B too) with no output connected. The flops are clocked from the core clock's largest
+branch. Every register lies within 160 um (partition) or 180 um (top) of a spare flop. The floorplan document
+(Spare cells) lists the cells and their placement.
+
+Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 2,078.9 pF on VDD_MON
+(519.7 pF a partition) and 563.0 pF on VDD, against a switched capacitance of 239.6 pF a partition and 171.2 pF for
+the top's own cells. Their leakage, 58.9 uW in all at the typical corner, is counted in the power figures above.
 
 Hand-off views
 --------------
@@ -472,7 +505,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
 and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
 runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, the signed-off layout runs
-43 and 44. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+53 and 54. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
 holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
 that it was written from, has passed.
 
@@ -486,16 +519,16 @@ that it was written from, has passed.
    * - GDS
      - vsm_partition.gds
      - jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout runs 43 and 44 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
+     - sign-off 1.6d on layout runs 53 and 54 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
        black boxes), and the well rules on the partition with the SRAMs in place
    * - abstract
      - vsm_partition.lef
      - jamuna_vsm.lef
-     - the partition's is read by the top's sign-off on layout run 44; the top's is read by no run
+     - the partition's is read by the top's sign-off on layout run 54; the top's is read by no run
    * - timing views
      - vsm_partition_{slow,typ,fast}.lib
      - jamuna_vsm_{slow,typ,fast}.lib
-     - the partition's are read by the top's sign-off on layout run 44; the top's are read by no run
+     - the partition's are read by the top's sign-off on layout run 54; the top's are read by no run
    * - netlist
      - vsm_partition.v
      - jamuna_vsm.v, with vsm_partition as a cell
@@ -521,7 +554,7 @@ that it was written from, has passed.
      - ir_maps/ir_partition_{vdd,vss}.png
      - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
        one grid
-     - sign-off 1.6d (ir) on layout runs 43 and 44, and the combined IR analysis of those runs
+     - sign-off 1.6d (ir) on layout runs 53 and 54, and the combined IR analysis of those runs
 
 Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
 database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+1.1
+---
+
+Release 1.1 is a new base-layer revision of both levels, the layouts of run 53 (vsm_partition) and run 54
+(jamuna_vsm), with the RTL of release 1.0. Both levels pass the sign-off command (signoff 1.6d) in whole runs with
+its release bars, partition first, and the project's own checks pass on the same layouts. The run record of release
+1.1 names the release commit and holds the verdicts.
+
+Changes since release 1.0:
+
+* Decap cells fill the free row stretches of both levels before the detailed route, each on its level's rails,
+  except in the gcells that the global route found over capacity (design review, IM-20). The floorplan document
+  derives the amount.
+* Clusters of spare cells (scan flops, a multiplexer, AOI and OAI, NAND2, NOR2, an inverter and two buffers, with
+  their tie cells) lie within 160 um of every register at the partition and 180 um at the top, for changes in the
+  metal layers alone (IM-21).
+* Each spine tap of the top is a 50 um landing site for a copper pillar pad with the kit's pad marker, and the
+  other nets' TopMetal2 keeps 4 um clear of it (IM-22).
+* The flow extracts with the technology LEF's via resistance, so its hold repair sees what sign-off sees. Release
+  1.0's top read its port hold 70 ps better in the flow than at sign-off (IM-23).
+* The bench watches pwr_down_req with test_mode high, and the scan shift simulation watches it through every
+  shift (DR-7). A map with accumulate set after a PRN change is checked fresh against the reference model (SR-2).
+
+.. list-table:: Release 1.0 against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (runs 43 and 44)
+     - 1.1 (runs 53 and 54)
+   * - setup, partition / top / flat (ns)
+     - 0.348 / 0.436 / 0.261
+     - 0.277 / 0.220 / 0.173
+   * - hold, partition / top / flat (ns)
+     - 0.127 / 0.058 / 0.027
+     - 0.097 / 0.109 / 0.087
+   * - power, partition / block (mW)
+     - 53.474 / 252.107
+     - 54.697 / 258.451
+   * - IR drop of the partition alone, VDD / VSS (%)
+     - 0.149 / 0.067
+     - 0.132 / 0.074
+   * - IR drop of the top alone, VDD / VDD_MON / VSS (%)
+     - 0.207 / 0.204 / 0.354
+     - 0.212 / 0.174 / 0.283
+   * - IR drop as one grid, VDD / VDD_MON / VSS (%)
+     - 0.245 / 0.772 / 0.756
+     - 0.241 / 0.755 / 0.718
+   * - idle power (share of full load)
+     - 9.9% (18.939 of 191.496 mW)
+     - 9.6% (18.894 of 196.437 mW)
+   * - logic cells over both levels, spare cells apart
+     - 115,216, no spares
+     - 115,216, and 4,016 spare cells
+   * - utilization at placement, partition / top, without spares
+     - 60.96% / 62.97%
+     - 60.96% / 63.00%
+   * - the same with spares
+     - no spares
+     - 62.7% / 64.4%
+   * - corridor beside u_epoch0 to u_epoch3 at placement
+     - 58%, 62%, 58%, 57%
+     - 58%, 62%, 58%, 57%
+   * - global-route overflow, partition / top (gcell edges)
+     - 1,367 / 26
+     - 1,203 / 9
+   * - decap, VDD_MON / VDD / VSS (pF)
+     - none
+     - 2,078.9 / 563.0 / 2,641.9
+
+Still listed (signoff/pending), none a sign-off check:
+
+* the corridor segment beside u_epoch1 at 62% of its tracks, against 60%;
+* the partition's utilization at placement, 60.96% against 61% to 63%, spare cells left out;
+* global-route overflow of 1,203 gcell edges in the partition and 9 in the top, with detailed routing clean.
+
+Left to the chip: metal density fill and its check, DRC and LVS of the merged GDS with the SRAM and partition
+layouts in place, the passivation openings and pillars on the landing sites, and the other items that the
+integration notes list.
+
 1.0
 ---
 
@@ -29,4 +108,4 @@ Still listed (signoff/pending), none a sign-off check:
 
 Left to the chip: metal density fill and its check, DRC and LVS of the merged GDS with the SRAM and partition
 layouts in place, and the other items that the integration notes list. The eight supply taps on the partitions'
-spines lie under the block's own TopMetal2 straps, and the integration notes leave open how the chip reaches them.
+spines lay under the block's own TopMetal2 straps, with no settled way for the chip to reach them (settled in 1.1).

@@ -5,8 +5,8 @@ Layout runs. Runs 1 to 13 end at placement, at slow_1p08V_125C with ideal clocks
 gcell edges over capacity in a trial global route of the placed design without its clock nets, and their hold is
 from before any hold repair. From run 14 on, WNS and TNS are at the slow corner and hold at the fast corner, at the
 stage named, and the overflow is that of the global route after the clock tree. DRC is the router's violation count
-after detailed routing. Area is the standard-cell area at the stage named, fillers aside, and the utilization beside
-it counts that area over the placement rows.
+after detailed routing. Area is the standard-cell area at the stage named, fill and decap cells aside and spare
+cells (from run 45) in, and the utilization beside it counts that area over the placement rows.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +461,106 @@ it counts that area over the placement rows.
      - 0
      - 511,140 (67.6%)
      - corridor and global-route congestion; sign-off
+   * - 45
+     - partition, spare clusters on a grid before placement repair, decap cells before the detailed route
+     - ECO
+     - 0.059
+     - 0.000
+     - 0.120
+     - 1,465
+     - 0
+     - 496,962 (65.5%)
+     - decap, spare cells and landing sites
+   * - 46
+     - partition, spare clusters at their registers' centroid, the ECO stage holding the decap cells
+     - ECO
+     - 0.122
+     - 0.000
+     - 0.100
+     - 1,463
+     - 0
+     - 494,319 (65.1%)
+     - decap, spare cells and landing sites
+   * - 47
+     - partition, spare cells on free sites after placement repair
+     - ECO
+     - 0.211
+     - 0.000
+     - 0.102
+     - 1,413
+     - 0
+     - 495,821 (65.3%)
+     - decap, spare cells and landing sites
+   * - 48
+     - top, on the views of run 47, spares and landing sites
+     - place
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - decap, spare cells and landing sites
+   * - 49
+     - partition, no spare cell across a module region's edge
+     - ECO
+     - 0.291
+     - 0.000
+     - 0.101
+     - 1,434
+     - 0
+     - 495,279 (65.2%)
+     - decap, spare cells and landing sites
+   * - 50
+     - top, on the views of run 49
+     - ECO
+     - 0.401
+     - 0.000
+     - 0.105
+     - 22
+     - 0
+     - 522,010 (69.0%)
+     - decap, spare cells and landing sites
+   * - 51
+     - partition, the technology LEF's via resistance, port budgets on extracted wires
+     - ECO
+     - 0.173
+     - 0.000
+     - 0.103
+     - 1,203
+     - 0
+     - 494,734 (65.2%)
+     - decap, spare cells and landing sites
+   * - 52
+     - top, on the views of run 51, with the same flow
+     - ECO
+     - 0.186
+     - 0.000
+     - 0.108
+     - 9
+     - 0
+     - 526,573 (69.6%)
+     - decap, spare cells and landing sites
+   * - 53
+     - partition, as run 51 with spare_35_tie_1 routed afresh
+     - ECO
+     - 0.173
+     - 0.000
+     - 0.103
+     - 1,203
+     - 0
+     - 494,734 (65.2%)
+     - decap, spare cells and landing sites; sign-off
+   * - 54
+     - top, as run 52 on the views of run 53
+     - ECO
+     - 0.186
+     - 0.000
+     - 0.108
+     - 9
+     - 0
+     - 526,573 (69.6%)
+     - decap, spare cells and landing sites; sign-off
 
 Records:
 
@@ -480,6 +580,7 @@ Records:
 * Corridor and global-route congestion (runs 37 to 44)
 * Sign-off on layout runs 43 and 44, with the own checks on them
 * Release 1.0: make signoff with the release bars from a fresh clone of the release commit
+* Decap cells, spare cells and landing sites (runs 45 to 54)
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
