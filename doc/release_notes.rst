@@ -6,8 +6,8 @@ Release notes
 
 Release 1.1 is a new base-layer revision of both levels, the layouts of run 53 (vsm_partition) and run 54
 (jamuna_vsm), with the RTL of release 1.0. Both levels pass the sign-off command (signoff 1.6d) in whole runs with
-its release bars, partition first, and the project's own checks pass on the same layouts. The run record of release
-1.1 names the release commit and holds the verdicts.
+its release bars, partition first, and the project's own checks pass on the same layouts. The release commit is
+2ae4668, and the run record of release 1.1 holds the verdicts.
 
 Changes since release 1.0:
 

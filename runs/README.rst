@@ -581,6 +581,8 @@ Records:
 * Sign-off on layout runs 43 and 44, with the own checks on them
 * Release 1.0: make signoff with the release bars from a fresh clone of the release commit
 * Decap cells, spare cells and landing sites (runs 45 to 54)
+* Sign-off on layout runs 53 and 54, with the own checks on them
+* Release 1.1: make signoff with the release bars from a fresh clone of the release commit
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
