@@ -86,6 +86,9 @@ Own checks
    * - floorplan
      - 0 unlisted misses
 
+The idle power check counts the decap cells: a partition's leakage in its idle window rose from 7.05 uW in
+release 1.0 to 18.79 uW, by the 11.6 uW that the floorplan document gives for its decap cells.
+
 The flat timing check first failed on these layouts::
 
    FLAT FAIL: func, 3012 drivers without parasitics, 0 in the levels' own files
