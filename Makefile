@@ -16,6 +16,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/eco.mk
 
 # rtl file lists, with the patterns of the design files expanded in order
 design_files = $(if $(wildcard $(1)),$(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(wildcard $(pattern))),$(error $(1) is missing))
