@@ -431,10 +431,11 @@ Top registers
      - power at or above which a cell counts
    * - 0x08
      - ALARM_CTRL
-     - 3:0, 4
-     - 2, 0
+     - 3:0, 4, 5
+     - 2, 0, 0
      - RW
-     - 3:0 persistence in maps (0 acts as 1); 4 forward every word
+     - 3:0 persistence in maps (0 acts as 1); 4 forward every word; 5 error alarm (added in release 1.2): error
+       words are sent with the alarm bit and count in ALARM_COUNT
    * - 0x09
      - ALARM_COUNT
      - 15:0
@@ -447,6 +448,26 @@ Top registers
      - 0
      - 0, 1 RO; 2 W1C
      - 0 cancelling; 1 commit pending; 2 a sample gap was seen (a set in the same cycle as the clear wins)
+
+A write to ALARM_CTRL takes effect at the end of its cycle. The alarm filter judges each word in the cycle after
+the word is taken from part_port, and never holds a word there. The outcomes of a write that meets a word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write to ALARM_CTRL in the cycle in which a word is judged
+     - the word takes the old persistence, forward and error alarm bits; the next word takes the new ones
+   * - error word with bit 5 set, and a write to ALARM_COUNT in the cycle in which its count falls (the cycle
+       after the word is judged)
+     - the written value plus 1
+   * - error word with bit 5 set while ALARM_COUNT is 0xFFFF
+     - ALARM_COUNT wraps to 0
+
+Bit 5 of ALARM_CTRL ignored writes and read 0 in release 1.1. Software that writes ones to the unused bits of
+ALARM_CTRL (0xFFFFFFFF, say) turns error alarms on from release 1.2 and reads 0x3F where release 1.1 read 0x1F.
+rst_core_n clears bit 5 with the rest of ALARM_CTRL, and rst_adc_n and rst_ring_n leave it as it is.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~

@@ -187,8 +187,10 @@ that drives rpt_. A word reaches rpt_ one cycle after the filter when nothing is
 power below ALARM_THRESH, else increments it up to 15; the map is in alarm when the count is at least the
 persistence (at least 1). A rank 0 word is sent with the alarm bit when its map is in alarm. A rank 1 word is sent
 with the alarm bit when its map is in alarm and its power is at least ALARM_THRESH. Error words are always sent.
-With forward every word set, all words are sent, with the alarm bit as above. Each sent word with the alarm bit
-counts in ALARM_COUNT.
+With forward every word set, all words are sent, with the alarm bit as above. From release 1.2, while the error
+alarm bit (ALARM_CTRL bit 5) is set, error words are sent with the alarm bit as well, because a monitored satellite
+whose epoch does not come can mean jamming or spoofing. An error word still sets its count to 0. Each sent word with
+the alarm bit counts in ALARM_COUNT.
 
 Power sequencing (pwr_ctrl)
 ---------------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scripts/handoff_manifest.py --handoff DIR FILE:SOURCE:PARTITION_RUN:TOP_RUN ...
+# usage: scripts/handoff_manifest.py --handoff DIR FILE:SOURCE:PARTITION_RUN:TOP_RUN[:RELEASE] ...
 
 import argparse
 import hashlib
@@ -7,7 +7,7 @@ import os
 import subprocess
 import sys
 
-COLUMNS = ("file", "bytes", "sha256", "source", "partition_run", "top_run", "commit", "tree")
+COLUMNS = ("file", "bytes", "sha256", "source", "partition_run", "top_run", "release", "commit", "tree")
 
 
 def sha256(path):
@@ -30,7 +30,7 @@ parser = argparse.ArgumentParser(description="manifest of the hand-off views, wi
 parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
 parser.add_argument("--out", help="manifest file; MANIFEST.tsv in the hand-off folder if not given")
 parser.add_argument("views", nargs="+",
-                    help="FILE:SOURCE:PARTITION_RUN:TOP_RUN, FILE under the hand-off folder, - for no run")
+                    help="FILE:SOURCE:PARTITION_RUN:TOP_RUN[:RELEASE], FILE under the hand-off folder, - for no run")
 arguments = parser.parse_args()
 out = arguments.out or os.path.join(arguments.handoff, "MANIFEST.tsv")
 
@@ -42,20 +42,21 @@ faults = []
 views = []
 for entry in arguments.views:
     fields = entry.split(":")
-    if len(fields) != 4 or not all(fields):
-        faults.append(f"view {entry!r} is not FILE:SOURCE:PARTITION_RUN:TOP_RUN")
+    if len(fields) not in (4, 5) or not all(fields):
+        faults.append(f"view {entry!r} is not FILE:SOURCE:PARTITION_RUN:TOP_RUN[:RELEASE]")
         continue
-    name, source, partition_run, top_run = fields
+    name, source, partition_run, top_run = fields[:4]
+    release = fields[4] if len(fields) == 5 else "-"
     for run in (partition_run, top_run):
         if run != "-" and not run.isdigit():
             faults.append(f"{name}: layout run {run!r} is neither a number nor -")
     if any(name == view[0] for view in views):
         faults.append(f"{name} is listed twice")
-    views.append((name, source, partition_run, top_run))
+    views.append((name, source, partition_run, top_run, release))
 
 # each view present and not empty, each source present
 rows = []
-for name, source, partition_run, top_run in views:
+for name, source, partition_run, top_run, release in views:
     path = os.path.join(arguments.handoff, name)
     if not os.path.exists(source):
         faults.append(f"{name}: its source {source} is missing")
@@ -67,7 +68,7 @@ for name, source, partition_run, top_run in views:
         faults.append(f"{name} is empty")
         continue
     rows.append({"file": name, "bytes": size, "sha256": sha256(path), "source": source,
-                 "partition_run": partition_run, "top_run": top_run})
+                 "partition_run": partition_run, "top_run": top_run, "release": release})
 
 # a file that no view names would reach the integrator without a line of its own
 listed = {os.path.normpath(view[0]) for view in views}

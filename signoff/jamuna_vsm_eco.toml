@@ -5,7 +5,7 @@ design = "build/eco/design.json"
 patience = 3
 
 [vars]
-layout = "build/eco/layout"
+layout = "build/jamuna_vsm_eco"
 
 [files]
 synth = "build/eco/synth/synth.v"
@@ -16,8 +16,10 @@ gds = "$layout/final.gds"
 # metals stay as they were; the netlist, logic and clock tree change by design
 [frozen]
 start = "build/jamuna_vsm/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
+except = ["clkbuf_leaf_263_u_scu__0097_", "spare_39_sdfrbpq_1_0"]
+reason = "the spare flop that holds ALARM_CTRL bit 5 moves from the leaf buffer that the tree builder gave it alone on u_scu's gated clock to the clk_core leaf that clocks the forward bit, so that the register runs when ALARM_CTRL is written; the buffer stays in place and drives nothing"
 
 [[goal]]
 figure = "cells_added"
@@ -30,6 +32,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the first layout of the change rerouted 25 nets: the 23 whose pins it changes and 2 that the router moved aside
+[[goal]]
+figure = "nets_rerouted"
+max = 30
 
 [power]
 # each partition's sweep power from its own run; without it the partitions draw nothing here, because
