@@ -4,6 +4,7 @@
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
 ECO_DESIGN := $(ECO)/design.json
+ECO_LAYOUT := build/jamuna_vsm_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := design.json $(wildcard rtl/*/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py)
 
@@ -67,7 +68,6 @@ $(ECO)/equiv_layout/passed: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH)/synth.v
 
 # the metal-only change: a scripted stage on the final database of the top of 1.1, with no cell added, removed or
 # moved; its folder lies beside the levels' so that the stage finds the partition's views where they stand
-ECO_LAYOUT := build/jamuna_vsm_eco
 ECO_CHANGE := flow/eco/error_alarm.tcl
 
 .PHONY: layout-eco
@@ -108,7 +108,7 @@ $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
 # sign-off of the changed top, after the partition's, and the own checks on its layout with the partition of 1.1
 ECO_CHECKS := build/checks/eco
 ECO_SIGNOFF_STEPS := signoff-eco check-scan-eco check-bist-eco check-flat-eco check-idle-eco check-fourstate-eco \
-    check-upf-eco drop-maps-eco equiv-eco equiv-layout-eco
+    check-upf-eco check-layers-eco drop-maps-eco equiv-eco equiv-layout-eco signoff-handoff-1.2
 .PHONY: signoff-1.2 $(ECO_SIGNOFF_STEPS)
 
 signoff-1.2: signoff-partition $(ECO_SIGNOFF_STEPS)
@@ -159,7 +159,7 @@ LAYOUT_RUN_ECO := 55
 ECO_ABSTRACT := $(ECO_LAYOUT)/abstract
 RELEASE_1_1 := 2ae4668
 
-.PHONY: handoff-1.2 abstract-eco
+.PHONY: handoff-1.2 signoff-handoff-1.2 abstract-eco
 
 abstract-eco: $(ECO_ABSTRACT)/jamuna_vsm.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ECO_ABSTRACT)/jamuna_vsm_$(corner).lib)
 
@@ -215,8 +215,6 @@ $(HANDOFF_ECO)/jamuna_vsm/jamuna_vsm_%.lib: $(ECO_ABSTRACT)/jamuna_vsm_%.lib
 $(HANDOFF_ECO)/jamuna_vsm/ir_maps/%.png: $(ECO_IR_MAPS)/%.png
 	$(handoff_copy)
 
-$(ECO_IR_MAPS)/%.png: drop-maps-eco ;
-
 $(HANDOFF_ECO)/jamuna_vsm/jamuna_vsm.upf: upf/jamuna_vsm.upf
 	$(handoff_copy)
 
@@ -233,5 +231,31 @@ $(HANDOFF_ECO)/jamuna_vsm/jamuna_vsm.%.sdc: $(ECO_HANDOFF_INPUTS) $(ECO_HANDOFF_
 	$(call eco_run,handoff/$*,flow/handoff.tcl,VIEW=constraints MODE=$* SDC=constraints/jamuna_vsm.$*.sdc \
 	    HANDOFF_DIR=$(HANDOFF_ECO)/jamuna_vsm)
 
+signoff-handoff-1.2: drop-maps-eco signoff-handoff
+	$(MAKE) --no-print-directory handoff-1.2
+
 handoff-1.2: $(foreach view,$(HANDOFF_ECO_VIEWS),$(HANDOFF_ECO)/$(firstword $(subst :, ,$(view))))
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_ECO) $(HANDOFF_ECO_VIEWS)
+
+# router violations and slack of the changed top, in the form that the CI reads
+$(ECO_LAYOUT)/check.txt: $(ECO_LAYOUT)/final.odb flow/check_route.py
+	python3 flow/check_route.py jamuna_vsm_eco $(ECO_LAYOUT) > $@.new; status=$$?; cat $@.new; mv $@.new $@; \
+	    test $$status -ne 2
+
+# the masks that the change touches, and none of the frozen top metals (TopVia1 125, TopMetal1 126, TopVia2 133,
+# TopMetal2 134)
+ECO_FROZEN_LAYERS := 125/0 126/0 133/0 134/0
+
+$(ECO_LAYOUT)/layers.txt: $(ECO_LAYOUT)/final.gds build/jamuna_vsm/final.gds scripts/changed_layers.py
+	$(PYTHON_EXE) scripts/changed_layers.py build/jamuna_vsm/final.gds $(ECO_LAYOUT)/final.gds --top jamuna_vsm \
+	    --frozen $(ECO_FROZEN_LAYERS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(changed|LAYERS)' $@
+
+.PHONY: check-layers-eco ci-eco
+check-layers-eco: $(ECO_LAYOUT)/layers.txt
+
+# in CI: the patched design and testbench, and the change's stage on the top that CI lays out
+ci-eco: $(ECO_DESIGN) $(ECO_LAYOUT)/check.txt equiv-layout-eco
+	signoff run signoff/jamuna_vsm_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	grep -q '^check_route jamuna_vsm_eco: 0 misses$$' $(ECO_LAYOUT)/check.txt
