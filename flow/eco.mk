@@ -255,7 +255,14 @@ $(ECO_LAYOUT)/layers.txt: $(ECO_LAYOUT)/final.gds build/jamuna_vsm/final.gds scr
 .PHONY: check-layers-eco ci-eco
 check-layers-eco: $(ECO_LAYOUT)/layers.txt
 
-# in CI: the patched design and testbench, and the change's stage on the top that CI lays out
+# in CI: the patched model's self-test, design and testbench, and the change's stage on the top that CI lays out
 ci-eco: $(ECO_DESIGN) $(ECO_LAYOUT)/check.txt equiv-layout-eco
+	python3 $(ECO_SOURCE)/model/self_test.py
 	signoff run signoff/jamuna_vsm_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES)
 	grep -q '^check_route jamuna_vsm_eco: 0 misses$$' $(ECO_LAYOUT)/check.txt
+
+# the change's picture for the documents: the wiring it adds or removes, by layer, and the spare cells it uses
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.gds build/jamuna_vsm/final.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py build/jamuna_vsm/final.gds $(ECO_LAYOUT)/final.gds doc/eco_1_2.png \
+	    --top jamuna_vsm --def $(ECO_LAYOUT)/final.def --changes $(ECO_LAYOUT)/reports/changes.txt
