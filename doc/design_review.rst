@@ -410,3 +410,94 @@ These changes to the plan came from runs, not from a review. Each failing case w
      - The maps label their caption, and releases are named by commit.
      - the congestion maps of runs 43 and 44 and the release notes
      - closed
+
+Review of the release 1.2 change
+--------------------------------
+
+ALARM_CTRL bit 5 (error alarm) changes the register map and the alarm function after the base layers of release
+1.1 were frozen. Its plan (the register, the RTL change, the collisions, and the metal-only change on spare cells)
+was reviewed from the requirements and that plan alone before the patch was written. Each finding came with a
+failing case. The rows are covered on the changed top of layout run 55 with the partition of run 53: sign-off of
+the changed top, whose gate-level simulation runs every bench run of the patched bench on the patched synthesis
+and on the final netlist, and the own checks on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 30 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered on the layouts by
+     - State
+   * - ER-1
+     - The register's output runs from reg_decode to the alarm unit. Without repeaters a long wire on a
+       sg13g2_sdfrbpq_1 output could break the slew and capacitance limits.
+     - moderate
+     - The spare cells are taken nearest to the gates they change, so the net spans clusters 38 to 40 of the top,
+       about 325 um from end to end, and needs no repeater.
+     - sign-off electrical (slew, capacitance and fanout) and slack on run 55
+     - closed
+   * - ER-2
+     - A stitched register makes its chain one flop longer, and the chain lengths of release 1.1 no longer hold.
+     - moderate
+     - The register is stitched into top chain 1, which grows from 2,301 to 2,302 flops, as long as chain 0, so a
+       full load keeps its 2,302 cycles. The integration notes give the new length.
+     - scan shift simulation of all 20 chains on run 55
+     - closed
+   * - ER-3
+     - A scan neighbour on another clock branch could break shift hold, and a metal-only change has no delay
+       cell to spare.
+     - moderate
+     - The register follows u_reg_decode/access_ack and precedes u_ring_bridge/core_answer_data[12], all three on
+       the clk_core leaf that clocks the forward bit.
+     - sign-off slack in the shift mode at the fast corner on run 55, and the scan shift simulation
+     - closed
+   * - ER-4
+     - The tests left out a read of ALARM_CTRL during and after a core reset, a write in the first ring cycles
+       after it, and the ring and ADC resets with bit 5 set.
+     - moderate
+     - The patched bench adds them to the prn32 run. An error word cannot reach the filter in the first cycle
+       after a core reset, because rst_core_n also resets every partition, and the earliest comes 3.4 us later.
+     - bench run prn32
+     - closed
+   * - ER-5
+     - If the filter held a word under back-pressure, a write during that wait would meet the word in a later
+       cycle than the rule names.
+     - minor
+     - The filter judges each word in the cycle after part_port gives it and never holds it (a word is taken
+       only while the FIFO has room for it), which the interface specification now states.
+     - bench run prn32 (the sweep, without back-pressure); bench run backpressure for the filter under
+       back-pressure with bit 5 clear
+     - closed
+   * - ER-6
+     - The wrap of ALARM_COUNT on an error alarm, and its write collision, were stated but not tested.
+     - minor
+     - The prn32 run checks the wrap from 0xFFFF and sweeps the collision one core cycle a step.
+     - bench run prn32
+     - closed
+   * - ER-7
+     - Software that writes ones to the unused bits of ALARM_CTRL turns error alarms on from release 1.2 and reads
+       0x3F where release 1.1 read 0x1F.
+     - minor
+     - The interface specification and the integration notes say so. The ring run expects 0x3F.
+     - bench run ring
+     - closed
+   * - ER-8
+     - The read-back assumed an ALARM_CTRL address decode in the 1.1 netlist, which synthesis might have merged
+       into per-bit gates.
+     - minor
+     - The change takes the decode that reads forward onto bit 4 (u_reg_decode/_1051_, pin A) and stops if that
+       gate no longer reads forward.
+     - sign-off equiv and rtl on run 55, and equivalence of the final netlist with the patched RTL
+     - closed
+   * - ER-9
+     - The plan left out how make rebuilds the change, where its patches stand, the bound on rerouted nets, and
+       how equivalence pairs a spare flop with the new register.
+     - minor
+     - make signoff builds the change on the top that make rebuilds. The patches stand in eco/. The bound of 30
+       rerouted nets comes from the first layout of the change (25). The spare flop keeps its name, and both
+       equivalence checks pair it with u_reg_decode/error_alarm by its function.
+     - sign-off frozen, goals, equiv and rtl on run 55
+     - closed

@@ -358,7 +358,7 @@ the longest chain of the block at 2,302 flops and the partition's chains at 960,
    * - top 0 and 1
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
      - clk_core
-     - 2,302 and 2,301
+     - 2,302 and 2,301 (2,302 and 2,302 from release 1.2)
    * - top 2
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -568,3 +568,46 @@ are propagated, and the driving cell is the slow library's sg13g2_buf_4.
 Each timing view is written in a session with its corner alone, from the functional constraints without their
 driving cells. The top's views leave out the exceptions that end on a port, so pwr_down_req, a static level that
 the block bounds at 6 ns, appears as a clk_core clock-to-output arc.
+
+Release 1.2
+-----------
+
+Release 1.2 adds bit 5 of ALARM_CTRL, the error alarm, which makes error words alarms (interface specification,
+Top registers). It was made in metal alone on the top of release 1.1, layout run 54, as layout run 55. The chip
+sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - masks
+     - Metal1 to Metal5 and Via1 to Via4 change. Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 (the
+       grid and the landing sites) are unchanged.
+   * - cells
+     - none added, removed, moved or resized. Six spare cells of the top are connected (a scan flop, a
+       multiplexer, two AOI cells and two inverters), and the leaf clock buffer that served the used flop alone now
+       drives nothing.
+   * - netlist
+     - 26 nets of the top rerouted, 6 of them new; the partition's netlist is unchanged
+   * - pins and LEF view
+     - no pin changes; the top's LEF view is the same as release 1.1's
+   * - timing views
+     - the top's Liberty changes by at most 2.9 ps on some port arcs
+   * - scan
+     - top chain 1 holds 2,302 flops, one more, as many as chain 0, so a full load still takes 2,302 cycles
+   * - software
+     - a write of ones to the unused bits of ALARM_CTRL now sets bit 5, and ALARM_CTRL then reads 0x3F where it
+       read 0x1F
+   * - power and drop
+     - unchanged: 258.451 mW, and the drop figures of release 1.1
+
+The run record of the metal change gives the spare cells, the nets and the checks. ``make handoff-1.2`` writes the
+views of release 1.2 to build/handoff_1.2/ with the manifest build/handoff_1.2/MANIFEST.tsv. The top's GDS, LEF,
+timing views, netlists, parasitics and constraints there come from layout run 55, and the manifest names run 55 in
+its top_run column and 1.2 in its release column. The partition's views are those of release 1.1, rebuilt by
+its frozen scripts, and the manifest names them with release 1.1 and its commit (1.1/2ae4668). Rebuilt in this
+way, each equals the view of the release 1.1 hand-off byte for byte, except the GDS, which holds the time at which
+it was streamed from the same DEF. The
+drop maps of the top and of both levels as one grid are drawn again from the sign-off of run 55.
+

@@ -1,6 +1,53 @@
 Release notes
 =============
 
+1.2
+---
+
+Release 1.2 adds ALARM_CTRL bit 5, the error alarm: while it is set, an error word (a capture that ended without an
+epoch) is sent with the alarm bit and counts in ALARM_COUNT. With the bit clear every port, register and word is
+as in release 1.1. The change was made in metal alone on the top of release 1.1 (layout run 55 on run 54), on six of
+its spare cells, with no cell added, removed or moved. The partition of release 1.1 (layout run 53) is unchanged.
+The changed top passes the sign-off command (signoff 1.6d) with its own configuration, the locked limits of the top
+and a frozen table, and the project's own checks pass on it. The run record of the metal change gives the details.
+
+* The RTL, testbench and model change are patches in eco/, which make applies to a copy. The frozen tree still
+  builds release 1.1 and its figures.
+* Masks Metal1 to Metal5 and Via1 to Via4 change. The base layers, TopMetal1 and TopMetal2 do not.
+* Top scan chain 1 grows by one flop to 2,302, as long as chain 0.
+* Software that wrote ones to the unused bits of ALARM_CTRL now sets the error alarm.
+* The design review gains rows ER-1 to ER-9 for the change.
+
+.. list-table:: Release 1.1 against 1.2, top
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run 54)
+     - 1.2 (run 55)
+   * - setup, slow corner, func / shift (ns)
+     - 0.220 / 1.020
+     - 0.219 / 1.020
+   * - hold, fast corner, every mode (ns)
+     - 0.109
+     - 0.109
+   * - flat across both levels, setup / hold (ns)
+     - 0.173 / 0.087
+     - 0.173 / 0.087
+   * - power of the block (mW)
+     - 258.451
+     - 258.451
+   * - IR drop as one grid, VDD / VDD_MON / VSS (%)
+     - 0.241 / 0.755 / 0.718
+     - 0.241 / 0.755 / 0.718
+   * - idle power (share of full load)
+     - 9.6% (18.894 mW)
+     - 9.6% (18.899 mW)
+   * - nets rerouted, cells added, removed, moved
+     - none
+     - 26, 0, 0, 0
+
+The items of signoff/pending stand as in release 1.1, since neither level's base layers changed.
+
 1.1
 ---
 

@@ -258,7 +258,7 @@ check-layers-eco: $(ECO_LAYOUT)/layers.txt
 # in CI: the patched model's self-test, design and testbench, and the change's stage on the top that CI lays out
 ci-eco: $(ECO_DESIGN) $(ECO_LAYOUT)/check.txt equiv-layout-eco
 	python3 $(ECO_SOURCE)/model/self_test.py
-	signoff run signoff/jamuna_vsm_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+	signoff run signoff/jamuna_vsm_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_ci/jamuna_vsm_eco
 	grep -q '^check_route jamuna_vsm_eco: 0 misses$$' $(ECO_LAYOUT)/check.txt
 
 # the change's picture for the documents: the wiring it adds or removes, by layer, and the spare cells it uses

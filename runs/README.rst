@@ -561,6 +561,16 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 526,573 (69.6%)
      - decap, spare cells and landing sites; sign-off
+   * - 55
+     - top, run 54 with ALARM_CTRL bit 5 on six spare cells (release 1.2)
+     - metal change
+     - 0.185
+     - 0.000
+     - 0.108
+     - not run
+     - 0
+     - 526,573 (69.6%)
+     - metal change of release 1.2; sign-off
 
 Records:
 
@@ -583,6 +593,7 @@ Records:
 * Decap cells, spare cells and landing sites (runs 45 to 54)
 * Sign-off on layout runs 53 and 54, with the own checks on them
 * Release 1.1: make signoff with the release bars from a fresh clone of the release commit
+* Metal change of release 1.2 (run 55), with its sign-off and the own checks on it
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:

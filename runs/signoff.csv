@@ -19,6 +19,26 @@ jamuna_vsm,setup_slack_ns,0.220071
 jamuna_vsm,synth_cells,21074
 jamuna_vsm,timed_endpoints,32914
 jamuna_vsm,wire_length_um,1.8369e+06
+jamuna_vsm_eco,bench_idle_end_ns,2.39873e+06
+jamuna_vsm_eco,bench_idle_start_ns,2.37873e+06
+jamuna_vsm_eco,bench_map_cycles,196655
+jamuna_vsm_eco,bench_sweep_end_ns,2.28378e+06
+jamuna_vsm_eco,bench_sweep_start_ns,1.07653e+06
+jamuna_vsm_eco,bench_taps,8
+jamuna_vsm_eco,cell_area_um2,526573
+jamuna_vsm_eco,core_area_um2,756109
+jamuna_vsm_eco,die_area_um2,6.17916e+06
+jamuna_vsm_eco,excepted_endpoints,5774
+jamuna_vsm_eco,exceptions,21
+jamuna_vsm_eco,hold_slack_ns,0.108949
+jamuna_vsm_eco,map_pass_cycles,1024.24
+jamuna_vsm_eco,max_delays_ns,6
+jamuna_vsm_eco,period_ns,6.451
+jamuna_vsm_eco,power_mw,258.451
+jamuna_vsm_eco,setup_slack_ns,0.218853
+jamuna_vsm_eco,synth_cells,20592
+jamuna_vsm_eco,timed_endpoints,32922
+jamuna_vsm_eco,wire_length_um,1.83768e+06
 vsm_partition,bench_idle_end_ns,2.39873e+06
 vsm_partition,bench_idle_start_ns,2.37873e+06
 vsm_partition,bench_map_cycles,196655
