@@ -9,7 +9,7 @@ epoch) is sent with the alarm bit and counts in ALARM_COUNT. With the bit clear 
 as in release 1.1. The change was made in metal alone on the top of release 1.1 (layout run 55 on run 54), on six of
 its spare cells, with no cell added, removed or moved. The partition of release 1.1 (layout run 53) is unchanged.
 The changed top passes the sign-off command (signoff 1.6d) with its own configuration, the locked limits of the top
-and a frozen table, and the project's own checks pass on it. The run record of the metal change gives the details.
+and a frozen table, and the project's own checks pass on it. The release commit is e147c52, and the run records of the metal change and of release 1.2 hold the verdicts.
 
 * The RTL, testbench and model change are patches in eco/, which make applies to a copy. The frozen tree still
   builds release 1.1 and its figures.

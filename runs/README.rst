@@ -594,6 +594,7 @@ Records:
 * Sign-off on layout runs 53 and 54, with the own checks on them
 * Release 1.1: make signoff with the release bars from a fresh clone of the release commit
 * Metal change of release 1.2 (run 55), with its sign-off and the own checks on it
+* Release 1.2: make signoff with the release bars from a fresh clone of the release commit
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
