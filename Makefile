@@ -149,6 +149,8 @@ ci: function-partition function-top early-partition early-top ci-floorplan ci-ro
 # any step did. RELEASE=1 applies the release bars of the sign-off command, under which nothing may be open. The
 # floorplan check allows the misses that signoff/pending lists, as in CI.
 SIGNOFF_RELEASE = $(if $(RELEASE),--release)
+# RECORD=1 writes each level's sign-off figures to runs/signoff.csv
+SIGNOFF_RECORD = $(if $(RECORD),--record)
 SIGNOFF_STEPS := signoff-partition signoff-top check-scan check-bist check-flat check-idle check-fourstate \
     check-clock-tree check-upf check-wells check-report-buffer drop-maps ci-floorplan equiv-partition equiv-top \
     equiv-layout-partition equiv-layout-top signoff-handoff
@@ -169,14 +171,14 @@ signoff: $(SIGNOFF_STEPS)
 # its levels check then reports that verdict; signoff-partition fails where the run did.
 build/signoff/vsm_partition.exit: layout-partition build/vsm_partition/final.v FORCE
 	@mkdir -p $(@D)
-	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE); echo $$? > $@
+	signoff run signoff/vsm_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD); echo $$? > $@
 
 signoff-partition: build/signoff/vsm_partition.exit
 	@exit $$(cat $<)
 
 # the top's lvs and levels checks read the partition's report of the same GDS
 signoff-top: build/signoff/vsm_partition.exit layout-top build/jamuna_vsm/final.v
-	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE)
+	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 check-scan: layout-partition layout-top
 	scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
