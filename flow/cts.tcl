@@ -9,11 +9,18 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+if {[info exists cts_channel_buffer]} {
+  source $flow_dir/clock_channels.tcl
+}
+
 # clock trees below the root gates, which stay the only idle gating
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer -buf_list $cts_buffers \
   {*}[tool_options clock_tree_synthesis]
+if {[info exists channel_buffers]} {
+  source $flow_dir/channel_trees.tcl
+}
 
 # the tree builder can leave a clock of a few registers on its port's net, which sign-off takes for no tree
 foreach clock [all_clocks] {

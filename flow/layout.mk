@@ -101,7 +101,7 @@ build/$(1)/refine/$(1).odb: build/$(1)/refine/inputs.md5
 	$$(call layout_run,$(1),refine,flow/refine.tcl,$(3))
 
 build/$(1)/cts/inputs.md5: build/$(1)/refine/$(1).odb layout-force
-	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/cts.tcl)
+	$$(call layout_stamp,$$< $$($(1)_BACK_END_INPUTS) flow/cts.tcl flow/clock_channels.tcl flow/channel_trees.tcl)
 
 build/$(1)/cts/$(1).odb: build/$(1)/cts/inputs.md5
 	$$(call layout_run,$(1),cts,flow/cts.tcl,$(3))
@@ -231,8 +231,8 @@ check-floorplan: $(FLOORPLAN_REPORTS)
 HANDOFF := build/handoff
 
 # the signed-off layout runs, which the manifest names; give others on the command line for other layouts
-LAYOUT_RUN_vsm_partition := 60
-LAYOUT_RUN_jamuna_vsm := 62
+LAYOUT_RUN_vsm_partition := 64
+LAYOUT_RUN_jamuna_vsm := 65
 
 HANDOFF_MODES_vsm_partition := func shift
 HANDOFF_MODES_jamuna_vsm := func monoff shift

@@ -95,6 +95,11 @@ set cts_cluster_diameter 50
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.15
+# buffers where clock nets enter the sram channels from the corridor, the length from which a channel net between
+# buffers gets the largest clock buffer, and the buffer at each sram's clock pins
+set cts_channel_buffer sg13g2_buf_8
+set cts_channel_net_length 100.0
+set cts_sram_buffer sg13g2_buf_2
 
 # repair from the tree on
 set slew_margin 10
