@@ -509,8 +509,8 @@ Release 1.3 adds clock gates below the root gates of both levels to cut the swee
 (the specification's Clock gating section and the floorplan's Clock tree section) was reviewed from the
 requirements, the specification and that plan alone, before the layouts of release 1.3 were run. The reviewer
 worked the cases below through the plan by hand and reported seven findings with failing cases. CG-8 was found by
-a testbench run before the review's report came back. The rows are covered on layout runs 56 (partition) and 57
-(top).
+a testbench run before the review's report came back. The rows were first covered on layout runs 56 (partition)
+and 57 (top), and the table gives their state on the release's runs 64 and 65.
 
 .. list-table::
    :header-rows: 1
@@ -569,7 +569,8 @@ a testbench run before the review's report came back. The rows are covered on la
        enables. A mutant that closes a gate breaks its unit and is killed by the bench. The bench is locked, so
        no assertion on closed gates is added to it.
      - sign-off mutants at both levels: the top catches its bars, the partition 25 of 30 against 26, its new
-       survivor a chip enable of u_map0 that changes no output (bench document, Surviving mutants)
+       survivor a chip enable of u_map0 that by reasoning changes no output, with no proof run (bench document,
+       Surviving mutants)
      - listed as pending
    * - CG-6
      - The floorplan counted 24 partition gates, which holds only at TAPS = 8.
@@ -583,9 +584,10 @@ a testbench run before the review's report came back. The rows are covered on la
      - minor
      - The top's tree reads the insertion delay from the new partition's timing views. Insertion delay and skew of
        every gate group are measured on the final layouts.
-     - clock tree check and flat timing on the final layouts: flat timing passes, and the partition's register
-       skew (0.414 ns) is over the check's bound of 0.25 ns
-     - listed as pending
+     - clock tree check and flat timing on the final layouts: flat timing passes on runs 64 and 65. The
+       partition's register skew of run 60 (0.414 ns) was over the check's bound of 0.25 ns; buffers where the
+       clock nets enter the SRAM channels bring it to 0.226 ns in run 64 (floorplan document, Clock tree)
+     - closed
    * - CG-8
      - A gate in front of registers with an asynchronous reset gave them no clock edge in reset. In the two-state
        testbench, which starts with the reset low and sees no reset edge, the partition's configuration registers

@@ -326,13 +326,13 @@ point. The die cannot grow, because 6,179,200 um2 is its ceiling, so one row goe
    * - partition outline
      - 860.16 x 1519.56 um, 1,307,066 um2 (ceiling 1,310,400 um2)
    * - partition rows and utilization at placement
-     - 755,930 um2, 465,455 um2 of cells, 61.6% (layout run 60)
+     - 755,930 um2, 465,455 um2 of cells, 61.6% (layout runs 60 and 64)
    * - partition row of the top
      - y from 5.0 to 1524.56 um, halo to 1534.56 um
    * - north strip: rows from 1534.68 to 1753.92 um
      - 58 rows, 769,375 um2
    * - top utilization at placement
-     - 475,607 um2 of cells, 61.8% (layout run 61)
+     - 476,781 um2 of cells, 62.0% (layout run 65; 61.8% in run 61)
    * - die
      - 3515.44 x 1757.72 um, unchanged, channels of 21.6 um between partitions
 
@@ -436,11 +436,11 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
    * - partition
      - scan_in[0] to scan_out[0] ... scan_in[3] to scan_out[3]
      - clk_core
-     - 960, 960, 960, 958
+     - 962, 962, 962, 962
    * - top
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
      - clk_core
-     - 2,302, 2,301
+     - 2,305, 2,304
    * - top
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -631,6 +631,18 @@ The top's clk_core tree counts each partition's own tree at the partition's cloc
 the partition's timing views, and reaches those pins about 1.7 ns before its own registers. part_port's boundary
 registers and the partitions' registers are then clocked together.
 
+The partition's SRAMs reach from the west edge of the core to the corridor and block Metal1 to Metal5, so a clock
+wire from one SRAM channel into another is routed round through the corridor, far longer than the tree builder
+prices it. With the leaf gates of release 1.3 the root gate's tree reaches gates, registers and SRAMs in every
+channel, and in layout run 60 that left 0.414 ns of register skew at the slow corner. The tree stage therefore
+puts a sg13g2_buf_8 where each gated or root clock net enters a channel from the corridor, before the builder runs,
+so that each net it builds lies in one channel or in the corridor. After the builder it takes the buffers that
+drive a long net inside a channel (100 um or more) to sg13g2_buf_16, because wires there run among the SRAM pin
+wires and come out slower than estimated, and gives each SRAM's clock pins a sg13g2_buf_2, because the builder
+clocks the SRAMs about 70 ps ahead of their registers. Layout run 64 reads 1.858 to 2.084 ns at the slow corner
+(skew 0.226 ns) and 0.789 to 0.899 ns at the fast corner (0.110 ns) over all 3,958 clock sinks (run record: Clock
+gating of release 1.3).
+
 Routing
 -------
 
@@ -663,8 +675,8 @@ Both levels fill the free stretches of their rows with decap cells before the de
 its own level: VDD_MON and VSS in the partition (its VDD and VSS pins), VDD and VSS in the top.
 
 The amount starts from the charge that a level draws in one clock cycle at sweep power, Q = P / (V f), and the
-capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 43
-and 44 at the typical corner.
+capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 64
+and 65 (release 1.3) at the typical corner, which the clock gates brought down by a quarter from release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -676,16 +688,16 @@ and 44 at the typical corner.
      - Switched capacitance (pF)
    * - one partition
      - VDD_MON
-     - 53.474
-     - 287.5
-     - 239.6
+     - 40.710 (54.697 in release 1.2)
+     - 218.9
+     - 182.4
    * - top's own cells
      - VDD
-     - 38.211
-     - 205.4
-     - 171.2
+     - 24.870 (39.663)
+     - 133.7
+     - 111.4
 
-Holding the droop of a whole cycle's charge to 5% of the supply would take Q / 0.06 V, about 4.8 nF a partition,
+Holding the droop of a whole cycle's charge to 5% of the supply would take Q / 0.06 V, about 3.6 nF a partition,
 several times what its whitespace can hold. The decap cells therefore take all of the whitespace that the router can
 spare, and the chip's grid and package supply the rest.
 
@@ -737,29 +749,32 @@ there to the router. The ECO stage keeps the decap cells in place and repairs in
      - Leakage (uW)
    * - one partition
      - VDD_MON
-     - 12,764, 3,738
-     - 519.7
-     - 2.17
-     - 134.0, in 1,298 gcells
-     - 11.6
+     - 11,734, 3,652
+     - 481.6
+     - 2.64
+     - 126.7, in 1,468 gcells
+     - 10.7
    * - four partitions
      - VDD_MON
-     - 51,056, 14,952
-     - 2,078.9
-     - 2.17
-     - 536.0
-     - 46.3
+     - 46,936, 14,608
+     - 1,926.4
+     - 2.64
+     - 506.8
+     - 42.9
    * - top's own cells
      - VDD
-     - 14,242, 3,227
-     - 563.0
-     - 3.29
-     - 1.3, in 5 gcells
-     - 12.5
+     - 14,402, 3,436
+     - 572.4
+     - 5.14
+     - 5.3, in 28 gcells
+     - 12.8
 
-The figures are from layout runs 53 (partition) and 54 (top), counted in the final databases. VSS carries the sum
-of both rails, 2,641.9 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
-held, a fifth of the partition's and almost none of the top's. The leakage is the Liberty's at the typical corner,
+The figures are from layout runs 64 (partition) and 65 (top), counted in the final databases. VSS carries the sum
+of both rails, 2,498.8 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
+held, a fifth of the partition's and almost none of the top's. The release 1.2 layouts held 519.7 pF a partition
+and 563.0 pF in the top, 2.17 and 3.29 times the switched capacitance of their power. The clock gates and the
+repair buffers of release 1.3 took some of the partition's whitespace, while the switched capacitance fell by a
+quarter, so the ratio rose at both levels and no level needs more decap than its whitespace holds. The leakage is the Liberty's at the typical corner,
 and the idle power check counts it with the other cells. The intrinsic capacitance of the cells that do not switch,
 of the SRAMs and of the grid adds to these figures and is not counted.
 

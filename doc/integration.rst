@@ -13,8 +13,8 @@ Pins and supply taps
 The signal pins lie on three edges in groups, two on the west edge 40.74 um apart and four on the north edge
 68.16 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
 and 0.96 um on the north edge, alternating between the two layers given. The supply taps are 10 um stretches of
-TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's final
-DEF of layout run 54.
+TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's LEF view
+of layout run 65 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,12 @@ DEF of layout run 54.
      - clk_adc, rst_adc_n, smp_i, smp_q, then epoch_strobe, trk_data, trk_ready, trk_valid
      - 77
      - Metal3 (39), Metal5 (38)
-     - y = 1,577.94 to 1,713.18
+     - y = 1,575.42 to 1,711.92
    * - east edge
      - rpt_data, rpt_ready, rpt_valid
      - 34
      - Metal3 (17), Metal5 (17)
-     - y = 1,624.56 to 1,666.14
+     - y = 1,622.88 to 1,664.46
    * - north edge
      - clk_core, clk_ring, rst_core_n, rst_ring_n, then ring_in_* and ring_out_*, then pwr_down_req and
        pwr_good, then scan_en, scan_in, scan_out and test_mode
@@ -54,12 +54,12 @@ DEF of layout run 54.
      - VDD_MON
      - 4
      - TopMetal2, 50 x 50 um
-     - y = 766.67, x = 395.08, 1,276.84, 2,158.60 and 3,040.36
+     - y = 764.78, x = 395.08, 1,276.84, 2,158.60 and 3,040.36
    * - VSS landing sites, one on each partition's spine
      - VSS
      - 4
      - TopMetal2, 50 x 50 um
-     - y = 766.67, x = 475.08, 1,356.84, 2,238.60 and 3,120.36
+     - y = 764.78, x = 475.08, 1,356.84, 2,238.60 and 3,120.36
 
 The block's TopMetal2 straps run east and west across the whole die at a pitch of 20 um, so no TopMetal2 wire from
 outside can reach the eight spine taps. The chip reaches each of them from above, with a bump on its landing site.
@@ -74,9 +74,9 @@ The floorplan document (Top, Power grid) describes the straps, spines and sites.
 .. image:: landing_sites.png
    :width: 400
 
-The landing sites of u_part0 in the top's GDS of layout run 54, VDD_MON on the left and VSS on the right, with
+The landing sites of u_part0 in the top's GDS of layout run 65, VDD_MON on the left and VSS on the right, with
 TopMetal2 in orange and TopMetal1 in blue, 180 um square (``scripts/site_picture.py build/jamuna_vsm/final.gds
-doc/landing_sites.png --centre 435.08 766.67``).
+doc/landing_sites.png --centre 435.08 764.78``).
 
 Supplies
 --------
@@ -95,9 +95,9 @@ shape, so they assume that the chip's bump holds a whole landing site, and its w
 supply voltage. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
 are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
 
-Power comes from sign-off 1.6d on layout runs 53 (partition) and 54 (top). The drop of each level alone comes
-from the same runs, and the drop of both levels as one grid from the combined IR analysis on those layouts, the
-worse of its two solvers.
+Power comes from sign-off 1.6d on layout runs 64 (partition) and 65 (top) of release 1.3. The drop of each level
+alone comes from the same runs, and the drop of both levels as one grid from the combined IR analysis on those
+layouts, the worse of its two solvers.
 
 .. list-table::
    :header-rows: 1
@@ -111,37 +111,37 @@ worse of its two solvers.
      - 4, the landing sites on the partitions' spines
      - 2 on the north edge, 4 landing sites on the spines
    * - sweep power (mW)
-     - 39.663
-     - 218.788, 54.697 for each partition
-     - 258.451
+     - 24.870
+     - 162.840, 40.710 for each partition
+     - 187.710
    * - current at sweep power (mA)
-     - 33.1
-     - 182.3, 45.6 for each tap
-     - 215.4
+     - 20.7
+     - 135.7, 33.9 for each tap
+     - 156.4
    * - current at 1.25 times sweep power (mA)
-     - 41.3
-     - 227.9, 57.0 for each tap
-     - 269.2
+     - 25.9
+     - 169.6, 42.4 for each tap
+     - 195.5
    * - drop of the top alone (%, limit 1.0)
-     - 0.212
-     - 0.174
-     - 0.283
+     - 0.149
+     - 0.133
+     - 0.219
    * - drop of a partition alone (%, limit 0.6)
      - none
-     - 0.132, on the partition's VDD
-     - 0.074
+     - 0.160, on the partition's VDD
+     - 0.079
    * - drop of both levels as one grid (mV, limit 19.2)
-     - 2.890 (0.241%)
-     - 9.063 (0.755%)
-     - 8.620 (0.718%)
+     - 2.020 (0.168%)
+     - 6.150 (0.513%)
+     - 7.441 (0.620%)
    * - the same at 1.25 times sweep power (mV, limit 24)
-     - 3.61 (0.30%)
-     - 11.33 (0.94%)
-     - 10.78 (0.90%)
+     - 2.53 (0.21%)
+     - 7.69 (0.64%)
+     - 9.30 (0.78%)
    * - left to the chip's grid at 1.25 times sweep power (mV)
-     - 20.4 (1.70%)
-     - 12.7 (1.06%)
-     - 13.2 (1.10%)
+     - 21.5 (1.79%)
+     - 16.3 (1.36%)
+     - 14.7 (1.22%)
 
 The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
 every partition draws the same sweep power.
@@ -345,8 +345,8 @@ Scan
 
 The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
 clamp in part_port that opens only while test_mode is high. The lengths below come from the scan shift
-simulation record. On the final netlists of layout runs 53 and 54 that check shifts all 20 chains end to end, with
-the longest chain of the block at 2,302 flops and the partition's chains at 960, 960, 960 and 958.
+simulation record. On the final netlists of layout runs 64 and 65 (release 1.3) that check shifts all 20 chains end
+to end, with the longest chain of the block at 2,305 flops and each of the partition's four chains at 962.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ the longest chain of the block at 2,302 flops and the partition's chains at 960,
    * - top 0 and 1
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
      - clk_core
-     - 2,302 and 2,301 (2,302 and 2,302 from release 1.2)
+     - 2,305 and 2,304 (2,302 and 2,302 in release 1.2)
    * - top 2
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -371,7 +371,7 @@ the longest chain of the block at 2,302 flops and the partition's chains at 960,
      - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
        u_part3)
      - clk_core
-     - 960, 960, 960 and 958 for chains 0 to 3
+     - 962 in each (960, 960, 960 and 958 in release 1.2)
 
 The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
 held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to
@@ -452,7 +452,7 @@ These checks were not run on the block, or were run only in part. The chip's own
      - run on the partition's GDS only (well rules record), not on the top's
    * - timing across the hierarchy
      - not judged by sign-off, which times each partition through its views. The flat timing check on layout
-       runs 53 and 54 passes at the slow and fast corners and does not time the typical one
+       runs 64 and 65 passes at the slow and fast corners and does not time the typical one
    * - crosstalk
      - not analysed in any run
    * - dynamic IR drop and current density
@@ -474,16 +474,16 @@ These checks were not run on the block, or were run only in part. The chip's own
 Open items
 ----------
 
-The sign-off's pending list (signoff/pending) holds the following. None is a sign-off check, and each stands on
-layout run 53 (partition) or 54 (top).
+The sign-off's pending list (signoff/pending) holds the following, each on layout run 64 (partition) or 65 (top).
 
-* The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because
-  the read word, the search results and the power result pass every epoch SRAM (floorplan document, East
-  corridor). The other three segments are within the limit.
-* The partition's utilization at placement is 60.96%, against 62% within 1 point, with its outline as frozen
-  after 78 repeated write registers were removed.
-* The global route exceeds the reduced capacity on 1,203 gcell edges in the partition and on 9 in the top.
+* The partition's mutant check catches 25 of 30 against 26. Its survivor, an idle chip enable of u_map0, changes
+  no output by the reasoning in the bench document, so the partition's sign-off is OPEN and the top's levels check
+  with it. No function that the chip sees is affected.
+* Three corridor segments beside the epoch SRAMs carry 180 to 190 nets on 290 tracks (62 to 66%) at placement,
+  against 60% (floorplan document, East corridor).
+* The global route exceeds the reduced capacity on 1,415 gcell edges in the partition and on 29 in the top.
   Detailed routing closes both levels with no violation.
+* Branch coverage is 99.69% in the partition and 98.11% in the block, below release 1.2's 100% and 98.2%.
 
 Spare cells and decap cells
 ---------------------------
@@ -495,17 +495,18 @@ tied low (the flops' RESET_B too) with no output connected. The flops are clocke
 branch. Every register lies within 160 um (partition) or 180 um (top) of a spare flop. The floorplan document
 (Spare cells) lists the cells and their placement.
 
-Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 2,078.9 pF on VDD_MON
-(519.7 pF a partition) and 563.0 pF on VDD, against a switched capacitance of 239.6 pF a partition and 171.2 pF for
-the top's own cells. Their leakage, 58.9 uW in all at the typical corner, is counted in the power figures above.
+Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 1,926.4 pF on VDD_MON
+(481.6 pF a partition) and 572.4 pF on VDD, against a switched capacitance of 182.4 pF a partition and 111.4 pF for
+the top's own cells at the sweep power of release 1.3. Their leakage, 55.7 uW in all at the typical corner, is
+counted in the power figures above.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
 and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
-runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, the signed-off layout runs
-53 and 54. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, layout runs 64 and 65 of
+release 1.3. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
 holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
 that it was written from, has passed.
 
@@ -519,16 +520,16 @@ that it was written from, has passed.
    * - GDS
      - vsm_partition.gds
      - jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout runs 53 and 54 (drc and lvs; SRAMs and, at the top, the signed-off partitions as
-       black boxes), and the well rules on the partition with the SRAMs in place
+     - sign-off 1.6d on layout runs 64 and 65 (drc and lvs pass; SRAMs and, at the top, the partition as a black
+       box), and the well rules on the partition with the SRAMs in place
    * - abstract
      - vsm_partition.lef
      - jamuna_vsm.lef
-     - the partition's is read by the top's sign-off on layout run 54; the top's is read by no run
+     - the partition's is read by the top's sign-off on layout run 65; the top's is read by no run
    * - timing views
      - vsm_partition_{slow,typ,fast}.lib
      - jamuna_vsm_{slow,typ,fast}.lib
-     - the partition's are read by the top's sign-off on layout run 54; the top's are read by no run
+     - the partition's are read by the top's sign-off on layout run 65; the top's are read by no run
    * - netlist
      - vsm_partition.v
      - jamuna_vsm.v, with vsm_partition as a cell
@@ -554,7 +555,7 @@ that it was written from, has passed.
      - ir_maps/ir_partition_{vdd,vss}.png
      - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
        one grid
-     - sign-off 1.6d (ir) on layout runs 53 and 54, and the combined IR analysis of those runs
+     - sign-off 1.6d (ir) on layout runs 64 and 65, and the combined IR analysis of those runs
 
 Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
 database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower
@@ -611,3 +612,42 @@ way, each equals the view of the release 1.1 hand-off byte for byte, except the 
 it was streamed from the same DEF. The
 drop maps of the top and of both levels as one grid are drawn again from the sign-off of run 55.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is a new revision of every layer of the block (layout runs 64 and 65), with clock gates that cut the
+sweep power by 27.4%. The register map, the ports and the function are those of release 1.2. The chip sees these
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - masks
+     - every layer changes, base layers included
+   * - outline and supply taps
+     - the die (3,515.44 x 1,757.72 um), the five VDD taps and the two north-edge VSS taps are unchanged. The
+       eight landing sites on the partitions' spines lie 1.89 um lower, at y = 764.78 um, with the same x
+   * - signal pins
+     - the same ports, edges, layers and order. The 66 north-edge pins are unchanged; the 77 west-edge pins lie
+       1.26 to 2.52 um lower (y = 1,575.42 to 1,711.92 um) and the 34 east-edge pins 1.68 um lower (y = 1,622.88
+       to 1,664.46 um), because the partitions are one row shorter and the north strip one row taller
+   * - power per supply at sweep power
+     - VDD 24.870 mW (39.663 in release 1.2), VDD_MON 162.840 mW, 40.710 for each partition (218.788), VSS
+       187.710 mW (258.451)
+   * - drop of both levels as one grid
+     - VDD 0.168%, VDD_MON 0.513%, VSS 0.620% at sweep power (0.241%, 0.755% and 0.718%)
+   * - idle power
+     - 8.269 mW of standard cells with VDD_MON on and nothing scheduled (18.899 mW)
+   * - timing views and constraints
+     - new views of both levels; the budgets at the block's ports are unchanged
+   * - scan
+     - chains 0 and 1 of the top hold 2,305 and 2,304 flops and every partition chain 962, so a full load takes
+       2,305 cycles (2,302)
+   * - software and registers
+     - none
+
+The hand-off views of release 1.3 are those that ``make handoff`` writes from layout runs 64 and 65 (Hand-off
+views). Power and drop figures of release 1.2 stand in the run record of its metal change.

@@ -4,8 +4,8 @@ Release notes
 1.3
 ---
 
-Release 1.3 is a new base-layer revision of both levels, layout runs 60 (vsm_partition) and 62 (jamuna_vsm), that
-draws 26.8% less power in the sustained sweep than release 1.2 on the same workload. Clock gates below the root
+Release 1.3 is a new base-layer revision of both levels, layout runs 64 (vsm_partition) and 65 (jamuna_vsm), that
+draws 27.4% less power in the sustained sweep than release 1.2 on the same workload. Clock gates below the root
 gates stop every unit and register bank that has no work in the current state (specification, Clock gating). The
 function, the register map, the ports, the throughput and every unit's size are those of release 1.2, whose error
 alarm is now part of the sources. The release commit and its verdicts are in the run record of release 1.3.
@@ -13,9 +13,14 @@ alarm is now part of the sources. The release commit and its verdicts are in the
 * 25 gates in each partition and 17 in the top, all sg13g2_slgcp_1 behind clock_gate with test_mode on the scan
   enable, so that scan shift and capture are as before.
 * The partition is one row shorter (860.16 x 1,519.56 um) and the top's north strip one row taller, so that both
-  levels stay at 62% within 1 point. The die, its pins and its supply taps are unchanged.
+  levels stay at 62% within 1 point. The die and its north-edge pins and taps are unchanged. The west and east pins
+  lie 1.26 to 2.52 um lower and the eight landing sites 1.89 um lower (integration notes, Release 1.3).
+* The partition's clock tree has buffers where its clock nets enter the SRAM channels, which keeps its register
+  skew at 0.226 ns.
 * The top's clk_core inputs get 0.25 ns more hold in the layout's own constraints, because the partitions' gated
   trees clock their registers before the top's at the fast corner.
+* Each partition's scan chains hold 962 flops, and the top's chains 0 and 1 hold 2,305 and 2,304, so a full load
+  takes 2,305 cycles.
 * The testbench, its SRAM models and its cases are locked from this release on.
 * The design review gains rows CG-1 to CG-8.
 
@@ -24,18 +29,47 @@ alarm is now part of the sources. The release commit and its verdicts are in the
 
    * - Figure
      - 1.2 (runs 53 and 55)
-     - 1.3 (runs 60 and 62)
-(not yet filled in: the release run of 1.3 was not made)
+     - 1.3 (runs 64 and 65)
+   * - sweep power of a partition
+     - 54.697 mW
+     - 40.710 mW (-25.6%)
+   * - sweep power of the block
+     - 258.451 mW
+     - 187.71 mW (-27.4%)
+   * - idle standard-cell power
+     - 18.899 mW, 9.6% of full load
+     - 8.269 mW, 5.5% of full load
+   * - worst setup slack in sign-off, partition and top
+     - 0.277 and 0.219 ns
+     - 0.249 and 0.107 ns
+   * - worst hold slack in sign-off, partition and top
+     - 0.097 and 0.109 ns
+     - 0.098 and 0.100 ns
+   * - flat timing across both levels, setup and hold
+     - 0.173 and 0.087 ns
+     - 0.066 and 0.100 ns
+   * - static drop of both levels as one grid, VDD, VDD_MON and VSS
+     - 0.241%, 0.755% and 0.718%
+     - 0.168%, 0.513% and 0.620%
+   * - standard-cell area after the ECO stage, partition and top
+     - 494,734 and 526,573 um2
+     - 506,766 and 534,883 um2
+   * - map time
+     - 1,024.2 cycles a pass
+     - 1,024.2 cycles a pass
+   * - sign-off verdict
+     - SIGNOFF PASS at both levels
+     - SIGNOFF OPEN at both levels (partition mutants)
 
 Open with release 1.3, each a row of signoff/pending:
 
-* The partition's mutant check catches 25 of 30 against 26. Its new survivor changes no output, and the bench is
-  locked, so the partition's sign-off is open and its release bars fail.
-* The partition's register skew is 0.414 ns at the slow corner against the clock tree check's bound of 0.25 ns.
+* The partition's mutant check catches 25 of 30 against 26. Its new survivor changes no output by the reasoning in
+  the bench document, and the bench is locked, so the partition's sign-off is open and the release bars fail at
+  both levels.
 * Three corridor segments of the partition carry 62 to 66% of their tracks at placement (one, 62%, in 1.2), and the
-  global routes overflow on 1,502 gcell edges in the partition and 71 in the top (1,203 and 9).
-* The partition's branch coverage is 99.69% (100% in 1.2): power_calc's hold at the start of a map can no longer be
-  reached, since the unit's gate is closed then.
+  global routes overflow on 1,415 gcell edges in the partition and 29 in the top (1,203 and 9).
+* Branch coverage is 99.69% in the partition and 98.11% in the block (100% and 98.2% in 1.2): power_calc's hold at
+  the start of a map can no longer be reached, since the unit's gate is closed then.
 
 1.2
 ---

@@ -641,6 +641,36 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 540,562 (70.3%)
      - clock gating of release 1.3; sign-off
+   * - 63
+     - top, as run 62 with the clamps of the partition outputs kept from repair
+     - ECO
+     - 0.069
+     - 0.000
+     - 0.104
+     - 34
+     - 0
+     - 528,709 (68.7%)
+     - clock gating of release 1.3; sign-off
+   * - 64
+     - partition, as run 60 with clock buffers where the clock nets enter the SRAM channels
+     - ECO
+     - 0.248
+     - 0.000
+     - 0.103
+     - 1,415
+     - 0
+     - 506,766 (67.0%)
+     - clock gating of release 1.3; sign-off, release 1.3
+   * - 65
+     - top, as run 63 on the views of run 64
+     - ECO
+     - 0.066
+     - 0.000
+     - 0.100
+     - 29
+     - 0
+     - 534,883 (69.5%)
+     - clock gating of release 1.3; sign-off, release 1.3
 
 Records:
 
@@ -667,7 +697,7 @@ Records:
 * Release 1.2: make signoff with the release bars from a fresh clone of the release commit
 * Power analysis of release 1.2, before the RTL of release 1.3
 * Clock tree check on the layouts of release 1.2 and on bad inputs
-* Clock gating of release 1.3 (runs 56 to 62), with its sign-off and the own checks on it
+* Clock gating of release 1.3 (runs 56 to 65), with its sign-off and the own checks on it
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
