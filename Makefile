@@ -176,9 +176,13 @@ build/signoff/vsm_partition.exit: layout-partition build/vsm_partition/final.v F
 signoff-partition: build/signoff/vsm_partition.exit
 	@exit $$(cat $<)
 
-# the top's lvs and levels checks read the partition's report of the same GDS
-signoff-top: build/signoff/vsm_partition.exit layout-top build/jamuna_vsm/final.v
-	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+# the top's lvs and levels checks read the partition's report of the same GDS; its exit status is kept too, so
+# that the drop maps and the hand-off are written from its reports whatever its verdict
+build/signoff/jamuna_vsm.exit: build/signoff/vsm_partition.exit layout-top build/jamuna_vsm/final.v FORCE
+	signoff run signoff/jamuna_vsm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD); echo $$? > $@
+
+signoff-top: build/signoff/jamuna_vsm.exit
+	@exit $$(cat $<)
 
 check-scan: layout-partition layout-top
 	scripts/scan_shift/run --top build/jamuna_vsm/final.odb --partition build/vsm_partition/final.odb \
@@ -237,7 +241,7 @@ model-test:
 	python3 model/self_test.py
 
 # the drop maps of each level and of both as one grid, from the sign-off runs' voltage files and power reports
-drop-maps: signoff-top
+drop-maps: build/signoff/jamuna_vsm.exit
 	scripts/ir_maps/run build/signoff/vsm_partition build/signoff/jamuna_vsm doc
 	$(MAKE) --no-print-directory ir-combined
 
