@@ -8,7 +8,8 @@ Release 1.3 is a new base-layer revision of both levels, layout runs 64 (vsm_par
 draws 27.4% less power in the sustained sweep than release 1.2 on the same workload. Clock gates below the root
 gates stop every unit and register bank that has no work in the current state (specification, Clock gating). The
 function, the register map, the ports, the throughput and every unit's size are those of release 1.2, whose error
-alarm is now part of the sources. The release commit and its verdicts are in the run record of release 1.3.
+alarm is now part of the sources. The release commit is e9e8a6c. It is not signed off: under the release bars both
+levels fail on the partition's mutant check (run record: Release 1.3).
 
 * 25 gates in each partition and 17 in the top, all sg13g2_slgcp_1 behind clock_gate with test_mode on the scan
   enable, so that scan shift and capture are as before.

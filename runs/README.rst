@@ -698,6 +698,8 @@ Records:
 * Power analysis of release 1.2, before the RTL of release 1.3
 * Clock tree check on the layouts of release 1.2 and on bad inputs
 * Clock gating of release 1.3 (runs 56 to 65), with its sign-off and the own checks on it
+* Release 1.3: make signoff with the release bars from a fresh clone of the release commit, which fails on the
+  partition's mutant check
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
