@@ -62,6 +62,14 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     end
   end
 
+  // A memory enable comes only with a read or a write enable, on the port that A_BIST_EN selects. The clock
+  // gates of the read-data banks open in the cycle after each enable, so an idle enable costs power unseen.
+  always @(posedge clock) begin
+    if (sram_watch::armed && enable === 1'b1 && read === 1'b0 && write === 1'b0) begin
+      $error("memory enable with neither a read nor a write enable at %0.1f ns", $realtime);
+    end
+  end
+
   // March C- reads and writes every word five times for each of its two backgrounds, so a memory test that
   // makes all 2560 writes must make 2560 reads
   integer bist_reads = 0;

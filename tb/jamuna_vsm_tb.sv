@@ -1,3 +1,8 @@
+// read by the SRAM models, which check each memory enable while armed is set
+package sram_watch;
+  bit armed = 1'b0;
+endpackage
+
 module jamuna_vsm_tb;
 
   localparam real ADC_PERIOD = 61.09;
@@ -190,6 +195,16 @@ module jamuna_vsm_tb;
   initial begin
     #4.7;
     forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+  end
+
+  // The SRAM models' enable check starts when the first core reset ends. It is off while a run shifts the scan
+  // chains, because shifting scrambles a netlist's state, and every run resets the core before it ends a shift.
+  initial begin
+    @(posedge rst_core_n);
+    forever begin
+      sram_watch::armed = !scan_shifting;
+      @(scan_shifting);
+    end
   end
 
   // supply of the partitions: follows pwr_down_req unless a run drives pwr_good itself
