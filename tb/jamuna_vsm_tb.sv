@@ -140,6 +140,7 @@ module jamuna_vsm_tb;
   bit          test_mode_watch = 1'b0;
   bit          scan_toggling = 1'b0;
   bit          scan_shifting = 1'b0;
+  bit          partitions_on = 1'b0;
   longint      test_mode_cycles = 0;
   longint      test_mode_high = 0;
   bit          unexpected_reports = 1'b1;
@@ -197,10 +198,12 @@ module jamuna_vsm_tb;
     forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
   end
 
-  // The SRAM models' enable check starts when the first core reset ends. It is off while a run shifts the scan
-  // chains, because shifting scrambles a netlist's state, and every run resets the core before it ends a shift.
+  // The SRAM models' enable check starts once pwr_ctrl first reads ON. Before that a partition's units behind
+  // their gates can still hold their start values, since they reset only on clock edges in reset. It is off while
+  // a run shifts the scan chains, because shifting scrambles a netlist's state, and every run resets the core
+  // before it ends a shift.
   initial begin
-    @(posedge rst_core_n);
+    wait (partitions_on);
     forever begin
       sram_watch::armed = !scan_shifting;
       @(scan_shifting);
@@ -605,6 +608,9 @@ module jamuna_vsm_tb;
     start = $realtime;
     forever begin
       reg_read(PWR_STATUS, status);
+      if (status[2:0] == POWER_ON) begin
+        partitions_on = 1'b1;
+      end
       if (status[2:0] == state) begin
         break;
       end
