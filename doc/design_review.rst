@@ -568,10 +568,10 @@ and 57 (top), and the table gives their state on the release's runs 64 and 65.
      - The sign-off's mutant check replaces a mutant that a proof shows to change no output, which covers such
        enables. A mutant that closes a gate breaks its unit and is killed by the bench. The bench is locked, so
        no assertion on closed gates is added to it.
-     - sign-off mutants at both levels: the top catches its bars, the partition 25 of 30 against 26, its new
-       survivor a chip enable of u_map0 that by reasoning changes no output, with no proof run (bench document,
-       Surviving mutants)
-     - listed as pending
+     - sign-off mutants at both levels. In release 1.3 the partition caught 25 of 30 against 26, its new
+       survivor a chip enable of u_map0 that by reasoning changes no output. From release 1.3.1 the bench's memory
+       enable check catches it (RV-1), and the partition catches 26 of 30
+     - closed
    * - CG-6
      - The floorplan counted 24 partition gates, which holds only at TAPS = 8.
      - minor
@@ -600,3 +600,48 @@ and 57 (top), and the table gives their state on the release's runs 64 and 65.
      - bench runs ring, power, prn32 and restart, sign-off gatesim from random and all-one starts, sign-off
        crossings at the top
      - closed
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was reviewed on its layouts, runs 64 and 65, and on its sign-off reports. RV-1 came from the
+partition's surviving mutant and was fixed in the bench of release 1.3.1, on the same layouts. RV-2 and RV-3 change
+the RTL or the layout, so they wait for the next release that changes either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 30 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered on the layouts by
+     - State
+   * - RV-1
+     - power_rmw with the idle value of men's bit 0 inverted (the partition's mutant 9) keeps u_map0 enabled in
+       every cycle with neither a read nor a write, and u_map0's read-data gate then opens in every cycle. That is
+       a power loss of the kind that release 1.3 removed, and every bench run passed with it.
+     - moderate
+     - The specification states the rule that the gating relies on for every SRAM (Memories): a memory enable
+       comes only with a read or a write enable of the same port, and each read-data gate opens in the cycle after
+       the enables listed there. The bench's SRAM models stop a run at any memory enable without either, on the RTL
+       and on every netlist.
+     - every bench run in sign-off's bench and gatesim at both levels (1.3.1), and sign-off mutants of the
+       partition, which catches mutant 9 in the reset_ring run
+     - closed
+   * - RV-2
+     - The read-data gate of a map SRAM also opens in the cycle after every write-back, because its enable takes
+       power_rmw's men, which is set for the write-back too. The bank reloads the held word and gains nothing.
+     - minor
+     - At the next RTL change the gate takes power_rmw's read alone, together with the removal of power_calc's
+       hold branch that can no longer be reached (signoff/pending, coverage rows).
+     - no test; the power figures of runs 64 and 65 include the reloads
+     - open
+   * - RV-3
+     - Flat timing across both levels leaves 0.066 ns of setup (u_scu's slot_channel to pick_epoch), about 1% of
+       the period and the least of any path in the block.
+     - minor
+     - The next change of RTL or speed looks at that path first.
+     - flat timing on runs 64 and 65 (passes)
+     - open

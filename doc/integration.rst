@@ -474,11 +474,11 @@ These checks were not run on the block, or were run only in part. The chip's own
 Open items
 ----------
 
-The sign-off's pending list (signoff/pending) holds the following, each on layout run 64 (partition) or 65 (top).
+Release 1.3.1 signs off layout runs 64 and 65 at both levels. It changes the testbench alone, so its hand-off views
+are written from the same layouts as those of release 1.3, and the manifest names the new commit. The sign-off's
+pending list (signoff/pending) holds the following, none a sign-off check, each on layout run 64 (partition) or 65
+(top).
 
-* The partition's mutant check catches 25 of 30 against 26. Its survivor, an idle chip enable of u_map0, changes
-  no output by the reasoning in the bench document, so the partition's sign-off is OPEN and the top's levels check
-  with it. No function that the chip sees is affected.
 * Three corridor segments beside the epoch SRAMs carry 180 to 190 nets on 290 tracks (62 to 66%) at placement,
   against 60% (floorplan document, East corridor).
 * The global route exceeds the reduced capacity on 1,415 gcell edges in the partition and on 29 in the top.

@@ -1,6 +1,29 @@
 Release notes
 =============
 
+1.3.1
+-----
+
+Release 1.3.1 signs off the layouts of release 1.3, runs 64 (vsm_partition) and 65 (jamuna_vsm), which it
+rebuilds byte for byte from the same RTL, constraints and flow. It changes only the testbench and the documents.
+Both levels give SIGNOFF PASS in whole runs with ``--record``, and every figure of release 1.3 stands (run record:
+Bench change of release 1.3.1).
+
+* The bench's SRAM models stop a run at a memory enable that comes with neither a read nor a write enable, the rule
+  that the specification now states for every SRAM (Memories). The check catches the partition's mutant that kept
+  release 1.3 open, so the partition's mutant check catches 26 of 30 and 17 of 20.
+* The partition's branch-coverage row names an assertion check of its claim, ``make check-calc-gate``, which
+  ``make signoff`` runs: u_calc_gate is closed at every map start of the bench's runs.
+* The design review gains rows RV-1 to RV-3. RV-2 (the map read-data gates also open after each write-back) and
+  RV-3 (flat setup slack of 0.066 ns) stay open until the next change of the RTL or the layout.
+
+Open with release 1.3.1, none a sign-off check, each a row of signoff/pending:
+
+* Three corridor segments of the partition carry 62 to 66% of their tracks at placement, and the global routes
+  overflow on 1,415 gcell edges in the partition and 29 in the top. Detailed routing is clean at both levels.
+* Branch coverage is 99.69% in the partition and 98.11% in the block (100% and 98.2% in 1.2), because power_calc's
+  hold at the start of a map can no longer be reached in functional mode.
+
 1.3
 ---
 
@@ -9,7 +32,7 @@ draws 27.4% less power in the sustained sweep than release 1.2 on the same workl
 gates stop every unit and register bank that has no work in the current state (specification, Clock gating). The
 function, the register map, the ports, the throughput and every unit's size are those of release 1.2, whose error
 alarm is now part of the sources. The release commit is e9e8a6c. It is not signed off: under the release bars both
-levels fail on the partition's mutant check (run record: Release 1.3).
+levels fail on the partition's mutant check (run record: Release 1.3). Release 1.3.1 signs off the same layouts.
 
 * 25 gates in each partition and 17 in the top, all sg13g2_slgcp_1 behind clock_gate with test_mode on the scan
   enable, so that scan shift and capture are as before.

@@ -368,6 +368,40 @@ lane of a write and repeats the value across the word under the lane's mask. Rea
 macro's pins. mbist runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with all-zero and all-
 one words on all six SRAMs together and records pass or fail for each.
 
+A memory enable is high only in a cycle in which the read or the write enable of the same port is high too. This
+holds on the functional port (A_MEN with A_REN or A_WEN) and on the BIST port while A_BIST_EN selects it (A_BIST_MEN
+with A_BIST_REN or A_BIST_WEN), because a macro that is enabled with neither still draws access power and its
+read-data gate then opens for nothing. The converse is not required. The two map SRAMs share power_rmw's read and
+write enables, and the one whose memory enable is low ignores them.
+
+.. list-table:: Memory enables and read-data gates
+   :header-rows: 1
+
+   * - SRAM
+     - Memory enable
+     - Read enable
+     - Write enable
+     - Read-data gate open
+   * - u_epochk
+     - capture writes or replay reads u_epochk
+     - replay reads u_epochk
+     - capture writes u_epochk
+     - in the cycle after each replay read of u_epochk, and in every cycle from the one after mbist's enable of
+       u_epochk rises to the one after it falls
+   * - u_mapk
+     - power_rmw reads or writes back a cell of u_mapk, or peak_search reads u_mapk
+     - power_rmw reads a cell of either map, or peak_search reads u_mapk
+     - power_rmw writes back a cell of either map
+     - in the cycle after each memory enable of u_mapk, a write-back's included, and as u_epochk's gate in BIST
+   * - either, BIST port
+     - mbist reads or writes the SRAM
+     - mbist reads
+     - mbist writes
+     - as above
+
+The gate of a map SRAM's read-data bank also opens after a write-back, where the bank reloads the word of the last
+read and gains nothing. Capture writes do not open an epoch SRAM's gate.
+
 Sizing
 ------
 
