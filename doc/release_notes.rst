@@ -7,7 +7,8 @@ Release notes
 Release 1.3.1 signs off the layouts of release 1.3, runs 64 (vsm_partition) and 65 (jamuna_vsm), which it
 rebuilds byte for byte from the same RTL, constraints and flow. It changes only the testbench and the documents.
 Both levels give SIGNOFF PASS in whole runs with ``--record``, and every figure of release 1.3 stands (run record:
-Bench change of release 1.3.1).
+Bench change of release 1.3.1). The release commit is b3c1e9c, and its release run from a fresh clone gave SIGNOFF
+PASS at both levels under the release bars (run record: Release 1.3.1).
 
 * The bench's SRAM models stop a run at a memory enable that comes with neither a read nor a write enable, the rule
   that the specification now states for every SRAM (Memories). The check catches the partition's mutant that kept

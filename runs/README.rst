@@ -702,6 +702,8 @@ Records:
   partition's mutant check
 * Bench change of release 1.3.1 on runs 64 and 65: the SRAM enable check, two whole sign-off runs and the
   assertion of the branch-coverage claim
+* Release 1.3.1: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
+  levels
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
