@@ -105,6 +105,30 @@ others::
 
 The bench runs took 42 to 43 s in the bench checks, beside other work.
 
+The same checks were then run alone, on an idle machine of 15 cores, at commit 4eef739: ``signoff run
+signoff/<level>.toml --only bench -j 8``, each with its own output folder, partition then top, twice. The sign-off
+command's figure rtl_simulation_s, the sum of the simulator's wall times over the twelve runs, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first pair
+     - second pair
+   * - partition
+     - 53 s (check 208 s)
+     - 41 s (check 193 s)
+   * - top
+     - 42 s (check 204 s)
+     - 45 s (check 199 s)
+
+So the bench's time does not come from other work on the machine: alone it is 41 to 53 s, above the 40 s after
+which the command notes that gatesim and mutants run slowly (a note, not a miss). Three runs make most of it; in the
+second partition check the simulator reported prn32 16.0 s, restart 10.9 s and workload 10.3 s of wall time, and
+each of the other nine runs under 1 s. The workload run holds the sweep, whose stimulus gives the power and
+throughput figures of runs/signoff.csv, and prn32 and restart run 6 ms and 4 ms of simulated time for the cases they
+cover; none was shortened.
+
 Assertion of the branch-coverage claim
 --------------------------------------
 
