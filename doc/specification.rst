@@ -256,10 +256,10 @@ a register.
      - capture
      - ARMED or CAPTURE, IDLE, or a capture write or done pulse is still set
    * - u_correlator_gate
-     - replay, u_read0, code_gen, the taps
+     - replay, code_gen, the taps
      - REPLAY or DRAIN, or IDLE
    * - u_read_gate
-     - u_read_a, in channel A between the epoch SRAMs
+     - u_read_a and u_read_b, the read select in the epoch channels
      - as u_correlator_gate
    * - u_calc_gate
      - power_calc

@@ -431,8 +431,8 @@ def rollup_bank(partition, unit, bank):
             return "u_replay other (phase, sectors, addresses)"
         if unit.startswith("(own) sample"):
             return "sample_* pin registers (ungated)"
-        if unit in ("u_read0", "u_read_a"):
-            return "u_read0, u_read_a read words"
+        if unit in ("u_read_a", "u_read_b"):
+            return "u_read_a, u_read_b read words"
         return unit
     if re.match(r"u_port\d", unit):
         for prefix, label in (("rpt_stage", "rpt_stage_* (report stages)"), ("buffer", "report buffer"),

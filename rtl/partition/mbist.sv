@@ -93,32 +93,8 @@ module mbist (
   // one group of port registers and compares for the memories that share a channel
   mbist_group #(
     .WIDTH(64),
-    .COUNT(1),
-    .FIRST(0)
-  ) u_group0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .active    (running),
-    .do_read   (do_read),
-    .do_write  (do_write),
-    .address   (address),
-    .value     (value),
-    .fault     (fault_q),
-    .data      (epoch_data[0]),
-    .bist_en   (bist_en[0]),
-    .bist_men  (bist_men[0]),
-    .bist_wen  (bist_wen[0]),
-    .bist_ren  (bist_ren[0]),
-    .bist_addr (bist_addr[0]),
-    .bist_value(bist_value[0]),
-    .fail      (fail[0])
-  );
-
-  mbist_group #(
-    .WIDTH(64),
     .COUNT(2),
-    .FIRST(1)
+    .FIRST(0)
   ) u_group_a (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -129,20 +105,20 @@ module mbist (
     .address   (address),
     .value     (value),
     .fault     (fault_q),
-    .data      (epoch_data[2:1]),
-    .bist_en   (bist_en[1]),
-    .bist_men  (bist_men[1]),
-    .bist_wen  (bist_wen[1]),
-    .bist_ren  (bist_ren[1]),
-    .bist_addr (bist_addr[1]),
-    .bist_value(bist_value[1]),
-    .fail      (fail[2:1])
+    .data      (epoch_data[1:0]),
+    .bist_en   (bist_en[0]),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
+    .bist_addr (bist_addr[0]),
+    .bist_value(bist_value[0]),
+    .fail      (fail[1:0])
   );
 
   mbist_group #(
     .WIDTH(64),
-    .COUNT(1),
-    .FIRST(3)
+    .COUNT(2),
+    .FIRST(2)
   ) u_group_b (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -153,14 +129,14 @@ module mbist (
     .address   (address),
     .value     (value),
     .fault     (fault_q),
-    .data      (epoch_data[3]),
-    .bist_en   (bist_en[3]),
-    .bist_men  (bist_men[3]),
-    .bist_wen  (bist_wen[3]),
-    .bist_ren  (bist_ren[3]),
-    .bist_addr (bist_addr[3]),
-    .bist_value(bist_value[3]),
-    .fail      (fail[3])
+    .data      (epoch_data[3:2]),
+    .bist_en   (bist_en[2]),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
+    .bist_addr (bist_addr[2]),
+    .bist_value(bist_value[2]),
+    .fail      (fail[3:2])
   );
 
   mbist_group #(
@@ -188,17 +164,13 @@ module mbist (
   );
 
   // both memories of a group share its port registers
-  assign bist_en[2]    = bist_en[1];
-  assign bist_men[2]   = bist_men[1];
-  assign bist_wen[2]   = bist_wen[1];
-  assign bist_ren[2]   = bist_ren[1];
-  assign bist_addr[2]  = bist_addr[1];
-  assign bist_value[2] = bist_value[1];
-  assign bist_en[5]    = bist_en[4];
-  assign bist_men[5]   = bist_men[4];
-  assign bist_wen[5]   = bist_wen[4];
-  assign bist_ren[5]   = bist_ren[4];
-  assign bist_addr[5]  = bist_addr[4];
-  assign bist_value[5] = bist_value[4];
+  for (genvar k = 1; k < 6; k += 2) begin : g_shared
+    assign bist_en[k]    = bist_en[k-1];
+    assign bist_men[k]   = bist_men[k-1];
+    assign bist_wen[k]   = bist_wen[k-1];
+    assign bist_ren[k]   = bist_ren[k-1];
+    assign bist_addr[k]  = bist_addr[k-1];
+    assign bist_value[k] = bist_value[k-1];
+  end
 
 endmodule

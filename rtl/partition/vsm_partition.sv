@@ -194,8 +194,8 @@ module vsm_partition #(
     .gclk       (correlator_clk)
   );
 
-  // u_read_a sits in channel A between the epoch SRAMs, south of the tap region, so it has a gate of its own
-  // beside it, with the correlator's enable; hung from the correlator's tree it took a branch across u_epoch1.
+  // the read select stages sit in the epoch channels, away from the tap region, so they have a gate of their own
+  // with the correlator's enable; hung from the correlator's tree they would take branches across the srams.
   clock_gate u_read_gate (
     .clk        (clk_gated),
     .enable     (mapping | idle),
@@ -378,23 +378,23 @@ module vsm_partition #(
     .snapshot_ready  (snapshot_ready)
   );
 
-  // read select along the stack: u_epoch1 to u_epoch3 in channel A, u_epoch0 in the tap region
+  // read select by channel: u_epoch0 and u_epoch1 in channel A, u_epoch2 and u_epoch3 in channel B
   read_merge #(
-    .COUNT(3)
+    .COUNT(2)
   ) u_read_a (
     .clk   (read_clk),
-    .select(read_select[3:1]),
-    .data  (epoch_data[3:1]),
-    .word  (read_word[1])
+    .select(read_select[1:0]),
+    .data  (epoch_data[1:0]),
+    .word  (read_word[0])
   );
 
   read_merge #(
-    .COUNT(1)
-  ) u_read0 (
-    .clk   (correlator_clk),
-    .select(read_select[0]),
-    .data  (epoch_data[0]),
-    .word  (read_word[0])
+    .COUNT(2)
+  ) u_read_b (
+    .clk   (read_clk),
+    .select(read_select[3:2]),
+    .data  (epoch_data[3:2]),
+    .word  (read_word[1])
   );
 
   code_gen #(
