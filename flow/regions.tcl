@@ -108,7 +108,10 @@ foreach {region_name anchors patterns} $module_regions {
       error "module region $region_name: no instance matches $pattern"
     }
     foreach cell $cells {
-      $group addInst [sta::sta_to_db_inst $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+      }
     }
   }
   puts [format "module region %s: %d instances in %.1f %.1f %.1f %.1f" $region_name [llength [$group getInsts]] $x0 $y0 $x1 $y1]

@@ -4,7 +4,11 @@
 # flop left, and the walk is then shortened by reversing stretches of it.
 set block [ord::get_db_block]
 
-# scan data pins that a net reaches through buffers and pairs of inverters, which repair may have added
+# scan data pins that a net reaches through buffers, delay cells and pairs of inverters, which repair may have added
+proc is_buffer {master_name} {
+  expr {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]}
+}
+
 proc scan_loads {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -18,7 +22,7 @@ proc scan_loads {net {inverted 0}} {
         error "[$inst getName] takes its scan data inverted"
       }
       lappend found $iterm
-    } elseif {[string match sg13g2_buf_* $master_name]} {
+    } elseif {[is_buffer $master_name]} {
       lappend found {*}[scan_loads [[$inst findITerm X] getNet] $inverted]
     } elseif {[string match sg13g2_inv_* $master_name]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
@@ -27,15 +31,24 @@ proc scan_loads {net {inverted 0}} {
   return $found
 }
 
-# whether a net reaches another through buffers alone, as a scan output behind its port buffer
-proc reaches {net target} {
+# whether a net reaches another through buffers, delay cells and pairs of inverters, as a scan output behind its
+# port buffer
+proc reaches {net target {inverted 0}} {
   if {$net eq $target} {
-    return 1
+    return [expr {!$inverted}]
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      if {[reaches [[$inst findITerm X] getNet] $target]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[is_buffer $master_name]} {
+      if {[reaches [[$inst findITerm X] getNet] $target $inverted]} {
+        return 1
+      }
+    } elseif {[string match sg13g2_inv_* $master_name]} {
+      if {[reaches [[$inst findITerm Y] getNet] $target [expr {!$inverted}]]} {
         return 1
       }
     }

@@ -127,10 +127,16 @@ puts "well spacing: $well_cuts rows cut"
 set corridor_x0 $core_x0
 set corridor_y0 $core_y1
 set corridor_y1 $core_y0
-for {set i 1} {$i < [llength $sram_boxes]} {incr i} {
-  lassign [lindex $sram_boxes [expr {$i - 1}]] - below_x0 below_y0 below_x1 below_y1
+for {set i 0} {$i < [llength $sram_boxes]} {incr i} {
   lassign [lindex $sram_boxes $i] - above_x0 above_y0 above_x1 above_y1
-  set channel_y0 [expr {$below_y1 + $sram_halo}]
+  if {$i == 0} {
+    # a channel along the south edge of the core
+    set below_x1 $above_x1
+    set channel_y0 $core_y0
+  } else {
+    lassign [lindex $sram_boxes [expr {$i - 1}]] - below_x0 below_y0 below_x1 below_y1
+    set channel_y0 [expr {$below_y1 + $sram_halo}]
+  }
   set channel_y1 [expr {$above_y0 - $sram_halo}]
   if {$channel_y1 - $channel_y0 > $row_height} {
     set channel_x1 [expr {min($below_x1, $above_x1)}]
@@ -185,20 +191,38 @@ source $flow_dir/scan_swap.tcl
 # corridor alone; the rows along the sram edges stay open to the pin registers and the buffers that repair adds,
 # which a group's region would keep out. The groups follow the scan swap, which makes every flop anew.
 set block [ord::get_db_block]
-foreach {group_name sram patterns} $channel_groups {
+foreach {group_name sram span patterns} $channel_groups {
   set index [lsearch -index 0 $sram_boxes $sram]
   lassign [lindex $sram_boxes $index] - - y0 - y1
   if {[dict get $sram_orients $sram] eq "MX"} {
     set channel_y0 [expr {$y1 + $sram_halo}]
     set channel_y1 [expr {[lindex $sram_boxes [expr {$index + 1}] 2] - $sram_halo}]
+  } elseif {$index == 0} {
+    set channel_y0 $core_y0
+    set channel_y1 [expr {$y0 - $sram_halo}]
   } else {
     set channel_y0 [expr {[lindex $sram_boxes [expr {$index - 1}] 4] + $sram_halo}]
     set channel_y1 [expr {$y0 - $sram_halo}]
   }
   set margin [expr {[dict get $channel_edge_rows $group_name] * $row_height}]
+  set mouth_x [expr {$core_x1 - $channel_mouth}]
+  switch $span {
+    all {
+      lassign [list $core_x0 $core_x1] group_x0 group_x1
+    }
+    west {
+      lassign [list $core_x0 $mouth_x] group_x0 group_x1
+    }
+    mouth {
+      lassign [list $mouth_x $core_x1] group_x0 group_x1
+    }
+    default {
+      error "placement group $group_name: unknown span $span"
+    }
+  }
   set region [odb::dbRegion_create $block $group_name]
-  odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu [expr {$channel_y0 + $margin}]] \
-    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu [expr {$channel_y1 - $margin}]]
+  odb::dbBox_create $region [ord::microns_to_dbu $group_x0] [ord::microns_to_dbu [expr {$channel_y0 + $margin}]] \
+    [ord::microns_to_dbu $group_x1] [ord::microns_to_dbu [expr {$channel_y1 - $margin}]]
   set group [odb::dbGroup_create $region $group_name]
   foreach pattern $patterns {
     set cells [get_cells -quiet $pattern]

@@ -11,23 +11,27 @@ set sram_halo 2.0
 set well_spacing 1.8
 set cell_well {1.74 0.39 0.24}
 set sram_well_overhang 0.225
+# epoch srams in pairs from the south edge, each pair facing one channel, and the map srams above them by the
+# tap region; gaps are the channels in um
 set sram_stack {
+  u_epoch3 MX 0
+  u_epoch2 R0 56
+  u_epoch1 MX 0
+  u_epoch0 R0 70
   u_map1   MX 0
-  u_map0   R0 40
-  u_epoch3 R0 40
-  u_epoch2 MX 0
-  u_epoch1 R0 52
-  u_epoch0 MX 0
+  u_map0   R0 48
 }
 set channel_density 60
+# each channel's read select and memory test in its middle rows, so that their words leave the corridor alone
 set channel_groups {
-  channel_a u_epoch1 {u_read_a/* u_mbist/u_group_a/*}
-  channel_b u_epoch3 {u_mbist/u_group_b/*}
+  channel_a u_epoch0 all {u_read_a/* u_mbist/u_group_a/* u_replay/word4*}
+  channel_b u_epoch2 all {u_read_b/* u_mbist/u_group_b/*}
 }
+set channel_mouth 0.0
 # rows along each SRAM edge of a channel that stay outside its group, for the pin registers and repair buffers:
-# u_epoch1's 64 read-data registers and their buffers need four rows under the channel's density cap, and three
-# left 18 of them to be placed north of u_epoch0 (layout run 34)
-set channel_edge_rows {channel_a 4 channel_b 3}
+# 64 read-data registers of each SRAM and their buffers need four rows under the channel's density cap, and three
+# left 18 of them to be placed beyond the next SRAM (layout run 34)
+set channel_edge_rows {channel_a 4 channel_b 4}
 set corridor_density 50
 set pin_groups {
   {res_*}
@@ -44,8 +48,9 @@ set pin_edge_margin 20.0
 # module regions for global placement: the power calculation by the taps that feed it, power update and peak
 # search beside the map srams that they read and write
 set module_regions {
-  map_side {east_of u_map0 below u_epoch3} {u_power/* u_search/* u_mbist/u_group_c/*}
-  power    {above u_epoch0}                {u_power_calc/* u_power_calc/*/*}
+  map_side    {east_of u_map0 above u_epoch0 top_of u_map0} {u_power/* u_search/* u_mbist/u_group_c/*}
+  map_channel {width_of u_map0 above u_map1 below u_map0}    {u_map0/* u_map1/* g_map_data*}
+  power    {above u_map0}                                {u_power_calc/* u_power_calc/*/*}
 }
 set module_region_sizes {power {300 270}}
 set keepouts {}
