@@ -17,9 +17,9 @@ set sram_stack {
   u_epoch3 MX 0
   u_epoch2 R0 56
   u_epoch1 MX 0
-  u_epoch0 R0 70
+  u_epoch0 R0 78
   u_map1   MX 0
-  u_map0   R0 48
+  u_map0   R0 62
 }
 set channel_density 60
 # each channel's read select and memory test in its middle rows, so that their words leave the corridor alone
@@ -32,7 +32,7 @@ set channel_mouth 0.0
 # 64 read-data registers of each SRAM and their buffers need four rows under the channel's density cap, and three
 # left 18 of them to be placed beyond the next SRAM (layout run 34)
 set channel_edge_rows {channel_a 4 channel_b 4}
-set corridor_density 50
+set corridor_density 35
 set pin_groups {
   {res_*}
   {reg_*}
@@ -48,7 +48,7 @@ set pin_edge_margin 20.0
 # module regions for global placement: the power calculation by the taps that feed it, power update and peak
 # search beside the map srams that they read and write
 set module_regions {
-  map_side    {east_of u_map0 above u_epoch0 top_of u_map0} {u_power/* u_search/* u_mbist/u_group_c/*}
+  map_side    {east_of u_map0 above u_map1 top_of u_map0}  {u_power/* u_search/* u_mbist/u_group_c/*}
   map_channel {width_of u_map0 above u_map1 below u_map0}    {u_map0/* u_map1/* g_map_data*}
   power    {above u_map0}                                {u_power_calc/* u_power_calc/*/*}
 }
