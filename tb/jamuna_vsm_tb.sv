@@ -77,8 +77,8 @@ module jamuna_vsm_tb;
   logic        ring_out_frame;
   logic        pwr_down_req;
   logic        pwr_good = 1'b0;
-  logic [19:0] scan_in = 20'd0;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in = 23'd0;
+  logic [22:0] scan_out;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
 
@@ -264,6 +264,9 @@ module jamuna_vsm_tb;
       end
       if (test_mode === 1'b0 && scan_out[19:4] !== 16'd0) begin
         miss($sformatf("partition scan_out %h is not 0 with test_mode low", scan_out[19:4]));
+      end
+      if (test_mode === 1'b0 && scan_out[22:20] !== 3'd0) begin
+        miss($sformatf("top scan_out[22:20] %b is not 0 with test_mode low", scan_out[22:20]));
       end
       if (!power_cycling && pwr_down_req !== 1'b0) begin
         miss("pwr_down_req high with no power-down commanded");

@@ -26,8 +26,8 @@ module jamuna_vsm (
   output logic        pwr_down_req,
   input  logic        pwr_good,
 
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out,
+  input  logic [22:0] scan_in,
+  output logic [22:0] scan_out,
   input  logic        scan_en,
   input  logic        test_mode
 );
@@ -674,5 +674,6 @@ module jamuna_vsm (
 
   // the top's own chains are stitched after synthesis
   assign scan_out[3:0] = 4'd0;
+  assign scan_out[22:20] = 3'd0;
 
 endmodule
