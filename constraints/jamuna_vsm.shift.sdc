@@ -11,10 +11,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 
 source [file join [file dirname [info script]] jamuna_vsm.common.sdc]
 
-# scan chains: bits 0 and 1 on clk_core, 2 on clk_adc, 3 on clk_ring, 19 to 4 into the partitions on clk_core
+# scan chains: bits 0, 1, 4 to 19 (into the partitions) and 20 to 22 on clk_core, 2 on clk_adc, 3 on clk_ring
 set core_inputs {}
 set core_outputs {}
-foreach bit {0 1 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
+foreach bit {0 1 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22} {
     lappend core_inputs "scan_in\[$bit\]"
     lappend core_outputs "scan_out\[$bit\]"
 }

@@ -102,6 +102,23 @@ if {[dict size $claimed] != [dict size $scan_flops]} {
   error "[llength $missing] scan flops on no chain clock, such as [lrange $missing 0 4]"
 }
 
+# port bit of each chain, in the order of scan_chains
+set chain_count 0
+foreach {clock count} $scan_chains {
+  incr chain_count $count
+}
+if {[info exists scan_chain_bits]} {
+  set chain_bits $scan_chain_bits
+} else {
+  set chain_bits {}
+  for {set bit 0} {$bit < $chain_count} {incr bit} {
+    lappend chain_bits $bit
+  }
+}
+if {[llength $chain_bits] != $chain_count} {
+  error "[llength $chain_bits] scan chain bits for $chain_count chains"
+}
+
 # chains: each clock's flops cut into strips side by side along the north edge, where the scan pins
 # are, and each strip walked out along its length and back
 set chain 0
@@ -110,8 +127,12 @@ foreach {clock count} $scan_chains {
   set per_chain [expr {int(ceil([llength $members] / double($count)))}]
   for {set part 0} {$part < $count} {incr part} {
     set strip [lrange $members [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
-    set port_in [$block findBTerm "scan_in\[$chain\]"]
-    set port_out [$block findBTerm "scan_out\[$chain\]"]
+    set bit [lindex $chain_bits $chain]
+    set port_in [$block findBTerm "scan_in\[$bit\]"]
+    set port_out [$block findBTerm "scan_out\[$bit\]"]
+    if {$port_in eq "NULL" || $port_out eq "NULL"} {
+      error "no scan_in\[$bit\] or scan_out\[$bit\] for chain $chain on $clock"
+    }
     lassign [[$port_in getBBox] ll] pin_x pin_y
 
     set xs [lmap entry $strip {lindex $entry 1 0}]
@@ -137,7 +158,7 @@ foreach {clock count} $scan_chains {
       incr last -1
     }
     if {$last < 0} {
-      error "chain $chain holds only synchronizer first stages"
+      error "chain $bit holds only synchronizer first stages"
     }
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
@@ -172,7 +193,7 @@ foreach {clock count} $scan_chains {
     if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
       odb::dbNet_destroy $tied
     }
-    puts "scan: chain $chain on $clock, [llength $flops] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+    puts "scan: chain $bit on $clock, [llength $flops] flops, scan_in\[$bit\] to scan_out\[$bit\]"
     incr chain
   }
 }

@@ -7,5 +7,5 @@ set hold_allowance -0.25
 set core [at_mean_arrival clk_core]
 set core_inputs [get_ports {trk_valid trk_data[*] epoch_strobe rpt_ready scan_in[0] scan_in[1] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
-    scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+    scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set_input_delay {*}$core -min $hold_allowance $core_inputs

@@ -56,7 +56,10 @@ set tap_size 10.0
 set north_taps {VDD 5 VSS 2}
 
 # scan
-set scan_chains {clk_core 2 clk_adc 1 clk_ring 1}
+# chains by clock, then the scan_in and scan_out bit of each chain in that order, since bits 4 to 19 carry the
+# partitions' chains. Five clk_core chains of at most 922 flops stay below the partitions' 962.
+set scan_chains {clk_core 5 clk_adc 1 clk_ring 1}
+set scan_chain_bits {0 1 20 21 22 2 3}
 set scan_band 20.0
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
@@ -86,7 +89,7 @@ set tie_band 20.0
 set port_buffer sg13g2_buf_4
 set scan_reorder_passes 2
 set scan_reorder_window 200
-set scan_gated_outputs {0 1 2 3}
+set scan_gated_outputs {0 1 2 3 20 21 22}
 set scan_gate_cell sg13g2_and2_1
 set scan_gate_enable test_mode
 
