@@ -16,6 +16,7 @@ set signal_top_layer Metal5
 set supply_layers {vsm_partition TopMetal1 jamuna_vsm TopMetal2}
 set sram_orientations {R0 MX}
 set scan_fanout_limit 8
+set scan_chain_limit 1000
 set top_edge_margin 5.0
 set top_partition_spacing 30.0
 
@@ -525,13 +526,26 @@ set expected_chains 0
 foreach {clock count} $scan_chains {
   incr expected_chains $count
 }
+if {[info exists scan_chain_bits]} {
+  set chain_bits $scan_chain_bits
+} else {
+  set chain_bits {}
+  for {set bit 0} {$bit < $expected_chains} {incr bit} {
+    lappend chain_bits $bit
+  }
+}
+if {[llength $chain_bits] != $expected_chains} {
+  miss "scan: [llength $chain_bits] chain bits in the settings for $expected_chains chains"
+}
 set chains_found 0
+set longest 0
 set chain 0
 foreach {clock count} $scan_chains {
   for {set part 0} {$part < $count} {incr part} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    set bit [lindex $chain_bits $chain]
+    set port [$block findBTerm "scan_in\[$bit\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      miss "chain $chain: no scan_in\[$chain\]"
+      miss "chain $bit: no scan_in\[$bit\]"
       incr chain
       continue
     }
@@ -570,14 +584,17 @@ foreach {clock count} $scan_chains {
       }
     }
     set clocks [lsort -unique $clocks]
-    if {$ended ne "scan_out\[$chain\]"} {
-      miss "chain $chain: from scan_in\[$chain\] through [llength $flops] flops to [expr {$ended eq "" ? "nothing" : $ended}]"
+    set longest [expr {max($longest, [llength $flops])}]
+    if {$ended ne "scan_out\[$bit\]"} {
+      miss "chain $bit: from scan_in\[$bit\] through [llength $flops] flops to [expr {$ended eq "" ? "nothing" : $ended}]"
     } elseif {$clocks ne [list $clock]} {
-      miss "chain $chain: [llength $flops] flops on clocks [join $clocks {, }], not $clock alone"
+      miss "chain $bit: [llength $flops] flops on clocks [join $clocks {, }], not $clock alone"
     } elseif {[string match $sync_first_stage [[lindex $flops end] getName]]} {
-      miss "chain $chain ends on a synchronizer's first stage, [[lindex $flops end] getName]"
+      miss "chain $bit ends on a synchronizer's first stage, [[lindex $flops end] getName]"
+    } elseif {[llength $flops] > $scan_chain_limit} {
+      miss "chain $bit: [llength $flops] flops on $clock, more than $scan_chain_limit"
     } else {
-      pass "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $flops] flops on $clock"
+      pass "chain $bit: scan_in\[$bit\] to scan_out\[$bit\], [llength $flops] flops on $clock"
       incr chains_found
     }
     incr chain
@@ -595,7 +612,7 @@ dict for {name count} $scan_flops {
 if {$chains_found != $expected_chains || $unstitched > 0 || $twice > 0} {
   miss "scan: $chains_found of $expected_chains chains whole, $unstitched scan flops on no chain, $twice on several"
 } else {
-  pass "scan: $chains_found chains hold all [dict size $scan_flops] scan flops"
+  pass "scan: $chains_found chains hold all [dict size $scan_flops] scan flops, at most $longest a chain"
 }
 
 # scan_en reaches every scan enable through buffers of limited fanout

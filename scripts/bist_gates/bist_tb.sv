@@ -32,7 +32,7 @@ module bist_tb;
   logic        ring_out_frame;
   logic        pwr_down_req;
   logic        pwr_good = 1'b0;
-  logic [19:0] scan_out;
+  logic [22:0] scan_out;
 
   jamuna_vsm dut (
     .clk_core      (clk_core),
@@ -56,7 +56,7 @@ module bist_tb;
     .ring_out_frame(ring_out_frame),
     .pwr_down_req  (pwr_down_req),
     .pwr_good      (pwr_good),
-    .scan_in       (20'd0),
+    .scan_in       (23'd0),
     .scan_out      (scan_out),
     .scan_en       (1'b0),
     .test_mode     (1'b0)

@@ -44,8 +44,8 @@ module fourstate_tb;
   logic        ring_out_frame;
   logic        pwr_down_req;
   logic        pwr_good = 1'b0;
-  logic [19:0] scan_in = 20'd0;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in = 23'd0;
+  logic [22:0] scan_out;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
 
@@ -131,7 +131,7 @@ module fourstate_tb;
         fault($sformatf("unknown output at %0.3f ns: rpt_valid %b rpt_data %h trk_ready %b pwr_down_req %b scan_out %h",
                         $realtime, rpt_valid, rpt_data, trk_ready, pwr_down_req, scan_out));
       end
-      if (scan_out !== 20'd0) begin
+      if (scan_out !== 23'd0) begin
         fault($sformatf("scan_out %h with test_mode low at %0.3f ns", scan_out, $realtime));
       end
       if (rpt_valid !== 1'b0) begin

@@ -6,8 +6,8 @@ module scan_shift_top_tb;
 
   // the tester shifts every chain at 25 MHz on all three clock ports, resets released
   logic        clock = 1'b0;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [22:0] scan_in;
+  logic [22:0] scan_out;
   logic        trk_ready;
   logic        rpt_valid;
   logic [31:0] rpt_data;
@@ -43,7 +43,7 @@ module scan_shift_top_tb;
     .test_mode     (1'b1)
   );
 
-  scan_check #(.CHAINS(20), .LOW_NAME("pwr_down_req")) u_check (
+  scan_check #(.CHAINS(23), .LOW_NAME("pwr_down_req")) u_check (
     .clock   (clock),
     .scan_out(scan_out),
     .scan_in (scan_in),
