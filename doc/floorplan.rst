@@ -362,7 +362,7 @@ Pins
      - Metal3, Metal5
    * - north, 400 um about the centre
      - clk_core, rst_core_n, clk_ring, rst_ring_n, ring_*, pwr_down_req, pwr_good, scan_in, scan_out, scan_en,
-       test_mode (66 pins)
+       test_mode (72 pins)
      - Metal2, Metal4
 
 Nothing can route past a partition in the 5 um beside it, so the west and east pins stay within the span of the
@@ -418,13 +418,16 @@ Every flop is swapped for its scan twin right after the floorplan (sg13g2_dfrbpq
 for the other sizes), with its scan enable on scan_en. This happens before the grid is built. Clock gates, clamps
 and the synchronizers' wiring stay as they are.
 
-The chains are stitched in the scan stage, on the legal places of the timing-driven placement. The flops of each
-clock are cut into strips side by side along the north edge, where the scan pins are, and each strip is walked
-away from its pin along one half and back along the other, in bands of 20 um. A chain never ends on the first
-stage of a synchronizer. The tie and buffer that the RTL puts on scan_out give way to the chain's last flop.
-scan_en reaches the scan enables through a tree of buffers with at most 8 loads a net. Where placement has not
-already buffered it (the partition's functional constraints hold scan_en at 0, and repair leaves such a net
-alone), the scan stage builds the tree from sg13g2_buf_4 by location.
+The chains are stitched in the scan stage, on the legal places of the timing-driven placement. Each chain holds the
+flops of one clock, and the settings give the number of chains of each clock and the scan port bit of each chain.
+The top's clk_core flops are cut into five chains on bits 0, 1, 20, 21 and 22, so that none holds more than the
+partition's 962 flops, while bits 4 to 19 pass through the partitions. The flops of each clock are cut into strips
+side by side along the north edge, where the scan pins are, the westmost strip to the lowest bit, and each strip is
+walked away from its pin along one half and back along the other, in bands of 20 um. A chain never ends on the first
+stage of a synchronizer. The tie and buffer that the RTL puts on scan_out give way to the chain's last flop. scan_en
+reaches the scan enables through a tree of buffers with at most 8 loads a net. Where placement has not already
+buffered it (the partition's functional constraints hold scan_en at 0, and repair leaves such a net alone), the scan
+stage builds the tree from sg13g2_buf_4 by location.
 
 .. list-table::
    :header-rows: 1
@@ -438,9 +441,10 @@ alone), the scan stage builds the tree from sg13g2_buf_4 by location.
      - clk_core
      - 962, 962, 962, 962
    * - top
-     - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
+     - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1], scan_in[20] to scan_out[20] ... scan_in[22] to
+       scan_out[22]
      - clk_core
-     - 2,305, 2,304
+     - 922, 922, 922, 922, 921
    * - top
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -924,12 +928,12 @@ from a hook file that the tools' make include names.
 Checks and open items
 ---------------------
 
-The floorplan check holds the placed design and the flow's settings to the targets above: utilization over the
-rows within 1 point of 62%, the halos, pin edges and layers and the order of the partition's pin groups, SRAM
-orientation (R0 or MX) and the west edge, the channels faced by SRAM pins (30 um or more), the corridor width and
-its track table, the signal and supply layers, the top's 2:1 die and partition row, the spare cells (outputs free,
-inputs tied low), the chains traced from each scan_in to its scan_out with one clock each, and the scan_en tree.
-Utilization leaves the spare cells out. It exits non-zero on any miss.
+The floorplan check holds the placed design and the flow's settings to the targets above: utilization over the rows
+within 1 point of 62%, the halos, pin edges and layers and the order of the partition's pin groups, SRAM orientation
+(R0 or MX) and the west edge, the channels faced by SRAM pins (30 um or more), the corridor width and its track
+table, the signal and supply layers, the top's 2:1 die and partition row, the spare cells (outputs free, inputs tied
+low), the chains traced from each scan_in to its scan_out with one clock each and at most 1,000 flops, and the
+scan_en tree. Utilization leaves the spare cells out. It exits non-zero on any miss.
 
 These targets are not met on layout runs 53 (partition) and 54 (top):
 

@@ -11,10 +11,12 @@ Pins and supply taps
 --------------------
 
 The signal pins lie on three edges in groups, two on the west edge 40.74 um apart and four on the north edge
-68.16 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
+67.2 um apart. Every signal pin is a shape of 0.72 x 0.2 um, at a pitch of 1.26 um on the west and east edges
 and 0.96 um on the north edge, alternating between the two layers given. The supply taps are 10 um stretches of
 TopMetal2. Positions are pin centres from the die's lower left corner. The table was counted in the top's LEF view
-of layout run 65 (release 1.3).
+of layout run 65 (release 1.3), and its north edge in the final layout with the six scan pins of the new chains.
+Those pins move each of the 66 earlier north-edge pins by 1.44 to 4.32 um along the edge, and put scan_out[19:0]
+on the other layer.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,9 @@ of layout run 65 (release 1.3).
    * - north edge
      - clk_core, clk_ring, rst_core_n, rst_ring_n, then ring_in_* and ring_out_*, then pwr_down_req and
        pwr_good, then scan_en, scan_in, scan_out and test_mode
-     - 66
-     - Metal2 (33), Metal4 (33)
-     - x = 1,625.28 to 1,889.28
+     - 72
+     - Metal2 (36), Metal4 (36)
+     - x = 1,623.84 to 1,890.72
    * - VDD taps, north edge
      - VDD
      - 5
@@ -283,12 +285,12 @@ Every input is timed with an sg13g2_buf_4 driving it and every output with a loa
      - clk_ring
      - 20.0
      - 20.0
-   * - scan_in[1:0], scan_in[19:4]
+   * - scan_in[1:0], scan_in[22:4]
      - in
      - clk_core
      - 3.2
      - 10.0
-   * - scan_out[1:0], scan_out[19:4]
+   * - scan_out[1:0], scan_out[22:4]
      - out
      - clk_core
      - 2.9
@@ -343,10 +345,11 @@ eight channels, and epoch_strobe commits them. Cancellation and capture start at
 Scan
 ----
 
-The block has 20 scan chains, four in the top and four in each partition. Each partition's scan_out passes a
-clamp in part_port that opens only while test_mode is high. The lengths below come from the scan shift
-simulation record. On the final netlists of layout runs 64 and 65 (release 1.3) that check shifts all 20 chains end
-to end, with the longest chain of the block at 2,305 flops and each of the partition's four chains at 962.
+The block has 23 scan chains, seven in the top and four in each partition. Each partition's scan_out passes a
+clamp in part_port that opens only while test_mode is high, and each of the top's passes an AND gate with
+test_mode. The top's clk_core flops are spread over five chains, so that no chain of the block is longer than a
+partition's. The lengths below come from the scan shift check on the final netlists, with the top laid out on
+five clk_core chains beside the partition of layout run 64 (run record: Scan chains of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -355,10 +358,10 @@ to end, with the longest chain of the block at 2,305 flops and each of the parti
      - Ports
      - Clock
      - Flops in each
-   * - top 0 and 1
-     - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1]
+   * - top 0, 1, 20, 21 and 22
+     - scan_in[k] to scan_out[k] for chain k
      - clk_core
-     - 2,305 and 2,304 (2,302 and 2,302 in release 1.2)
+     - 922, 922, 922, 922 and 921 (2,305 and 2,304 on chains 0 and 1 alone in release 1.3)
    * - top 2
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -371,11 +374,11 @@ to end, with the longest chain of the block at 2,305 flops and each of the parti
      - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
        u_part3)
      - clk_core
-     - 962 in each (960, 960, 960 and 958 in release 1.2)
+     - 962 in each
 
 The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
-held released (high). A full load takes as many cycles as the longest chain has flops. These rules apply to
-test_mode:
+held released (high). A full load takes as many cycles as the longest chain has flops, 962 (2,305 in release
+1.3). These rules apply to test_mode:
 
 * test_mode and scan_en are low in functional operation. Neither is timed, so each must settle before the clocks
   run and hold while they run.

@@ -124,10 +124,10 @@ Block ports
      - high: VDD_MON is up
    * - scan_in, scan_out
      - in, out
-     - 20 + 20
+     - 23 + 23
      - shift
      - north
-     - scan chains; bits 3:0 serve the top, bits 4n+7:4n+4 serve partition n
+     - scan chains: bits 3:0 and 22:20 serve the top, bits 4n+7:4n+4 serve partition n
    * - scan_en, test_mode
      - in
      - 1 + 1
