@@ -61,8 +61,8 @@ SRAM stack
 ~~~~~~~~~~
 
 All six SRAMs sit against the west edge of the core. Their pins lie on the bottom edge of the macro, so an SRAM in
-R0 faces south and one in MX faces north. Each pin edge faces a channel, 55.10 um wide for channel A and 43.76 um
-for channels B and C, or the tap region.
+R0 faces south and one in MX faces north. The epoch SRAMs stand in two facing pairs from the south edge, and the
+map SRAMs stand above them, so that the tap region and the units of the map side lie north of every epoch SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -71,68 +71,79 @@ for channels B and C, or the tap region.
      - Orientation
      - Lower left (um)
      - Pins face
-   * - u_epoch0
-     - MX
-     - 2.88, 744.66
-     - the tap region, north
-   * - u_epoch1
-     - R0
-     - 2.88, 623.70
-     - channel A, south
-   * - u_epoch2
-     - MX
-     - 2.88, 449.82
-     - channel A, north
-   * - u_epoch3
-     - R0
-     - 2.88, 328.86
-     - channel B, south
    * - u_map0
      - R0
-     - 2.88, 166.32
+     - 2.88, 805.14
      - channel C, south
    * - u_map1
      - MX
-     - 2.88, 3.78
+     - 2.88, 623.70
      - channel C, north
+   * - u_epoch0
+     - R0
+     - 2.88, 502.74
+     - channel A, south
+   * - u_epoch1
+     - MX
+     - 2.88, 302.40
+     - channel A, north
+   * - u_epoch2
+     - R0
+     - 2.88, 181.44
+     - channel B, south
+   * - u_epoch3
+     - MX
+     - 2.88, 3.78
+     - channel B, north
 
-Pairs that turn their backs to each other (u_epoch0 over u_epoch1, u_epoch2 over u_epoch3) are 2.18 um apart,
-the rest of the row that the halos cut. Channel A lies between u_epoch1 and u_epoch2, channel B between u_epoch3
-and the back of u_map0, and channel C between the two map SRAMs. The map SRAMs are 596.48 um wide, so channels B
-and C open east onto a free area of 257.9 by 325 um, where power_rmw and peak_search can sit by the map pins.
-Above u_epoch0 the rows run unbroken to the north edge: the tap region lies directly on top of u_epoch0, and the
-interface band along the north edge directly on top of the tap region.
+The stack follows the data flow. Capture writes the epoch SRAMs, replay reads them, and the read word goes north
+to the taps in the tap region. power_calc sits in the tap region by the taps whose snapshots it reads, and its
+power results go to power_rmw, which reads and writes the map SRAMs. peak_search reads the map SRAMs and sends its
+results to search_result in the north band. With the map SRAMs above the epoch SRAMs, the power results, the
+search results and the search configuration stay north of every epoch SRAM, and only the epoch SRAMs' own traffic
+passes them. In the stack of release 1.3, with the map SRAMs at the south end, those buses passed all four epoch
+SRAMs in the east corridor and took it to 66% of its tracks.
 
-The partition's datapath follows the stack. Each SRAM's read data is registered at its pins. The epoch read word is
-selected in two registered stages, u_read_a in channel A for u_epoch1 to u_epoch3 and u_read0 beside the pins of
-u_epoch0, so one 64-bit word leaves channel A. Capture sends only the 4-bit sample and its nibble index to the
-epoch SRAMs, and each SRAM's wrapper decodes the bit mask by its pins. The memory test has its port registers and
-compares in a group for each channel (u_mbist/u_group0, u_group_a, u_group_b and u_group_c). power_calc sends each
-16-bit power result south to power_rmw, which writes it back as one 16-bit value and a 2-bit lane that the map
-SRAMs' wrappers expand by their pins, and peak_search sends its results north one word a cycle to search_result.
+Channel B lies between u_epoch3 and u_epoch2 (58.9 um), channel A between u_epoch1 and u_epoch0 (81.6 um), and
+channel C between the two map SRAMs (62.7 um). Pairs that turn their backs to each other (u_epoch2 over u_epoch1,
+u_map1 over u_epoch0) are 2.18 um apart, the rest of the row that the halos cut. Above u_map0 the rows run unbroken
+to the north edge: the tap region lies directly on top of u_map0, and the interface band along the north edge
+directly on top of the tap region. The map SRAMs are 596.48 um wide, so the map channel opens east onto a free area
+of 257.9 um beside both map SRAMs, where power_rmw and peak_search sit by the map pins.
 
-Placement by itself put u_read_a and the compares of channels A and B by the tap region, so two placement groups
-hold them in the middle rows of their channel (u_read_a and u_mbist/u_group_a in channel A, u_mbist/u_group_b in
-channel B). Three rows along each SRAM edge (four in channel A) stay outside a group's region, because placement
-keeps every other cell out of a region, and the pin registers and the buffers that repair adds on the SRAM pins
-must sit there. A region's box is trimmed to whole rows, since the legalizer gives a row that the box cuts to the
-region too. Channel A is wider than the others so that its region and four rows on each side fit, which u_epoch1's
-64 read-data registers and their repair buffers need under the channel's density cap.
+Each channel holds the pin logic of the two SRAMs that face it. Each SRAM's read data is registered at its pins.
+The epoch read word is selected in two registered stages, one in each channel: u_read_a for u_epoch0 and u_epoch1
+in channel A and u_read_b for u_epoch2 and u_epoch3 in channel B. Replay's read word register takes the two words
+together. It sits in channel A, so only one 64-bit word comes up the corridor from channel B and only one leaves
+channel A for the taps. Capture sends only the 4-bit sample and its nibble index to the epoch SRAMs, and each SRAM's
+wrapper decodes the bit mask by its pins. The memory test has its port registers and compares in a group for each
+channel (u_mbist/u_group_a, u_group_b and u_group_c), and power_rmw writes back one 16-bit value and a 2-bit lane
+that the map SRAMs' wrappers expand by their pins.
 
-Two more regions hold units for global placement only: u_power_calc in 300 by 270 um against the east edge above
-u_epoch0, by the taps whose results it reads, and u_power, u_search and u_mbist/u_group_c in the free area east of
-the map SRAMs. Placed freely, u_power_calc went south into that area and its 320 input bits crossed the stack. The
-refinement stage removes both regions, so that clock and repair buffers can sit among their cells.
+An epoch channel is closed by SRAMs on both sides, so everything that enters or leaves it passes the channel's
+mouth at the east end, on the horizontal tracks of Metal3 and Metal5. The channels are as tall as the words through
+their mouths need: channel A carries the word of its own pair east and the word of channel B west to replay's
+register, and is the tallest. Wider channels did not help by themselves, since placement then filled them with
+logic from outside, so each channel is kept for its own logic. Two placement groups hold the read select, the
+compares and, in channel A, replay's read word register in the middle rows of their channel (channel_a and
+channel_b). Four rows along each SRAM edge stay outside a group's region, because placement keeps every other cell
+out of a region, and the pin registers and the buffers that repair adds on the SRAM pins must sit there. A region's
+box is trimmed to whole rows, since the legalizer gives a row that the box cuts to the region too.
+
+Three more regions hold units for global placement only: u_power_calc in 300 by 270 um against the east edge above
+u_map0, by the taps whose results it reads; u_power, u_search and u_mbist/u_group_c in the free area east of the
+map SRAMs, from the top of u_map1 to the top of u_map0; and the map SRAMs' own pin logic in channel C. Without the
+last, placement put cells of the taps and of replay in channel C, whose wires then had to leave by its mouth. The
+refinement stage removes these regions, so that clock and repair buffers can sit among their cells.
 
 Every SRAM has a halo of 2.0 um in which no row is made. The SRAMs draw well along all four edges, and the cells'
 well reaches 0.39 um past a row's edge on its well side, so the first row north of an SRAM drawn R0, which is
 flipped, would bring its well to 1.79 um of the SRAM's. The kit's spacing between wells of different nets is 1.8 um
 (NW.b1), and a check that reads the SRAM as a black box takes its well for another net, so the floorplan also cuts
-every row site whose cells' well would come closer than 1.8 um to an SRAM: the first row north of u_map0, over its
-width (598.56 um of row). During global placement the channels are capped at 60% density and the east corridor,
-beside the epoch SRAMs, at 50%, so that the wires into the channels and along the corridor keep their room. The
-legalizer would take such a partial blockage as a full one, so the blockages are removed before the first detailed
-placement.
+every row site whose cells' well would come closer than 1.8 um to an SRAM. During global placement the channels are
+capped at 60% density and the east corridor, beside the epoch SRAMs, at 35%, so that the wires into the channels and
+along the corridor keep their room. The legalizer would take such a partial blockage as a full one, so the
+blockages are removed before the first detailed placement.
 
 Pins
 ~~~~
@@ -171,9 +182,9 @@ Signals route on Metal1 to Metal5. The supply grid holds TopMetal1.
 East corridor
 ~~~~~~~~~~~~~
 
-An epoch SRAM blocks Metal1 to Metal3 over its whole area and most of Metal4, and Metal5 runs east and west. A net
-whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on Metal2 and Metal4.
-The table counts, in the placed partition of layout run 53 (as in run 43), the nets whose pins span each SRAM
+An epoch SRAM blocks Metal1 to Metal3 over its whole area and Metal4 but for slivers of 0.26 um, and Metal5 runs east
+and west. A net whose pins lie both north and south of an epoch SRAM must therefore pass it in the corridor, on
+Metal2 and Metal4. The table counts, in the placed partition of layout run 66, the nets whose pins span each SRAM
 segment of the stack, against the corridor's Metal2 and Metal4 tracks (0.48 um pitch on each). The limit is 60% of
 the tracks. The floorplan check prints this table.
 
@@ -186,49 +197,47 @@ the tracks. The floorplan check prints this table.
      - Tracks
      - Nets crossing
      - Share
-   * - u_epoch0
-     - 744.7 to 863.4
-     - 69.9
-     - 290
-     - 168
-     - 58%
-   * - u_epoch1
-     - 623.7 to 742.5
-     - 69.9
-     - 290
-     - 179
-     - 62%
-   * - u_epoch2
-     - 449.8 to 568.6
-     - 69.9
-     - 290
-     - 169
-     - 58%
-   * - u_epoch3
-     - 328.9 to 447.6
-     - 69.9
-     - 290
-     - 164
-     - 57%
    * - u_map0
-     - 166.3 to 285.1
+     - 805.1 to 923.9
      - 257.9
      - 1074
-     - 49
-     - 5%
+     - 474
+     - 44%
    * - u_map1
-     - 3.8 to 122.6
+     - 623.7 to 742.5
      - 257.9
      - 1074
+     - 78
+     - 7%
+   * - u_epoch0
+     - 502.7 to 621.5
+     - 69.9
+     - 290
+     - 107
+     - 37%
+   * - u_epoch1
+     - 302.4 to 421.2
+     - 69.9
+     - 290
+     - 128
+     - 44%
+   * - u_epoch2
+     - 181.4 to 300.2
+     - 69.9
+     - 290
+     - 116
+     - 40%
+   * - u_epoch3
+     - 3.8 to 122.6
+     - 69.9
+     - 290
      - 0
      - 0%
 
-Beside u_epoch1 the segment is still over the limit. The selected read word takes 48 of its nets, the search
-results 33 and the power result 16, and these buses must pass every epoch SRAM. The rest are the SRAMs' address,
-write data and control, the configuration of peak search, the memory test, and scan and reset lines. Each SRAM
-gets its own tie cells before placement repair, the write masks are decoded in the SRAMs' wrappers, and the scan
-chains are walked by location before repair, so none of these passes the stack any longer (see the run record of
-the corridor and the global route).
+Nothing passes u_epoch3, which has only the south edge beyond it. Beside u_epoch2 and u_epoch1 the word of channel B
+and the address, write data, control and memory test of that pair pass. Beside u_epoch0 the read word leaves for the
+taps with the traffic of both pairs. The segments beside the map SRAMs are 257.9 um wide and carry the map
+side's and the tap region's wires, well under the limit.
 
 Power grid
 ~~~~~~~~~~
