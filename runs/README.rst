@@ -706,6 +706,8 @@ Records:
   levels
 * Scan chains of release 1.4: five clk_core chains at the top on the partition of run 64, with the checks on the
   new plan and on bad inputs
+* Partition floorplan of release 1.4: thirteen trials at global route, from the map SRAMs moved north to the
+  epoch SRAMs in facing pairs, and the ten edges of overflow left
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
