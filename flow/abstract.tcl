@@ -56,3 +56,31 @@ scale_spef $abstract_dir/$corner/$level.spef $abstract_dir/$corner/${level}_$cor
   [dict get $corner_capacitance $corner]
 read_spef $abstract_dir/$corner/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $abstract_dir/${level}_$corner.lib
+
+# mean clock arrival over the registers from the clock pin, midway between early and late, with the pin driven by the
+# largest clock buffer as the top's tree drives it; the view gives only the earliest and the latest register, and the
+# top balances its own registers to this mean
+set channel [open $abstract_dir/${level}_${corner}_insertion.txt w]
+foreach clock [all_clocks] {
+  set port [lindex [get_property $clock sources] 0]
+  set_driving_cell -lib_cell [lindex $cts_buffers end] -pin X $port
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} [get_name $clock]]
+  with_output_to_variable text {report_arrival -digits 6 $port}
+  regexp $pattern $text -> early late
+  set start [expr {($early + $late) / 2.0}]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {[regexp $pattern $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0 - $start}]
+    }
+  }
+  if {[llength $arrivals]} {
+    puts $channel "[get_name $clock] [format %.4f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
+  }
+}
+close $channel

@@ -1,11 +1,14 @@
-# The block's clk_core port budgets count from the mean arrival over all its registers, most of which are the
-# partitions'. At the fast corner their gated trees clock them about 0.21 ns before the top's own registers
-# (clock tree check, layout runs 56 and 57), while the top alone counts from its own registers' mean. The top's
-# hold repair therefore keeps 0.25 ns more hold on its clk_core inputs, so that flat timing across both levels
-# holds too.
-set hold_allowance -0.25
+# In flat timing across both levels the register nearest the mean clock arrival is a partition register, which shares
+# only the clock root with the top's registers, so the reconvergence credit that the top's own reference gets is lost:
+# rpt_data[18] met hold by 0.061 ns flat against 0.11 ns in the top (fast corner, layout runs 64 and 66). The top's
+# hold repair therefore keeps 0.05 ns more hold on its clk_core ports.
+set hold_allowance -0.05
 set core [at_mean_arrival clk_core]
 set core_inputs [get_ports {trk_valid trk_data[*] epoch_strobe rpt_ready scan_in[0] scan_in[1] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_outputs [get_ports {trk_ready rpt_valid rpt_data[*] scan_out[0] scan_out[1] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+    scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_input_delay {*}$core -min $hold_allowance $core_inputs
+set_output_delay {*}$core -min $hold_allowance $core_outputs
