@@ -1,8 +1,9 @@
-# In flat timing across both levels the register nearest the mean clock arrival is a partition register, which shares
-# only the clock root with the top's registers, so the reconvergence credit that the top's own reference gets is lost:
-# rpt_data[18] met hold by 0.061 ns flat against 0.11 ns in the top (fast corner, layout runs 64 and 66). The top's
-# hold repair therefore keeps 0.05 ns more hold on its clk_core ports.
-set hold_allowance -0.05
+# In flat timing across both levels the register nearest the mean clock arrival is a partition register. It shares
+# only the clock root with the top's registers and lies up to 0.05 ns from the top's own reference once the top's tree
+# is balanced to the partitions' mean, so an output met hold by 0.071 ns flat (rpt_data[20], fast corner) with 0.05 ns
+# of allowance, where the top's own timing gave at least 0.100 ns. The top's hold repair keeps 0.1 ns more hold on its
+# clk_core ports, inputs and outputs alike.
+set hold_allowance -0.1
 set core [at_mean_arrival clk_core]
 set core_inputs [get_ports {trk_valid trk_data[*] epoch_strobe rpt_ready scan_in[0] scan_in[1] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
