@@ -628,20 +628,52 @@ there. The table is from the outline of the first synthesis (runs 26 and 27).
      - 0.02
 
 The top's clk_core tree counts each partition's own tree at the partition's clock pin, from the clock tree path in
-the partition's timing views, and reaches those pins about 1.7 ns before its own registers. part_port's boundary
-registers and the partitions' registers are then clocked together.
+the partition's timing views, and reaches those pins about 1.8 ns before its own registers. part_port's boundary
+registers and the partitions' registers are then clocked together, at their mean arrival at the fast corner.
+
+The builder alone would balance the top's registers to the view's longest clock tree path, which is the partition's
+latest register, on an estimate without the 12% more capacitance that extraction gives at the slow corner. In layout
+run 65 the top's registers came 0.28 ns (slow) and 0.16 ns (fast) after the partitions' registers on average,
+through seven to nine buffers of fanout one on the trunk (1.0 to 1.3 ns), and in flat timing of both levels the
+register nearest the mean clock arrival was a partition register, earlier than the top's own reference. Each
+partition view session therefore records the mean arrival of the partition's registers from its clock pin, with the
+pin driven by sg13g2_buf_16, and after the builder the top's tree stage takes out fanout-one buffers of the trunk that
+all the top's own registers share, until these registers meet the partitions' mean at the fast corner, where hold is
+judged. In layout run 68 two of the four trunk buffers go.
+
+The flat reference is still a partition register. It shares only the clock root with the top's registers and lies
+up to 0.05 ns from the top's own reference, so the top's clk_core inputs and outputs keep 0.1 ns more hold in the
+layout's own constraints, which sign-off does not read.
+
+.. list-table:: clk_core arrival at the slow corner, midway between early and late (ns)
+   :header-rows: 1
+
+   * - Sinks
+     - Runs 64 and 65
+     - Runs 67 and 68
+   * - partition clock pins, at the top
+     - 0.823 to 0.885
+     - 0.768 to 0.829
+   * - partition registers, from the pin
+     - 1.858 to 2.084 (mean 1.959)
+     - 1.776 to 1.989 (mean 1.894)
+   * - top registers
+     - 3.005 to 3.168 (mean 3.094)
+     - 2.510 to 2.632 (mean 2.567)
 
 The partition's SRAMs reach from the west edge of the core to the corridor and block Metal1 to Metal5, so a clock
 wire from one SRAM channel into another is routed round through the corridor, far longer than the tree builder
 prices it. With the leaf gates of release 1.3 the root gate's tree reaches gates, registers and SRAMs in every
-channel, and in layout run 60 that left 0.414 ns of register skew at the slow corner. The tree stage therefore
-puts a sg13g2_buf_8 where each gated or root clock net enters a channel from the corridor, before the builder runs,
-so that each net it builds lies in one channel or in the corridor. After the builder it takes the buffers that
-drive a long net inside a channel (100 um or more) to sg13g2_buf_16, because wires there run among the SRAM pin
-wires and come out slower than estimated, and gives each SRAM's clock pins a sg13g2_buf_2, because the builder
-clocks the SRAMs about 70 ps ahead of their registers. Layout run 64 reads 1.858 to 2.084 ns at the slow corner
-(skew 0.226 ns) and 0.789 to 0.899 ns at the fast corner (0.110 ns) over all 3,958 clock sinks (run record: Clock
-gating of release 1.3).
+channel, and in layout run 60 that left 0.414 ns of register skew at the slow corner. The tree stage therefore puts
+a sg13g2_buf_16 where each gated or root clock net enters a channel from the corridor, before the builder runs, so
+that each net it builds lies in one channel or in the corridor. These buffers drive corridor nets of 400 to 600 um
+on the latest branches, and as sg13g2_buf_8 (layout run 64) they took 0.21 to 0.24 ns each. After the builder the
+stage takes the buffers that drive a long net inside a channel (100 um or more) to sg13g2_buf_16, because wires
+there run among the SRAM pin wires and come out slower than estimated, and gives each SRAM's clock pins a
+sg13g2_buf_2, because the builder clocks the SRAMs about 70 ps ahead of their registers. Layout run 67 reads 1.776
+to 1.989 ns at the slow corner (skew 0.213 ns) and 0.762 to 0.869 ns at the fast corner (0.108 ns) over all 3,958
+clock sinks, against 1.858 to 2.084 ns (0.226 ns) and 0.789 to 0.899 ns (0.110 ns) in run 64 (run record: Clock
+insertion delay of release 1.4).
 
 Routing
 -------
@@ -784,7 +816,9 @@ Partition abstract
 The top reads each partition as a LEF abstract of the final partition and as one Liberty view a corner (slow,
 typical, fast). Each view is written in a session of its own with only that corner's libraries loaded, from the
 functional constraints without their input driving cells, on the partition's own tree and its extracted wires. The
-slow view gives a clock tree path of 1.64 to 2.13 ns, by the edge at the clock pin.
+slow view of layout run 67 gives a clock tree path of 1.76 to 1.98 ns for a rising edge with 0.1 ns of slew at the
+clock pin. Beside each view the session writes the mean clock arrival of the partition's registers from the pin,
+which the top's tree stage balances to.
 
 Layout results
 --------------

@@ -671,6 +671,37 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 534,883 (69.5%)
      - clock gating of release 1.3; sign-off, release 1.3
+   * - 66
+     - top, as run 65 with its tree balanced to the partitions' mean and 0.05 ns of port hold in the flow's own
+       constraints
+     - ECO
+     - 0.112
+     - 0.000
+     - 0.102
+     - 46
+     - 0
+     - 536,177 (69.7%)
+     - clock insertion delay of release 1.4
+   * - 67
+     - partition, as run 64 with sg13g2_buf_16 where the clock nets enter the SRAM channels
+     - ECO
+     - 0.135
+     - 0.000
+     - 0.103
+     - 1,819
+     - 0
+     - 504,984 (66.8%)
+     - clock insertion delay of release 1.4
+   * - 68
+     - top, as run 66 on the views of run 67, with 0.1 ns of port hold in the flow's own constraints
+     - ECO
+     - 0.359
+     - 0.000
+     - 0.102
+     - 40
+     - 0
+     - 530,293 (68.9%)
+     - clock insertion delay of release 1.4
 
 Records:
 
@@ -704,6 +735,9 @@ Records:
   assertion of the branch-coverage claim
 * Release 1.3.1: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
   levels
+* Clock insertion delay of release 1.4 (runs 66 to 68): the top's tree balanced to the partitions' mean register,
+  the partition's corridor clock buffers and the flow's hold allowance, with sign-off's slack, electrical and clocks
+  items
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
