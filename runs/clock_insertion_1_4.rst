@@ -48,10 +48,10 @@ of run 65, traced from every register back to the port:
         timing_type : max_clock_tree_path;  2.03074,2.04163,2.05366,2.0871,...
 
 The tree stage works on estimated wires without the 12% more capacitance that extraction gives at the slow corner.
-In a first run of the balance one register's clock path read 2.818 ns on the estimate, 2.925 ns on the nominal extraction and 3.033 ns on the slow
-one (1.371, 1.389 and 1.333 ns at the fast corner). The top's registers came out 0.28 ns (slow) and 0.16 ns (fast)
-after the partitions' registers on average, counting each partition register as its pin's arrival plus its own
-arrival from the pin.
+In a first run of the balance one register's clock path read 2.818 ns on the estimate, 2.925 ns on the nominal
+extraction and 3.033 ns on the slow one (1.371, 1.389 and 1.333 ns at the fast corner). The top's registers came out
+0.28 ns (slow) and 0.16 ns (fast) after the partitions' registers on average, counting each partition register as
+its pin's arrival plus its own arrival from the pin.
 
 Port budgets count from the register nearest the mean clock arrival. In the top's own timing that is a top
 register, and in flat timing of both levels, where the partitions hold 15,832 of the 20,529 registers, a partition
@@ -108,11 +108,12 @@ The partition's corridor buffers at the channel mouths are now sg13g2_buf_16 (ru
 channel branches and built a tree with 33 fewer clock buffers, 0.065 ns earlier on average and 0.095 ns earlier at
 its latest register.
 
-With the balance the flat reference is still a partition register. It lies within 0.05 ns of the top's own
-reference but shares only the clock root with the top's registers, so the top's reconvergence credit is lost. With
-no allowance flat hold was 0.037 ns on trk_data[6] (a first balance, made at the slow corner), and with 0.05 ns on
-inputs and outputs an output met hold by 0.071 ns flat (rpt_data[20], run 67 with a top as run 68). The flow's own constraints now keep 0.1 ns of
-hold on the top's clk_core inputs and outputs, in place of 0.25 ns on the inputs alone, and flat hold is 0.102 ns.
+With the balance the flat reference is still a partition register. It lies within 0.05 ns of the top's own reference
+but shares only the clock root with the top's registers, so the top's reconvergence credit is lost. With no
+allowance flat hold was 0.037 ns on trk_data[6] (a first balance, made at the slow corner), and with 0.05 ns on
+inputs and outputs an output met hold by 0.071 ns flat (rpt_data[20], run 67 with a top as run 68). The flow's own
+constraints now keep 0.1 ns of hold on the top's clk_core inputs and outputs, in place of 0.25 ns on the inputs
+alone, and flat hold is 0.102 ns.
 
 Results
 -------
@@ -283,15 +284,17 @@ Not met or not checked
 
 * The top's global route overflows on 40 gcell edges (46 in run 66, 29 in run 65), against 0. The edges lie in the
   strip's centre (x 1,400 to 1,790 um), among u_trk_intake's logic (about 600 cells by x 1,750 um, sg13g2_a22oi_1
-  and sg13g2_xnor2_1 most, on the nets of u_code_jump) and the registers of u_port1 and u_res_pipe. None of the congested nets is driven by a delay
-  cell, so the hold buffers of the clk_core inputs are not their cause, and the count moved between 25 and 64 from
-  one top layout to the next with the same tree.
+  and sg13g2_xnor2_1 most, on the nets of u_code_jump) and the registers of u_port1 and u_res_pipe. None of the
+  congested nets is driven by a delay cell, so the hold buffers of the clk_core inputs are not their cause, and the
+  count moved between 25 and 64 from one top layout to the next with the same tree.
 * Flat setup is 0.135 ns in func, on u_part1's u_mbist/address[1] to address[7], against 0.15 ns. The partition's
-  ECO stage repairs setup only to its 0.05 ns margin, and the same path left run 64's ECO at 0.248 ns and run 67's at
-  0.135 ns after -0.572 and -0.420 ns from the detailed route. Sign-off reads the partition of run 67 at 0.173 ns.
+  ECO stage repairs setup only to its 0.05 ns margin, and the same path left run 64's ECO at 0.248 ns and run 67's
+  at 0.135 ns after -0.572 and -0.420 ns from the detailed route. Sign-off reads the partition of run 67 at 0.173
+  ns.
 * The partition's overflow rose from 1,415 to 1,819 edges, most of the increase in the channels between u_map1,
-  u_map0 and u_epoch3. Its floorplan is being redesigned, so the corridor buffers and the pin were not tuned further.
-* The top's setup worst path of runs 65 and 66, u_scu/slot_channel to pick_epoch and pick_chip, varies between
-  0.066 and 0.15 ns from one placement to the next and is mended in the RTL apart from this change.
+  u_map0 and u_epoch3. Its floorplan is being redesigned, so the corridor buffers and the pin were not tuned
+  further.
+* The top's setup worst path of runs 65 and 66, u_scu/slot_channel to pick_epoch and pick_chip, varies between 0.066
+  and 0.15 ns from one placement to the next and is mended in the RTL apart from this change.
 * The balance is judged on estimated wires at the fast corner. The top's registers came 0.05 ns before the
   partitions' mean at that corner after routing (1.085 against about 1.14 ns), which the 0.1 ns allowance covers.
