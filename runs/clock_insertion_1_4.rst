@@ -288,9 +288,9 @@ Not met or not checked
   congested nets is driven by a delay cell, so the hold buffers of the clk_core inputs are not their cause, and the
   count moved between 25 and 64 from one top layout to the next with the same tree.
 * Flat setup is 0.135 ns in func, on u_part1's u_mbist/address[1] to address[7], against 0.15 ns. The partition's
-  ECO stage repairs setup only to its 0.05 ns margin, and the same path left run 64's ECO at 0.248 ns and run 67's
-  at 0.135 ns after -0.572 and -0.420 ns from the detailed route. Sign-off reads the partition of run 67 at 0.173
-  ns.
+  ECO stage repairs setup only to its 0.05 ns margin. The same path went from -0.572 ns after the detailed route to
+  0.248 ns or more after the ECO in run 64, and from -0.420 ns to 0.135 ns in run 67. Sign-off reads the partition
+  of run 67 at 0.173 ns.
 * The partition's overflow rose from 1,415 to 1,819 edges, most of the increase in the channels between u_map1,
   u_map0 and u_epoch3. Its floorplan is being redesigned, so the corridor buffers and the pin were not tuned
   further.
