@@ -72,7 +72,7 @@ Trials
      - 38 to 42%
      - 24
    * - 10
-     - as 9, channel C 63 um (run 66)
+     - as 9, channel C 63 um (run 69)
      - 37 to 44%
      - 10
    * - 11
@@ -105,7 +105,7 @@ density cap came from the congested edges of each trial (trials 8 to 10).
 The last ten edges are each one track over: three at the mouth of channel C, where the map read data turns into
 power_rmw and peak_search, five in the corridor and at its north end, and two at the north-east corner of u_map0.
 Three further changes aimed at them (trials 11 to 13) each moved the congestion elsewhere and made it worse, so
-run 66 keeps trial 10. The detailed route of trial 10 closed with no violation.
+run 69 keeps trial 10. The detailed route of trial 10 closed with no violation.
 
 Placement and the congestion after repair, trial 10:
 
