@@ -101,9 +101,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.15
 # buffers where clock nets enter the sram channels from the corridor, the length from which a channel net between
-# buffers gets the largest clock buffer, and the buffer at each sram's clock pins; the corridor buffers drive nets of
-# 400 to 600 um on the latest branches, which as sg13g2_buf_8 took 0.21 to 0.24 ns a stage (layout run 64)
-set cts_channel_buffer sg13g2_buf_16
+# buffers gets the largest clock buffer, and the buffer at each sram's clock pins
+set cts_channel_buffer sg13g2_buf_8
 set cts_channel_net_length 100.0
 set cts_sram_buffer sg13g2_buf_2
 
