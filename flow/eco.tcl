@@ -58,6 +58,11 @@ proc net_signatures {} {
   return $signatures
 }
 
+# a level may repair its routed paths to a larger setup margin than the stages before, which would crowd its routes
+if {[info exists eco_setup_margin]} {
+  set setup_margin $eco_setup_margin
+}
+
 # rounds of repair on extracted wires, each routed and extracted again, until nothing is left or the rounds run out
 set changed_nets 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {

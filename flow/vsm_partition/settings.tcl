@@ -126,6 +126,9 @@ set decap_keepout_margin 7.2
 # detailed route and finish
 set route_iterations 64
 set eco_rounds 3
+# the earlier stages repair setup to 0.05 ns, and 0.3 ns there added 125 gcell edges of overflow in the global route;
+# the routed paths are repaired to 0.2 ns, so that sign-off keeps the partition's setup of release 1.3.1 (0.249 ns)
+set eco_setup_margin 0.2
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # constraints of the layout's own, read after the committed ones in the back-end stages
