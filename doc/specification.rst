@@ -282,7 +282,7 @@ a register.
      - the cycle after replay reads u_epochk, and throughout BIST
    * - g_map_data[k].u_data_gate
      - the 48-bit read-data register of u_mapk
-     - the cycle after any access to u_mapk, and throughout BIST
+     - the cycle after power_rmw or peak_search reads u_mapk, and throughout BIST
    * - u_snapshot_gate in each tap
      - the tap's two 20-bit snapshot registers
      - the cycle that ends a pass
@@ -370,9 +370,9 @@ one words on all six SRAMs together and records pass or fail for each.
 
 A memory enable is high only in a cycle in which the read or the write enable of the same port is high too. This
 holds on the functional port (A_MEN with A_REN or A_WEN) and on the BIST port while A_BIST_EN selects it (A_BIST_MEN
-with A_BIST_REN or A_BIST_WEN), because a macro that is enabled with neither still draws access power and its
-read-data gate then opens for nothing. The converse is not required. The two map SRAMs share power_rmw's read and
-write enables, and the one whose memory enable is low ignores them.
+with A_BIST_REN or A_BIST_WEN), because a macro that is enabled with neither still draws access power. The converse
+is not required. The two map SRAMs share power_rmw's read and write enables, and the one whose memory enable is low
+ignores them.
 
 .. list-table:: Memory enables and read-data gates
    :header-rows: 1
@@ -392,15 +392,17 @@ write enables, and the one whose memory enable is low ignores them.
      - power_rmw reads or writes back a cell of u_mapk, or peak_search reads u_mapk
      - power_rmw reads a cell of either map, or peak_search reads u_mapk
      - power_rmw writes back a cell of either map
-     - in the cycle after each memory enable of u_mapk, a write-back's included, and as u_epochk's gate in BIST
+     - in the cycle after each read of u_mapk by power_rmw or peak_search, and in every cycle from the one after
+       mbist's enable of u_mapk rises to the one after it falls
    * - either, BIST port
      - mbist reads or writes the SRAM
      - mbist reads
      - mbist writes
      - as above
 
-The gate of a map SRAM's read-data bank also opens after a write-back, where the bank reloads the word of the last
-read and gains nothing. Capture writes do not open an epoch SRAM's gate.
+A write leaves the macro's output word as it was, so neither a write-back into a map SRAM nor a capture write into
+an epoch SRAM opens the read-data gate. A map SRAM's gate takes power_rmw's memory enable only together with its
+read enable.
 
 Sizing
 ------

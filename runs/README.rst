@@ -704,6 +704,8 @@ Records:
   assertion of the branch-coverage claim
 * Release 1.3.1: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
   levels
+* Map read-data gates of release 1.4: the partition's sweep power on a layout with that change alone, by unit
+  against run 64 rebuilt
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:

@@ -238,14 +238,15 @@ module vsm_partition #(
     .gclk       (bist_clk)
   );
 
-  // sram read data at the macro pins, loaded in the cycle after an access or throughout BIST
+  // sram read data at the macro pins, loaded in the cycle after a read or throughout BIST. power_rmw's men is
+  // also set for a write-back, which leaves the map SRAM's output as it was, so only its read opens the bank.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       epoch_read <= 4'd0;
       map_read   <= 2'd0;
     end else begin
       epoch_read <= replay_men | bist_en[3:0];
-      map_read   <= power_men | search_men | bist_en[5:4];
+      map_read   <= (power_men & {2{power_ren}}) | search_men | bist_en[5:4];
     end
   end
 
