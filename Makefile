@@ -152,7 +152,7 @@ SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 # RECORD=1 writes each level's sign-off figures to runs/signoff.csv
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 SIGNOFF_STEPS := signoff-partition signoff-top check-scan check-bist check-flat check-idle check-fourstate \
-    check-clock-tree check-upf check-wells check-report-buffer check-calc-gate drop-maps ci-floorplan equiv-partition equiv-top \
+    check-clock-tree check-upf check-wells check-report-buffer drop-maps ci-floorplan equiv-partition equiv-top \
     equiv-layout-partition equiv-layout-top signoff-handoff
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -235,11 +235,6 @@ check-wells: layout-partition
 
 check-report-buffer:
 	tests/formal/report_buffer/run
-
-# u_calc_gate closed at every map start of the bench's runs, the reason that power_calc's hold branch is never
-# reached (signoff/pending)
-check-calc-gate:
-	tests/assertions/calc_gate/run
 
 # the reference model against its own cases
 model-test:

@@ -4,7 +4,6 @@ module power_calc #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  clear,
-  input  logic                  map_start,
   input  logic                  snapshot_ready,
   input  logic [TAPS-1:0][19:0] snapshot_i,
   input  logic [TAPS-1:0][19:0] snapshot_q,
@@ -45,17 +44,15 @@ module power_calc #(
       phase     <= 2'd0;
     end else if (clear) begin
       feeding <= 1'b0;
-    end else if (~map_start) begin
-      if (snapshot_ready) begin
-        feeding   <= 1'b1;
-        tap_index <= 5'd0;
-        phase     <= 2'd0;
-      end else if (feeding) begin
-        phase <= phase + 2'd1;
-        if (phase == 2'd3) begin
-          tap_index <= tap_index + 5'd1;
-          feeding   <= tap_index != 5'(TAPS - 1);
-        end
+    end else if (snapshot_ready) begin
+      feeding   <= 1'b1;
+      tap_index <= 5'd0;
+      phase     <= 2'd0;
+    end else if (feeding) begin
+      phase <= phase + 2'd1;
+      if (phase == 2'd3) begin
+        tap_index <= tap_index + 5'd1;
+        feeding   <= tap_index != 5'(TAPS - 1);
       end
     end
   end

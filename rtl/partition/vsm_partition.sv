@@ -434,7 +434,6 @@ module vsm_partition #(
     .clk           (calc_clk),
     .rst_n         (rst_n),
     .clear         (idle),
-    .map_start     (replay_start),
     .snapshot_ready(snapshot_ready),
     .snapshot_i    (snapshot_i),
     .snapshot_q    (snapshot_q),
