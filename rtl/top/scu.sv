@@ -158,9 +158,12 @@ module scu (
   logic [3:0]      slot;
   logic [3:0]      next_slot;
   logic [2:0]      slot_channel;
+  logic [2:0]      next_channel;
+  logic [7:0]      slot_select;
   logic [7:0][2:0] order;
 
   assign next_slot = slot == 4'd8 ? 4'd0 : slot + 4'd1;
+  assign next_channel = order[3'(next_slot - 4'd1)];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,12 +204,16 @@ module scu (
     end
   end
 
+  // slot_select is slot_channel decoded one cycle early, so that the pick stage and the channel steps select
+  // with one register bit a channel and no 3-bit decode fans out to all eight channels
   always_ff @(posedge gated_clk) begin
     if (commit_now) begin
       order        <= shadow_order;
       slot_channel <= shadow_order[0];
+      slot_select  <= 8'd1 << shadow_order[0];
     end else if (advance) begin
-      slot_channel <= order[3'(next_slot - 4'd1)];
+      slot_channel <= next_channel;
+      slot_select  <= 8'd1 << next_channel;
     end
   end
 
@@ -221,7 +228,7 @@ module scu (
       .clk             (gated_clk),
       .rst_n           (rst_n),
       .load            (commit_now),
-      .step            (advance && slot != 4'd0 && slot_channel == 3'(channel)),
+      .step            (advance && slot != 4'd0 && slot_select[channel]),
       .shadow_enable   (shadow_enable[channel]),
       .shadow_prn      (shadow_prn[channel]),
       .shadow_amplitude(shadow_amplitude[channel]),
@@ -267,6 +274,28 @@ module scu (
   logic               subtract_i;
   logic               subtract_q;
 
+  // the slot's channel, selected by AND-OR
+  logic       select_chip;
+  logic [3:0] select_sector;
+  logic [7:0] select_amplitude;
+  logic       select_enable;
+  logic       select_epoch;
+
+  always_comb begin
+    select_chip      = 1'b0;
+    select_sector    = '0;
+    select_amplitude = '0;
+    select_enable    = 1'b0;
+    select_epoch     = 1'b0;
+    for (int channel = 0; channel < 8; channel++) begin
+      select_chip      = select_chip | (slot_select[channel] & channel_chip[channel]);
+      select_sector    = select_sector | ({4{slot_select[channel]}} & channel_sector[channel]);
+      select_amplitude = select_amplitude | ({8{slot_select[channel]}} & channel_amplitude[channel]);
+      select_enable    = select_enable | (slot_select[channel] & channel_enable[channel]);
+      select_epoch     = select_epoch | (slot_select[channel] & channel_epoch[channel] & channel_enable[channel]);
+    end
+  end
+
   assign weight_i = cos16(pick_sector);
   assign weight_q = sin16(pick_sector);
   assign magnitude_i = shift_floor(product_i, product_i_negative);
@@ -279,11 +308,11 @@ module scu (
   always_ff @(posedge gated_clk) begin
     if (advance) begin
       pick_channel   <= slot_channel;
-      pick_chip      <= channel_chip[slot_channel];
-      pick_sector    <= channel_sector[slot_channel];
-      pick_amplitude <= channel_amplitude[slot_channel];
-      pick_enable    <= channel_enable[slot_channel];
-      pick_epoch     <= channel_epoch[slot_channel] && channel_enable[slot_channel];
+      pick_chip      <= select_chip;
+      pick_sector    <= select_sector;
+      pick_amplitude <= select_amplitude;
+      pick_enable    <= select_enable;
+      pick_epoch     <= select_epoch;
 
       product_channel    <= pick_channel;
       product_epoch      <= pick_epoch;
