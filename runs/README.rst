@@ -742,6 +742,8 @@ Records:
 * Clock insertion delay of release 1.4 (runs 66 to 68): the top's tree balanced to the partitions' mean register,
   the partition's corridor clock buffers and the flow's hold allowance, with sign-off's slack, electrical and clocks
   items
+* Map read-data gates of release 1.4: the partition's sweep power on a layout with that change alone, by unit
+  against run 64 rebuilt
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
