@@ -17,7 +17,7 @@ set sram_stack {
   u_epoch3 MX 0
   u_epoch2 R0 56
   u_epoch1 MX 0
-  u_epoch0 R0 78
+  u_epoch0 R0 86
   u_map1   MX 0
   u_map0   R0 62
 }
@@ -32,7 +32,7 @@ set channel_mouth 0.0
 # 64 read-data registers of each SRAM and their buffers need four rows under the channel's density cap, and three
 # left 18 of them to be placed beyond the next SRAM (layout run 34)
 set channel_edge_rows {channel_a 4 channel_b 4}
-set corridor_density 35
+set corridor_density 28
 set pin_groups {
   {res_*}
   {reg_*}
