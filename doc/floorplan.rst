@@ -104,8 +104,8 @@ search results and the search configuration stay north of every epoch SRAM, and 
 passes them. In the stack of release 1.3, with the map SRAMs at the south end, those buses passed all four epoch
 SRAMs in the east corridor and took it to 66% of its tracks.
 
-Channel B lies between u_epoch3 and u_epoch2 (58.9 um), channel A between u_epoch1 and u_epoch0 (81.6 um), and
-channel C between the two map SRAMs (62.7 um). Pairs that turn their backs to each other (u_epoch2 over u_epoch1,
+Channel B lies between u_epoch3 and u_epoch2 (58.9 um), channel A between u_epoch1 and u_epoch0 (89.1 um), and
+channel C between the two map SRAMs (62.7 um). Pairs that turn their backs to each other (u_epoch1 over u_epoch2,
 u_map1 over u_epoch0) are 2.18 um apart, the rest of the row that the halos cut. Above u_map0 the rows run unbroken
 to the north edge: the tap region lies directly on top of u_map0, and the interface band along the north edge
 directly on top of the tap region. The map SRAMs are 596.48 um wide, so the map channel opens east onto a free area
@@ -346,7 +346,7 @@ point. The die cannot grow, because 6,179,200 um2 is its ceiling, so one row goe
      - 3515.44 x 1757.72 um, unchanged, channels of 21.6 um between partitions
 
 The width, the SRAM stack and the corridor stay as they were, and the row comes off the north band of the
-partition, above the tap region.
+partition, above the tap region. Release 1.4 stacks the SRAMs anew on the same outline (see SRAM stack).
 
 The three targets (a 2:1 die and 62% at both levels) fix the partition width for a given cell area: a narrower
 partition is taller, which leaves less strip and a fuller top. With the partition's 60 um corridor the strip would
@@ -936,7 +936,7 @@ DEF files.
      - u_power
      - u_alarm
    * - cyan
-     - u_read_a, u_read0
+     - u_read_a, u_read_b
      - u_reg_decode
    * - magenta
      - u_mbist

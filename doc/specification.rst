@@ -226,8 +226,10 @@ waits in UP_WAIT until pwr_good is seen high again.
      - pwr_down_req 1, clamps closed, resets asserted, clocks stopped, inputs held at 0
      - power up: UP_WAIT
 
-test_mode forces the clamps open, the input hold off, the partition clocks on, the partition resets released and
-pwr_down_req low. The clamps on a partition's scan_out open only while test_mode is high.
+test_mode forces the clamps open, the input hold off, the partition clocks on and pwr_down_req low, and the
+partition resets then follow rst_core_n. Every reset synchronizer (rst_sync) passes its reset input straight to its
+output while test_mode is high, so that the tester holds each domain's reset and a shifted value never resets a
+domain. The clamps on a partition's scan_out open only while test_mode is high.
 
 Clock gating
 ------------
@@ -430,8 +432,9 @@ it is tall. The floorplan document (Partition, Outline; Top, Outline) gives ever
 * Top rows: the north strip from the first row clear of the partitions' 10 um halo (1,538.46 um) to 1,753.92 um
   holds 57 rows of 13,265.1 um2, 756,109 um2, against the top's 470,135 um2 at placement (62.2%).
 * Channels: 21.6 um between neighbouring partitions, whose 1.6 um between halos holds no rows; in the partition,
-  43.76 um between u_map1 and u_map0 and between u_map0 and u_epoch3, 55.10 um between u_epoch2 and u_epoch1, and
-  the east corridor of 69.92 um beside the epoch SRAMs.
+  the east corridor of 69.92 um beside the epoch SRAMs, and from release 1.4 58.88 um between u_epoch3 and u_epoch2
+  (channel B), 89.10 um between u_epoch1 and u_epoch0 (channel A) and 62.66 um between u_map1 and u_map0
+  (channel C). The outline stands, and the floorplan check holds the utilization to 62% within 1 point.
 
 From release 1.3 the partition is one row shorter (400 rows, a core 1,512.00 um and a partition 1,519.56 um tall)
 and the north strip one row taller (58 rows), because the clock gates put the top at 63.02% on the old outline; the
