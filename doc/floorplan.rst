@@ -234,9 +234,12 @@ the tracks. The floorplan check prints this table.
      - 0
      - 0%
 
-Nothing passes u_epoch3, which has only the south edge beyond it. Beside u_epoch2 and u_epoch1 the word of channel B
-and the address, write data, control and memory test of that pair pass. Beside u_epoch0 the read word leaves for the
-taps with the traffic of both pairs. The segments beside the map SRAMs are 257.9 um wide and carry the map
+Nothing passes u_epoch3, which has only the south edge beyond it. Beside u_epoch2 and u_epoch1 pass the word of
+channel B (64 nets) and the address, write data, control and memory test of that pair. Beside u_epoch0 pass replay's
+read word (64 nets), which already holds both pairs' words, and the address, write data, control and memory test of
+both pairs, most of them buses that all four SRAMs share. The count takes each net once, by the span of its pins, so
+a wire that a buffer inside the segment repeats counts once, and the tracks that the grid's vias take are not
+deducted; the global route, whose overflow the layout records give, counts both. The segments beside the map SRAMs are 257.9 um wide and carry the map
 side's and the tap region's wires, well under the limit.
 
 Power grid
