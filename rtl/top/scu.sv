@@ -217,6 +217,18 @@ module scu (
     end
   end
 
+  // Each channel steps in the cycle after its slot, from a register of its own, so that the stall terms of
+  // advance reach eight flops and not every channel's state. The channel's next slot is nine advances later.
+  logic [7:0] channel_step;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_step <= '0;
+    end else begin
+      channel_step <= {8{advance && slot != 4'd0}} & slot_select;
+    end
+  end
+
   // channel state
   logic [7:0]      channel_chip;
   logic [7:0][3:0] channel_sector;
@@ -228,7 +240,7 @@ module scu (
       .clk             (gated_clk),
       .rst_n           (rst_n),
       .load            (commit_now),
-      .step            (advance && slot != 4'd0 && slot_select[channel]),
+      .step            (channel_step[channel]),
       .shadow_enable   (shadow_enable[channel]),
       .shadow_prn      (shadow_prn[channel]),
       .shadow_amplitude(shadow_amplitude[channel]),
