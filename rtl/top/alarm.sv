@@ -36,6 +36,9 @@ module alarm (
   // round robin from the partition after the last one granted
   logic [1:0]  last_grant;
   logic [1:0]  grant;
+  logic [3:0]  select;
+  logic [1:0]  first;
+  logic [1:0]  candidate;
   logic        granted;
   logic        room;
   logic [1:0]  held_partition;
@@ -45,17 +48,20 @@ module alarm (
   assign queued = {2'b0, rpt_valid} + {1'b0, behind_count} + {2'b0, held_valid} + {2'b0, filtered_valid};
   assign room = queued < 3'd4;
 
+  // The grant is one-hot, with the candidates' places taken from the registered last grant, so that no encoded
+  // partition number lies between the ports' valid flags and the word's mux.
   always_comb begin
-    grant   = last_grant;
-    granted = 1'b0;
-    for (int offset = 4; offset >= 1; offset--) begin
-      if (report_valid[2'(last_grant + 2'(offset))]) begin
-        grant   = 2'(last_grant + 2'(offset));
-        granted = room;
+    first  = last_grant + 2'd1;
+    select = '0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      candidate = first + offset[1:0];
+      if (report_valid[candidate]) begin
+        select = 4'd1 << candidate;
       end
     end
-    report_pop = '0;
-    report_pop[grant] = granted;
+    grant      = {select[3] | select[2], select[3] | select[1]};
+    granted    = (report_valid != 4'd0) & room;
+    report_pop = select & {4{room}};
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -73,7 +79,8 @@ module alarm (
   always_ff @(posedge gated_clk) begin
     if (granted) begin
       held_partition <= grant;
-      held_word      <= report_data[grant];
+      held_word      <= ({32{select[0]}} & report_data[0]) | ({32{select[1]}} & report_data[1])
+                        | ({32{select[2]}} & report_data[2]) | ({32{select[3]}} & report_data[3]);
     end
   end
 
