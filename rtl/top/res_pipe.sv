@@ -41,6 +41,7 @@ module res_pipe (
   logic [3:0][4:0]  target_index;
   logic [3:0]       target_valid;
   logic [3:0][7:0]  channel_match;
+  logic [3:0][7:0]  channel_first;
   logic [7:0][23:0] frequency_held;
   logic [3:0][5:0]  target_held;
   logic [3:0][7:0]  match;
@@ -54,28 +55,46 @@ module res_pipe (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    frequency_held <= channel_frequency;
-    target_held    <= target;
+  // The lowest numbered matching channel gives the frequency. It is marked one-hot in the first step, so that
+  // the second is an AND-OR of the held frequencies with no priority chain in front of it.
+  logic [3:0][7:0]  matching;
+  logic [3:0][7:0]  first;
+  logic [3:0][23:0] first_frequency;
+
+  always_comb begin
     for (int partition = 0; partition < 4; partition++) begin
       for (int channel = 0; channel < 8; channel++) begin
-        channel_match[partition][channel] <= channel_enable[channel] && target_valid[partition] && channel_prn[channel] == target_index[partition];
+        matching[partition][channel] = channel_enable[channel] && target_valid[partition]
+                                       && channel_prn[channel] == target_index[partition];
+      end
+      for (int channel = 0; channel < 8; channel++) begin
+        first[partition][channel] = matching[partition][channel]
+                                    && (matching[partition] & ((8'd1 << channel) - 8'd1)) == 8'd0;
       end
     end
   end
 
-  // the lowest numbered matching channel gives the frequency
   always_ff @(posedge gated_clk) begin
-    match     <= channel_match;
-    match_prn <= target_held;
+    frequency_held <= channel_frequency;
+    target_held    <= target;
+    channel_match  <= matching;
+    channel_first  <= first;
+  end
+
+  always_comb begin
     for (int partition = 0; partition < 4; partition++) begin
-      match_frequency[partition] <= '0;
-      for (int channel = 7; channel >= 0; channel--) begin
-        if (channel_match[partition][channel]) begin
-          match_frequency[partition] <= frequency_held[channel];
-        end
+      first_frequency[partition] = '0;
+      for (int channel = 0; channel < 8; channel++) begin
+        first_frequency[partition] = first_frequency[partition]
+                                     | ({24{channel_first[partition][channel]}} & frequency_held[channel]);
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    match           <= channel_match;
+    match_prn       <= target_held;
+    match_frequency <= first_frequency;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
