@@ -25,11 +25,13 @@ module power_calc #(
   logic        valid_b;
   logic        is_q_b;
   logic [19:0] magnitude_b;
+  logic [19:0] multiplier_b;
   logic [2:0]  valid_m;
   logic [2:0]  is_q_m;
   logic [39:0] product;
   logic [39:0] square_i;
   logic [40:0] energy;
+  logic [5:0]  energy_shift;
   logic        energy_valid;
   logic [40:0] shifted;
 
@@ -82,26 +84,32 @@ module power_calc #(
     operand_a   <= phase[0] ? padded_q[tap_index] : padded_i[tap_index];
     is_q_b      <= is_q_a;
     magnitude_b <= operand_a[19] ? 20'(-operand_a) : operand_a;
+    multiplier_b <= operand_a[19] ? 20'(-operand_a) : operand_a;
     is_q_m      <= {is_q_m[1:0], is_q_b};
     if (valid_m[2] & ~is_q_m[2]) begin
       square_i <= product;
     end
     if (valid_m[2] & is_q_m[2]) begin
-      energy <= 41'(square_i) + 41'(product);
+      energy       <= 41'(square_i) + 41'(product);
+      energy_shift <= shift;
     end
   end
 
+  // The squarer takes its two operands from two registers of the same value, each of which drives half the
+  // partial products; one register drove all of them through a deep buffer tree.
   pipelined_multiplier #(
     .WIDTH(20)
   ) u_square (
     .clk    (clk),
     .a      (magnitude_b),
-    .b      (magnitude_b),
+    .b      (multiplier_b),
     .product(product)
   );
 
-  // scale and saturate, registered here so that one 16-bit result goes south to the map memories
-  assign shifted = energy >> shift;
+  // Scale and saturate, registered here so that one 16-bit result goes south to the map memories. SHIFT is the
+  // copy taken at arming, which lies in part_ctrl; it is taken again beside the shifter with each energy, so
+  // that its long wire ends at six flops and not at every stage of the shifter.
+  assign shifted = energy >> energy_shift;
 
   always_ff @(posedge clk) begin
     if (energy_valid) begin
