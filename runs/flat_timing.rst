@@ -438,6 +438,101 @@ synchronizer (u_part1/u_rst_sync/held to u_part1/u_mbist/u_group_a/bist_addr[5],
 path runs from the port trk_data[34] to u_trk_intake/update[34] (0.044 ns at the fast corner), which the top's own
 sign-off times too.
 
+RTL of release 1.4
+------------------
+
+On layout runs 64 and 65 the check passed with 0.066 ns of setup in func and monoff, on u_scu's slot_channel to
+pick_epoch (design review, row RV-3). slot_channel selected one of eight channels' registers through a 3-bit decode
+that fanned out to every channel, and the data path took 5.7 ns in weak cells and long wires. Each path below was
+fixed where it starts in the RTL, then both levels were laid out again (``make LAYOUT_THREADS=4 layout-partition
+layout-top``) and the check was run on the final databases as ``make check-flat`` runs it. No fix adds a cycle to any
+result, so the specification and the reference model are unchanged, and the workload run still takes 196,655 cycles
+for 192 passes (1,024.2 a pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup path at the slow corner (ns)
+     - Fix in the RTL
+   * - u_scu slot_channel to pick_epoch, 0.066 (runs 64 and 65)
+     - slot_select, a one-hot copy of slot_channel decoded ahead of its register, selects the slot's channel by
+       AND-OR and steps it
+   * - u_smp_cdc gap to a channel's phase_carry in u_scu, 0.070: the stall terms of advance reached the step enables
+       of all eight channels through one buffer tree
+     - each channel steps from a register of its own, one cycle after its slot; its next slot comes nine advances
+       later at the earliest
+   * - a part_port's buffer_valid to u_alarm held_word, 0.111 to 0.12: the round robin encoded the partition number
+       before the word's mux
+     - one-hot grant, with the candidates' places from the registered last grant, and an AND-OR of the four words
+   * - u_res_pipe channel_match to match_frequency, 0.13: a priority chain over eight channels ahead of the mux
+     - the lowest matching channel is marked one-hot in the table's first step
+   * - u_ctrl power_shift to u_power_calc power in each partition, 0.083: the arming copy of SHIFT reached every
+       stage of the shifter through a 3 ns buffer tree; magnitude_b to the squarer's partial[99], 0.103
+     - SHIFT taken again beside the shifter with each energy; the squarer's operands from two registers of the
+       same value
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts (slack in ns)
+     - func setup
+     - monoff setup
+     - shift setup
+     - hold, fast corner
+   * - runs 64 and 65
+     - 0.066
+     - 0.066
+     - 0.497
+     - 0.100
+   * - map read-data gates
+     - 0.103
+     - 0.097
+     - 0.548
+     - 0.104
+   * - and power_calc's hold removed
+     - 0.070
+     - 0.070
+     - 0.533
+     - 0.106
+   * - with slot_select
+     - 0.083
+     - 0.075
+     - 0.602
+     - 0.106
+   * - with every fix above
+     - 0.149
+     - 0.014
+     - 1.088
+     - 0.097
+
+On the last layouts the partition's own setup slack is 0.200 ns (0.248 in run 64) and the top's 0.063 ns, and
+the check reports::
+
+   WORST func slow setup 0.149 u_pwr_ctrl/clamp_open$_DFFE_PN0P_/Q u_port0/rdata_q[31]$_DFFE_PP_/D
+   WORST monoff slow setup 0.015 rpt_ready u_alarm/rpt_data[27]$_DFFE_PN0P_/D
+   WORST monoff fast hold 0.097 u_alarm/rpt_data[28]$_DFFE_PN0P_/Q rpt_data[28]
+   WORST shift slow setup 1.088 u_smp_cdc/memory[7][8]$_DFFE_PP_/Q u_scu/g_channel[5].u_channel/g2[1]$_DFFE_PP_/D
+   FLAT PASS: both levels read flat, 3 modes at 2 corners timed with propagated clocks
+
+Every path under 0.15 ns of setup that is left starts at a port or at the clamp control, and none has an RTL
+cause:
+
+* rpt_ready to u_alarm's rpt_data (monoff 0.015 ns, and the top's own worst path): the port's logic is one gate
+  and the load enable of the 33 output registers, which a registered output with a ready handshake needs. Of the
+  3.25 ns that the input budget of 3.2 ns leaves in the period, hold delay cells on the input take 0.54 ns, and the
+  alarm's clock arrives 0.40 ns before that of the port register from which the budget counts. The same path read
+  0.015 to 0.19 ns in the seven layouts of the top made while these fixes were tried, and 0.19 ns on one whose RTL
+  differed from the last only by the res_pipe change.
+* trk_data to u_trk_intake's update (monoff 0.09 ns): a port straight into its register, with no logic between.
+  A delay cell drives the long wire (1.55 ns), a hold buffer follows, and the capture clock arrives 0.33 ns before
+  the reference.
+* pwr_ctrl's clamp_open to a part_port's rdata_q (func 0.149 ns): the clamp control fans out to every isolation
+  cell of the four ports, which the UPF and the monoff constraints name, and the clamped acknowledge loads the
+  32 read-data registers. Cells of the hold repair take 1.37 ns of the path.
+
+The first two are set by the clock tree against the port budgets, and all three by the hold repair, which the flow
+owns. The monoff slack of the last layouts is lower than that of runs 64 and 65, from the rpt_ready path alone.
+
 Undriven net in the partition
 -----------------------------
 
