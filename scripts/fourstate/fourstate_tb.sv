@@ -300,6 +300,44 @@ module fourstate_tb;
     core_cycles(200);
   endtask
 
+  // A supply loss while pwr_ctrl waits in ABORT. pwr_good and the supply fall together as the abort write reaches
+  // partition 0, so no partition can answer it and only the loss can end ABORT before its time-out.
+  task automatic abort_case();
+    core_cycles(300);
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after the power-up");
+
+    fork
+      command(POWER_DOWN);
+      begin
+        fork
+          wait (dut.u_part0.reg_req === 1'b1 && dut.u_part0.reg_wdata === 32'h2);
+          core_cycles(2000);
+        join_any
+        disable fork;
+        if (dut.u_part0.reg_req !== 1'b1) begin
+          miss("no abort write to partition 0 within 2000 cycles of the power-down request");
+        end
+        #1 pwr_good = 1'b0;
+        supply_off();
+        await_down(1'b1, 10, "after a supply loss in ABORT");
+      end
+    join
+    core_cycles(200);
+    expect_status(OFF | SUPPLY_LOSS, "after a supply loss in ABORT");
+
+    fork
+      command(POWER_UP);
+      await_down(1'b0, 2000, "after a power-up request");
+    join
+    core_cycles(300);
+    supply_on();
+    good_for(1'b1, FILTER + 100);
+    expect_status(ON, "after a power-up that follows the loss in ABORT");
+    core_cycles(200);
+  endtask
+
   // power-up and power-down with pwr_good late, each just ahead of its time-out. The supply is switched on at
   // the reset and off at the rise of pwr_down_req, and the partition outputs are unknown until pwr_good rises.
   task automatic late_case();
@@ -451,21 +489,23 @@ module fourstate_tb;
   string loss = "warned";
   string supply = "";
   string name;
+  bit    sequenced;
 
   initial begin
     void'($value$plusargs("loss=%s", loss));
     void'($value$plusargs("supply=%s", supply));
     if (supply == "") begin
-      if (loss != "warned" && loss != "sudden") begin
-        $fatal(1, "+loss=%s is neither warned nor sudden", loss);
+      if (loss != "warned" && loss != "sudden" && loss != "abort") begin
+        $fatal(1, "+loss=%s is none of warned, sudden and abort", loss);
       end
-      name = {loss, " loss"};
+      name = loss == "abort" ? "loss in ABORT" : {loss, " loss"};
     end else begin
       if (supply != "late" && supply != "glitch" && supply != "missing" && supply != "stale") begin
         $fatal(1, "+supply=%s is none of late, glitch, missing and stale", supply);
       end
       name = {supply, " pwr_good"};
     end
+    sequenced = supply != "" || loss == "abort";
     supply_off();
 
     // resets, with every clock running
@@ -487,16 +527,22 @@ module fourstate_tb;
       "glitch": glitch_case();
       "missing": missing_case();
       "stale": stale_case();
-      default: loss_case(loss);
+      default: begin
+        if (loss == "abort") begin
+          abort_case();
+        end else begin
+          loss_case(loss);
+        end
+      end
     endcase
 
     checking = 1'b0;
-    if (supply != "" && status_reads == 0) begin
+    if (sequenced && status_reads == 0) begin
       miss("no status read");
     end
     if (errors == 0 && core_checks > 0 && ring_checks > 0) begin
       $display("FOURSTATE PASS: %s, %0d core and %0d ring cycles with no unknown output%s", name, core_checks,
-               ring_checks, supply == "" ? "" : $sformatf(", %0d status reads as specified", status_reads));
+               ring_checks, sequenced ? $sformatf(", %0d status reads as specified", status_reads) : "");
     end else begin
       $display("FOURSTATE FAIL: %s, %0d errors in %0d core and %0d ring cycles", name, errors, core_checks,
                ring_checks);
