@@ -174,9 +174,10 @@ row at that level. Every wait for pwr_good ends after PWR_TIMEOUT x 64 cycles.
      - every partition is aborted and waited for (ABORT). Then the clamps close, the resets assert 4 cycles later,
        the clocks stop 4 cycles after that, and pwr_down_req rises 4 cycles later again (CLAMP)
      - switches VDD_MON off and lowers pwr_good. OFF follows once pwr_good is seen low
-   * - supply loss in ON
+   * - supply loss in ON or ABORT
      - one synchronized low cycle of pwr_good closes the clamps, asserts the resets and stops the clocks in the
-       same cycle, and raises pwr_down_req (OFF with the supply-loss bit)
+       same cycle, and raises pwr_down_req (OFF with the supply-loss bit). ABORT then no longer waits for the
+       partitions
      - may switch VDD_MON off. Power returns only after a new PWR_CMD
    * - time-out of a wait
      - OFF with the up or down time-out bit, pwr_down_req high

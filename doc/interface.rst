@@ -398,7 +398,7 @@ Top registers
      - 0x1
      - RO
      - 2:0 state (0 OFF, 1 UP_WAIT, 2 ON, 3 ABORT, 4 CLAMP, 5 DOWN_WAIT); 3 down time-out; 4 up time-out; 5
-       unrequested supply loss. Bits 5:3 clear when the next command is taken.
+       unrequested supply loss (pwr_good low in ON or ABORT). Bits 5:3 clear when the next command is taken.
    * - 0x03
      - PWR_TIMEOUT
      - 15:0

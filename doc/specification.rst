@@ -196,8 +196,8 @@ Power sequencing (pwr_ctrl)
 ---------------------------
 
 pwr_good passes through sync_bit and a filter: it is seen high (low) after PWR_FILTER cycles in a row at that
-level. A supply loss in ON also sets the filtered level low at once, so a power-up requested right after the loss
-waits in UP_WAIT until pwr_good is seen high again.
+level. A supply loss in ON or ABORT also sets the filtered level low at once, so a power-up requested right after
+the loss waits in UP_WAIT until pwr_good is seen high again.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,8 @@ waits in UP_WAIT until pwr_good is seen high again.
        to OFF with the supply-loss bit
    * - ABORT
      - part_port writes abort to each partition and waits for idle and no outstanding access
-     - all idle: CLAMP. Time-out: CLAMP anyway
+     - synchronized pwr_good low for one cycle: as in ON, clamps close and resets assert in that cycle, to OFF with
+       the supply-loss bit. Otherwise all idle: CLAMP. Time-out: CLAMP anyway
    * - CLAMP
      - clamps close, then resets assert, then clocks stop, one step every 4 cycles
      - DOWN_WAIT

@@ -42,11 +42,11 @@ module pwr_ctrl (
     .q    (good_synced)
   );
 
-  // a supply loss in ON is taken from the synchronized pin at once, and the filtered view follows it, so that a
-  // power-up request right after the loss waits for pwr_good to be seen high again
+  // a supply loss in ON or ABORT is taken from the synchronized pin at once, and the filtered view follows it, so
+  // that a power-up request right after the loss waits for pwr_good to be seen high again
   logic supply_lost;
 
-  assign supply_lost = state == ON && !good_synced;
+  assign supply_lost = (state == ON || state == ABORT) && !good_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +119,9 @@ module pwr_ctrl (
         end
       end
       ABORT: begin
-        if (partitions_quiet || timed_out) begin
+        if (!good_synced) begin
+          state_next = OFF;
+        end else if (partitions_quiet || timed_out) begin
           state_next = CLAMP;
         end
       end
@@ -196,7 +198,14 @@ module pwr_ctrl (
           end
         end
         ABORT: begin
-          if (state_next == CLAMP) begin
+          // unrequested supply loss
+          if (!good_synced) begin
+            status_flags[2] <= 1'b1;
+            clamp_open      <= 1'b0;
+            reset_released  <= 1'b0;
+            clock_running   <= 1'b0;
+            down_request    <= 1'b1;
+          end else if (state_next == CLAMP) begin
             clamp_open <= 1'b0;
           end
         end
