@@ -356,8 +356,8 @@ Not covered
 
 These cases keep test_mode low and PWR_TIMEOUT and PWR_FILTER at their reset values, so programmed values
 (0 and 1 included) are not run. The partitions stay idle, so a power-down with a busy partition or an outstanding
-register access, and the ABORT time-out, are not run either. pwr_good does not change during ABORT or CLAMP, and
-a power-up request right after a supply loss is the stale case below.
+register access, and the ABORT time-out, are not run either. pwr_good does not change during CLAMP, a loss during
+ABORT is the case of the last section, and a power-up request right after a supply loss is the stale case below.
 The late edges lie 194,240 cycles ahead of their time-outs, so the late case bounds each time-out from below by
 that margin only. The missing case places the up time-out within 256 cycles of its nominal time, and the down
 time-out between about 1,800 cycles before and 400 cycles after it. The simulator samples pwr_good cleanly, so metastability of its
@@ -436,3 +436,64 @@ its views) the same command passes all six cases::
    FOURSTATE PASS: glitch pwr_good, 9074 core and 1171 ring cycles with no unknown output, 6 status reads as specified
    FOURSTATE PASS: missing pwr_good, 8390452 core and 1082704 ring cycles with no unknown output, 6 status reads as specified
    FOURSTATE PASS: stale pwr_good, 2386 core and 308 ring cycles with no unknown output, 4 status reads as specified
+
+Supply loss in ABORT
+--------------------
+
+A power-down taken in ON moves pwr_ctrl to ABORT, where part_port writes the abort to each partition and pwr_ctrl
+waits for them to be idle. pwr_ctrl handled a fall of pwr_good only in ON, so a supply loss during ABORT left the
+clamps open onto the unpowered partitions until the ABORT time-out (4,194,240 cycles at the reset value). The case
+``+loss=abort`` (``--case abort``, run by default) powers up, requests a power-down over the ring, and drops
+pwr_good and the supply together 1 ns after the edge at which the abort write reaches partition 0, so no partition
+can answer it. It expects pwr_down_req high within 10 cycles, PWR_STATUS 0x20 (OFF with the supply-loss bit) 200
+cycles later, and a power-up to ON after a new request. The output checks are those of the other cases.
+
+On the RTL and synthesized netlists before the change it fails. The RTL stays in ABORT with every output known,
+because it takes an unknown condition of an if statement as false. On the netlist rpt_valid and rpt_data read
+unknown from the first cycle after the loss, and pwr_down_req and PWR_STATUS soon after. The path that the unknown
+values took through that netlist was not traced::
+
+   $ scripts/fourstate/run --case abort
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: pwr_down_req not 1 within 10 cycles after a supply loss in ABORT at 6074.558 ns
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 00000003 after a supply loss in ABORT, expected 20 at 8900.000 ns
+   FOURSTATE FAIL: loss in ABORT, 441 errors in 2541 core and 328 ring cycles
+
+   $ scripts/fourstate/run --netlist --case abort
+   ERROR: scripts/fourstate/fourstate_tb.sv:118: unknown output at 6058.428 ns: rpt_valid x rpt_data xxxxxxxx trk_ready 1 pwr_down_req 0 scan_out 000000
+   ERROR: scripts/fourstate/fourstate_tb.sv:124: PWR_STATUS 000000Xx after a supply loss in ABORT, expected 20 at 8900.000 ns
+   FOURSTATE FAIL: loss in ABORT, 10364 errors in 4377 core and 565 ring cycles
+
+pwr_ctrl now treats a synchronized low pwr_good in ABORT as it does in ON (design specification, Power
+sequencing): the clamps close, the partition resets assert and the clocks stop in that cycle, pwr_down_req rises,
+the supply-loss bit is set and the state goes to OFF, and the filtered view of pwr_good is set low. The clamps
+thus close two or three cycles after the first unknown sample, as after a loss in ON, and the five qualifying
+stages of part_port drop it. All seven cases pass on the RTL and on the netlists of synthesis with the change::
+
+   $ scripts/fourstate/run
+   $ scripts/fourstate/run --netlist
+   FOURSTATE PASS: warned loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: sudden loss, 956 core and 124 ring cycles with no unknown output
+   FOURSTATE PASS: loss in ABORT, 2541 core and 328 ring cycles with no unknown output, 3 status reads as specified
+   FOURSTATE PASS: late pwr_good, 12002091 core and 1548750 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: glitch pwr_good, 9074 core and 1171 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: missing pwr_good, 8390452 core and 1082704 ring cycles with no unknown output, 6 status reads as specified
+   FOURSTATE PASS: stale pwr_good, 2386 core and 308 ring cycles with no unknown output, 4 status reads as specified
+
+The RTL prints the same lines with 955 core cycles for each loss in ON. The top's bench passes in sign-off's bench
+item (17 of 17 items), and equivalence of the top's synthesis passes. Sign-off's mutant item for the top catches 29
+of 30 mutants over all modules and 19 of 20 in control logic (bars 26 and 14). No mutant of that draw lies in the
+changed lines, and both survivors are in code that the change leaves alone::
+
+   PASS  mutants      2 of 2 items passed, 808 s
+         note: survivor 25 (all): rtl/common/clock_gate.sv:8: u_part0.g_tap[0].u_tap.u_snapshot_gate.test_enable inverted at pin SCE of u_part3.g_epoch_data[2].u_data_gate.u_cell
+         note: survivor 96 (control): rtl/partition/part_ctrl.sv:245: 'state_d == SEARCH' stuck at 1, in the logic of u_part0.u_ctrl.searching
+
+The bench never lowers pwr_good during ABORT, so its runs do not reach the new branch. Sign-off's coverage item
+passes with 725 of 740 branches (97.973%, bar 90%), against the 725 of 738 recorded when power_calc's hold was
+removed. The two branches that were added, the loss in ABORT in pwr_ctrl's next state and in its registers, are
+among those left uncovered (rtl/top/pwr_ctrl.sv lines 122 and 202 in uncovered.txt). A mutant drawn
+there would survive, since reaching it needs new stimulus in the bench and not only a check.
+
+The final netlists were not built for this change, so ``make check-fourstate`` was not run, and the new case has
+not been run on a layout of the top with the change. A loss during CLAMP is not run, and neither is a loss in ABORT
+while a partition is busy or has a register access outstanding.
