@@ -112,16 +112,12 @@ module pwr_ctrl (
         end
       end
       ON: begin
-        if (!good_synced) begin
-          state_next = OFF;
-        end else if (command_down) begin
+        if (command_down) begin
           state_next = ABORT;
         end
       end
       ABORT: begin
-        if (!good_synced) begin
-          state_next = OFF;
-        end else if (partitions_quiet || timed_out) begin
+        if (partitions_quiet || timed_out) begin
           state_next = CLAMP;
         end
       end
@@ -139,6 +135,11 @@ module pwr_ctrl (
         state_next = OFF;
       end
     endcase
+
+    // an unrequested supply loss ends ON or ABORT at once
+    if (supply_lost) begin
+      state_next = OFF;
+    end
   end
 
   assign restart_timer = state_next != state;
@@ -186,26 +187,12 @@ module pwr_ctrl (
           end
         end
         ON: begin
-          // unrequested supply loss
-          if (!good_synced) begin
-            status_flags[2] <= 1'b1;
-            clamp_open      <= 1'b0;
-            reset_released  <= 1'b0;
-            clock_running   <= 1'b0;
-            down_request    <= 1'b1;
-          end else if (command_down) begin
+          if (command_down && good_synced) begin
             status_flags <= '0;
           end
         end
         ABORT: begin
-          // unrequested supply loss
-          if (!good_synced) begin
-            status_flags[2] <= 1'b1;
-            clamp_open      <= 1'b0;
-            reset_released  <= 1'b0;
-            clock_running   <= 1'b0;
-            down_request    <= 1'b1;
-          end else if (state_next == CLAMP) begin
+          if (state_next == CLAMP) begin
             clamp_open <= 1'b0;
           end
         end
@@ -232,6 +219,15 @@ module pwr_ctrl (
           down_request   <= 1'b1;
         end
       endcase
+
+      // unrequested supply loss
+      if (supply_lost) begin
+        status_flags[2] <= 1'b1;
+        clamp_open      <= 1'b0;
+        reset_released  <= 1'b0;
+        clock_running   <= 1'b0;
+        down_request    <= 1'b1;
+      end
     end
   end
 
