@@ -14,10 +14,14 @@ if {[info exists cts_channel_buffer]} {
 }
 
 # clock trees below the root gates, which stay the only idle gating
+set spacing_rule {}
+if {[info exists cts_spacing_rule]} {
+  set spacing_rule [list -apply_ndr $cts_spacing_rule]
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  {*}[tool_options clock_tree_synthesis]
+  {*}$spacing_rule {*}[tool_options clock_tree_synthesis]
 if {[info exists channel_buffers]} {
   source $flow_dir/channel_trees.tcl
 }

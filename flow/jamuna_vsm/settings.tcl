@@ -99,6 +99,9 @@ set cts_cluster_diameter 50
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.15
+# Only the root net keeps the double spacing. On every level above the leaves, the builder's choice where blocks
+# cover the core, it put 601 gcell edges of the strip over capacity, against 51 on the same tree with the root alone.
+set cts_spacing_rule root_only
 
 # repair from the tree on
 set slew_margin 10
