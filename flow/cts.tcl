@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/back_end.tcl
 load_corners refine
 set block [ord::get_db_block]
 
-set_routing_layers -signal $signal_layers
+routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

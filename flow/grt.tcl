@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set reports $build_dir/grt/reports
 file mkdir $reports
 
-set_routing_layers -signal $signal_layers
+routing_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

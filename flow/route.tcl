@@ -6,7 +6,7 @@ read_sdc_on_tree
 set reports $build_dir/route/reports
 file mkdir $reports
 
-set_routing_layers -signal $signal_layers
+routing_layers
 
 source $flow_dir/decap.tcl
 

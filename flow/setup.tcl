@@ -36,6 +36,15 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage/$::level.def
 }
 
+# signal layers, and the clock trunks' own where a level gives them
+proc routing_layers {} {
+  if {[info exists ::clock_layers]} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  } else {
+    set_routing_layers -signal $::signal_layers
+  }
+}
+
 proc find_macros {master_pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -100,8 +100,14 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.15
 # Only the root net keeps the double spacing. On every level above the leaves, the builder's choice where blocks
-# cover the core, it put 601 gcell edges of the strip over capacity, against 51 on the same tree with the root alone.
+# cover the core, it put 601 gcell edges of the strip over capacity, against 51 on the same tree with the root alone,
+# and on those routes the estimate set the top's registers about 0.35 ns later than the extraction did, so that
+# repair at global route buffered 488 hold endpoints.
 set cts_spacing_rule root_only
+# Clock nets that reach no register route on Metal3 to Metal5, as the detailed route puts them. On all five layers the
+# global route led trunk stretches through Metal1 and Metal2 in the strip's crowded middle (51 gcell edges over
+# capacity, against 6).
+set clock_layers Metal3-Metal5
 
 # repair from the tree on
 set slew_margin 10
