@@ -658,6 +658,14 @@ The flat reference is still a partition register. It shares only the clock root 
 up to 0.05 ns from the top's own reference, so the top's clk_core inputs and outputs keep 0.1 ns more hold in the
 layout's own constraints, which sign-off does not read.
 
+At the top, clock nets that reach no register route on Metal3 to Metal5, and only the clock root keeps the tree
+builder's double-spacing rule. The builder would space every level above the leaves, since the partitions cover most
+of the core, and in a strip where all signals run east and west that put 601 gcell edges over capacity on the
+partition of release 1.4. On those routes the global route's estimate set the top's registers 0.27 to 0.51 ns
+(fast corner) later than the placement estimate, which the extraction matched, and repair at global route added
+902 hold buffers that routing did not need. Layout run 70 overflows on 6 edges and adds 463 (run record: Top clock
+routing of release 1.4).
+
 .. list-table:: clk_core arrival at the slow corner, midway between early and late (ns)
    :header-rows: 1
 

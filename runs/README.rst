@@ -702,6 +702,17 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 530,293 (68.9%)
      - clock insertion delay of release 1.4
+   * - 70
+     - top, as run 68 on the views of run 69, clock root alone double-spaced, clock trunks on Metal3 to Metal5, ECO on
+       sign-off's parasitics
+     - ECO
+     - 0.399
+     - 0.000
+     - 0.104
+     - 6
+     - 0
+     - 528,228 (68.7%)
+     - top clock routing of release 1.4
 
 Records:
 
@@ -742,6 +753,8 @@ Records:
 * Clock insertion delay of release 1.4 (runs 66 to 68): the top's tree balanced to the partitions' mean register,
   the partition's corridor clock buffers and the flow's hold allowance, with sign-off's slack, electrical and clocks
   items
+* Top clock routing of release 1.4 (run 70): the clock spacing rule and the trunks' layers, which took the top's
+  overflow from 601 to 6 gcell edges and the hold buffers of repair at global route from 902 to 463
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
