@@ -636,12 +636,119 @@ the RTL or the layout, so they wait for the next release that changes either.
      - minor
      - At the next RTL change the gate takes power_rmw's read alone, together with the removal of power_calc's
        hold branch that can no longer be reached (signoff/pending, coverage rows).
-     - no test; the power figures of runs 64 and 65 include the reloads
-     - open
+     - release 1.4: the gate takes power_rmw's memory enable with its read enable (run record "Map read-data
+       gates of release 1.4"); the bench's memory enable check and sign-off's bench and gatesim on runs 69 and 70
+     - closed
    * - RV-3
      - Flat timing across both levels leaves 0.066 ns of setup (u_scu's slot_channel to pick_epoch), about 1% of
        the period and the least of any path in the block.
      - minor
      - The next change of RTL or speed looks at that path first.
-     - flat timing on runs 64 and 65 (passes)
-     - open
+     - release 1.4: a one-hot select beside slot_channel, and the next flat paths fixed the same way in scu,
+       alarm, res_pipe and power_calc (run record "Flat timing across the hierarchy"); flat setup on runs 69 and
+       70 is +0.213 ns (func), +0.217 ns (monoff) and +0.998 ns (shift)
+     - closed
+
+Review of release 1.4
+---------------------
+
+The changed plan of release 1.4 (the partition's SRAM stack and channels, the read select and memory test grouped
+by SRAM pair, the map read-data gates, power_calc without its hold at a map start, scu's one-hot select, the top's
+tree balanced to the partitions' mean register with the flow's hold allowance, and five clk_core scan chains) was
+reviewed from the requirements and the plan documents alone. The figures in the last column come from layout runs
+69 (partition) and 70 (top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 24 30 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered on the layouts by
+     - State
+   * - R4-1
+     - The flat reference for the block's port budgets is a partition register, which shares only the clock root
+       with the top's port registers. Balanced at the fast corner only, it lies 0.10 to 0.16 ns from the top's own
+       reference at the slow corner by the plan's figures, and with 5% OCV on both unshared branches an output's
+       hold would need more than the flow's allowance of 0.1 ns.
+     - serious
+     - The layouts are held to flat timing at both corners in every mode, and the floorplan document gives the
+       offset as measured. The top's registers came 0.035 ns before the partitions' mean at the fast corner. One
+       path is short of release 1.3.1's margin: scan_out[20] in shift mode, whose gate closes it in the functional
+       mode that the flow repairs (signoff/pending).
+     - check-flat: hold +0.101 ns (func), +0.102 ns (monoff), +0.058 ns (shift), setup at least +0.213 ns;
+       sign-off's top hold +0.101 ns in every mode
+     - open, shift hold listed
+   * - R4-2
+     - The chip-facing changes of release 1.4 (23 scan bits, six new pins and the moves of the others, the new
+       clock arrival at the port registers) were not in the integration notes, which still cited runs 64 and 65.
+     - moderate
+     - A Release 1.4 section in the integration notes, with the drop, flat timing and hand-off views of runs 69
+       and 70.
+     - integration notes, Release 1.4; the whole sign-off, drop maps and hand-off of runs 69 and 70
+     - closed
+   * - R4-3
+     - The corridor text said the traffic of both pairs passes u_epoch0, which the 107 nets of the table could not
+       hold, and the count leaves out repeated wires and the grid's vias.
+     - moderate
+     - The floorplan states what passes each segment (replay's read word already holds both pairs' words) and
+       what the count leaves to the global route.
+     - floorplan check: 39 to 46% beside the epoch SRAMs; global-route overflow (signoff/pending)
+     - closed
+   * - R4-4
+     - The buffer on each SRAM's clock pins might take the SRAM read path, the partition's worst, to 0.05 to
+       0.13 ns.
+     - moderate
+     - No change: sign-off reads the SRAM read paths at +0.264 ns, the partition's worst setup.
+     - sign-off slack of the partition
+     - closed
+   * - R4-5
+     - A supply loss during ABORT left the clamps open onto an unpowered partition until the ABORT time-out, so
+       unknown values could reach rpt_ and pwr_down_req.
+     - moderate
+     - The supply-loss rule of ON holds in ABORT too (one branch after the state case), with a four-state case
+       that failed on the old RTL (10,364 errors on its netlist) and passes on the new.
+     - check-fourstate, seven cases on the final netlists; the bench and mutants of the top
+     - closed
+   * - R4-6
+     - The documents did not say how the reset synchronizers behave in scan shift, where a shifted 0 could reset
+       a domain.
+     - moderate
+     - The specification states that every rst_sync passes its reset input in test mode, as the RTL does.
+     - check-scan through every chain on the final netlists
+     - closed
+   * - R4-7
+     - MAP_CYCLES cannot be checked without the pipeline's latency.
+     - moderate
+     - The specification gives MAP_CYCLES as P x 1,024 cycles plus the pipeline's 47 cycles, which the read
+       regrouping leaves unchanged.
+     - bench workload run: 196,655 cycles for 192 passes
+     - closed
+   * - R4-8
+     - The specification's outline and parts of the floorplan still gave the old stack and channels.
+     - minor
+     - Both documents give the stack of release 1.4.
+     - floorplan check on run 69
+     - closed
+   * - R4-9
+     - u_mbist/u_group_c's port registers sit east of the map SRAMs, up to 600 um from the pins they drive.
+     - minor
+     - No change: placing the group in the map channel raised the global-route overflow from 10 to 224 edges
+       (trial 13 of the floorplan record), and the memory test's paths meet timing.
+     - sign-off slack of the partition; check-bist on the final netlists
+     - closed
+   * - R4-10
+     - The chain lengths of the scan change came from release 1.3's netlists.
+     - minor
+     - The scan shift check is run on the final netlists of runs 69 and 70, and the documents give its lengths.
+     - check-scan on runs 69 and 70
+     - closed
+   * - R4-11
+     - The specification said test_mode holds the partition resets released, the integration notes that they
+       follow rst_core_n.
+     - minor
+     - Both say that they follow rst_core_n, as the RTL does.
+     - four-state and scan shift checks
+     - closed

@@ -412,7 +412,9 @@ Sizing
 
 T (parameter TAPS of vsm_partition) divides 96, so it is 4, 6, 8, 12 or 16. It is set at the first synthesis to
 the value that brings a partition nearest 26,000 cells. A map takes P passes of 1,024 cycles, 131,072 cycles at
-T = 12.
+T = 12. MAP_CYCLES, from the first replay read to the last map write, reads P x 1,024 + 47 cycles: the read
+select, replay's read word register, the taps, power_calc and the read-modify-write of the last pass add 47 cycles
+after the last read (196,655 at T = 8, P = 192).
 
 Outline
 -------
