@@ -702,17 +702,28 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 530,293 (68.9%)
      - clock insertion delay of release 1.4
-   * - 70
-     - top, as run 68 on the views of run 69, clock root alone double-spaced, clock trunks on Metal3 to Metal5, ECO on
-       sign-off's parasitics
+   * - 69
+     - partition of release 1.4: epoch SRAMs in facing pairs, map SRAMs above them, read select and memory test by
+       pair, the RTL of release 1.4, ECO rounds to 0.2 ns of setup
      - ECO
-     - 0.399
+     - 0.213
      - 0.000
-     - 0.104
-     - 6
+     - 0.101
+     - 128
      - 0
-     - 528,228 (68.7%)
-     - top clock routing of release 1.4
+     - 507,016 (67.1%)
+     - partition floorplan of release 1.4; sign-off
+   * - 70
+     - top of release 1.4 on the views of run 69, clock root alone double-spaced, clock trunks on Metal3 to Metal5,
+       five clk_core scan chains
+     - ECO
+     - 0.217
+     - 0.000
+     - 0.100
+     - 15
+     - 0
+     - 531,066 (69.0%)
+     - top clock routing of release 1.4; sign-off
 
 Records:
 

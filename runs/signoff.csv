@@ -5,20 +5,20 @@ jamuna_vsm,bench_map_cycles,196655
 jamuna_vsm,bench_sweep_end_ns,2.28378e+06
 jamuna_vsm,bench_sweep_start_ns,1.07653e+06
 jamuna_vsm,bench_taps,8
-jamuna_vsm,cell_area_um2,534883
+jamuna_vsm,cell_area_um2,531066
 jamuna_vsm,core_area_um2,769375
 jamuna_vsm,die_area_um2,6.17916e+06
-jamuna_vsm,excepted_endpoints,5726
+jamuna_vsm,excepted_endpoints,5822
 jamuna_vsm,exceptions,21
-jamuna_vsm,hold_slack_ns,0.099758
+jamuna_vsm,hold_slack_ns,0.102612
 jamuna_vsm,map_pass_cycles,1024.24
 jamuna_vsm,max_delays_ns,6
 jamuna_vsm,period_ns,6.451
-jamuna_vsm,power_mw,187.71
-jamuna_vsm,setup_slack_ns,0.107184
-jamuna_vsm,synth_cells,20671
-jamuna_vsm,timed_endpoints,33254
-jamuna_vsm,wire_length_um,1.88126e+06
+jamuna_vsm,power_mw,188.41
+jamuna_vsm,setup_slack_ns,0.22369
+jamuna_vsm,synth_cells,20584
+jamuna_vsm,timed_endpoints,33561
+jamuna_vsm,wire_length_um,1.87953e+06
 jamuna_vsm_eco,bench_idle_end_ns,2.39873e+06
 jamuna_vsm_eco,bench_idle_start_ns,2.37873e+06
 jamuna_vsm_eco,bench_map_cycles,196655
@@ -45,16 +45,16 @@ vsm_partition,bench_map_cycles,196655
 vsm_partition,bench_sweep_end_ns,2.28378e+06
 vsm_partition,bench_sweep_start_ns,1.07653e+06
 vsm_partition,bench_taps,8
-vsm_partition,cell_area_um2,506766
+vsm_partition,cell_area_um2,507016
 vsm_partition,core_area_um2,1.29185e+06
 vsm_partition,die_area_um2,1.30706e+06
 vsm_partition,excepted_endpoints,6
 vsm_partition,exceptions,7
-vsm_partition,hold_slack_ns,0.098495
+vsm_partition,hold_slack_ns,0.101345
 vsm_partition,max_delays_ns,6
 vsm_partition,period_ns,6.451
-vsm_partition,power_mw,40.7096
-vsm_partition,setup_slack_ns,0.249153
-vsm_partition,synth_cells,25093
-vsm_partition,timed_endpoints,18681
-vsm_partition,wire_length_um,1.65861e+06
+vsm_partition,power_mw,41.8538
+vsm_partition,setup_slack_ns,0.264073
+vsm_partition,synth_cells,25043
+vsm_partition,timed_endpoints,18700
+vsm_partition,wire_length_um,1.6357e+06

@@ -154,3 +154,13 @@ Not met or not checked
   estimate moves by up to 0.14 ns, mostly scan links into u_res_pipe and u_scu.
 * The whole sign-off, the partition's sign-off, the top's views and the hand-off were not run on run 70, and the
   pending row of the top's overflow was not changed.
+
+Run 70 of release 1.4
+---------------------
+
+The figures above come from the build in which the clock routing was found, on the partition of that time and
+with the ECO stage on sign-off's parasitics. Layout run 70 of the runs table is the same flow built again from the
+release's sources: the RTL with the flat-timing and pwr_ctrl changes, the views of partition run 69, and the ECO
+stage on the flow's own extraction. It overflows on 15 gcell edges, each one track over, with setup +0.217 ns and
+hold +0.100 ns after the ECO stage, and flat timing reads setup +0.213 ns (func) and hold +0.058 ns (shift, on
+scan_out[20]). Its whole sign-off is in the run record of the sign-off of release 1.4.
