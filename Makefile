@@ -152,7 +152,8 @@ SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 # RECORD=1 writes each level's sign-off figures to runs/signoff.csv
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 SIGNOFF_STEPS := signoff-partition signoff-top check-scan check-bist check-flat check-idle check-fourstate \
-    check-clock-tree check-upf check-wells check-report-buffer drop-maps ci-floorplan equiv-partition equiv-top \
+    check-clock-tree check-upf check-wells check-report-buffer check-res-pipe-frequency drop-maps ci-floorplan \
+    equiv-partition equiv-top \
     equiv-layout-partition equiv-layout-top signoff-handoff
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -235,6 +236,11 @@ check-wells: layout-partition
 
 check-report-buffer:
 	tests/formal/report_buffer/run
+
+# res_pipe's frequency field of each partition against the specification's rule, and the top's surviving mutant
+# of the lowest-match marking refuted
+check-res-pipe-frequency:
+	tests/formal/res_pipe_frequency/run
 
 # the reference model against its own cases
 model-test:
