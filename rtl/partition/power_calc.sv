@@ -80,12 +80,12 @@ module power_calc #(
   assign padded_q = {{(32 - TAPS){20'd0}}, snapshot_q};
 
   always_ff @(posedge clk) begin
-    is_q_a      <= phase[0];
-    operand_a   <= phase[0] ? padded_q[tap_index] : padded_i[tap_index];
-    is_q_b      <= is_q_a;
-    magnitude_b <= operand_a[19] ? 20'(-operand_a) : operand_a;
+    is_q_a       <= phase[0];
+    operand_a    <= phase[0] ? padded_q[tap_index] : padded_i[tap_index];
+    is_q_b       <= is_q_a;
+    magnitude_b  <= operand_a[19] ? 20'(-operand_a) : operand_a;
     multiplier_b <= operand_a[19] ? 20'(-operand_a) : operand_a;
-    is_q_m      <= {is_q_m[1:0], is_q_b};
+    is_q_m       <= {is_q_m[1:0], is_q_b};
     if (valid_m[2] & ~is_q_m[2]) begin
       square_i <= product;
     end

@@ -204,8 +204,8 @@ module scu (
     end
   end
 
-  // slot_select is slot_channel decoded one cycle early, so that the pick stage and the channel steps select
-  // with one register bit a channel and no 3-bit decode fans out to all eight channels
+  // slot_select holds slot_channel one-hot, decoded ahead of the register, so that the pick stage and the channel
+  // steps select with one register bit a channel and no 3-bit decode fans out to all eight channels
   always_ff @(posedge gated_clk) begin
     if (commit_now) begin
       order        <= shadow_order;
