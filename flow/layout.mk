@@ -231,8 +231,8 @@ check-floorplan: $(FLOORPLAN_REPORTS)
 HANDOFF := build/handoff
 
 # the signed-off layout runs, which the manifest names; give others on the command line for other layouts
-LAYOUT_RUN_vsm_partition := 64
-LAYOUT_RUN_jamuna_vsm := 65
+LAYOUT_RUN_vsm_partition := 69
+LAYOUT_RUN_jamuna_vsm := 70
 
 HANDOFF_MODES_vsm_partition := func shift
 HANDOFF_MODES_jamuna_vsm := func monoff shift

@@ -14,7 +14,7 @@ gds = "$layout/final.gds"
 [power]
 # each partition's sweep power from its own run; without it the partitions draw nothing here, because
 # their Liberty states no power and the run is found only when its report matches the same GDS
-macro_mw.vsm_partition = 40.710
+macro_mw.vsm_partition = 41.854
 
 [[mode]]
 name = "func"
