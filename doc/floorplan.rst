@@ -73,15 +73,15 @@ map SRAMs stand above them, so that the tap region and the units of the map side
      - Pins face
    * - u_map0
      - R0
-     - 2.88, 805.14
+     - 2.88, 812.70
      - channel C, south
    * - u_map1
      - MX
-     - 2.88, 623.70
+     - 2.88, 631.26
      - channel C, north
    * - u_epoch0
      - R0
-     - 2.88, 502.74
+     - 2.88, 510.30
      - channel A, south
    * - u_epoch1
      - MX
@@ -198,35 +198,35 @@ the tracks. The floorplan check prints this table.
      - Nets crossing
      - Share
    * - u_map0
-     - 805.1 to 923.9
+     - 812.7 to 931.5
      - 257.9
      - 1074
-     - 474
-     - 44%
+     - 458
+     - 43%
    * - u_map1
-     - 623.7 to 742.5
+     - 631.3 to 750.0
      - 257.9
      - 1074
-     - 78
-     - 7%
+     - 84
+     - 8%
    * - u_epoch0
-     - 502.7 to 621.5
+     - 510.3 to 629.1
      - 69.9
      - 290
-     - 107
-     - 37%
+     - 125
+     - 43%
    * - u_epoch1
      - 302.4 to 421.2
      - 69.9
      - 290
-     - 128
-     - 44%
+     - 133
+     - 46%
    * - u_epoch2
      - 181.4 to 300.2
      - 69.9
      - 290
-     - 116
-     - 40%
+     - 112
+     - 39%
    * - u_epoch3
      - 3.8 to 122.6
      - 69.9
@@ -433,7 +433,7 @@ and the synchronizers' wiring stay as they are.
 The chains are stitched in the scan stage, on the legal places of the timing-driven placement. Each chain holds the
 flops of one clock, and the settings give the number of chains of each clock and the scan port bit of each chain.
 The top's clk_core flops are cut into five chains on bits 0, 1, 20, 21 and 22, so that none holds more than the
-partition's 962 flops, while bits 4 to 19 pass through the partitions. The flops of each clock are cut into strips
+partition's 965 flops, while bits 4 to 19 pass through the partitions. The flops of each clock are cut into strips
 side by side along the north edge, where the scan pins are, the westmost strip to the lowest bit, and each strip is
 walked away from its pin along one half and back along the other, in bands of 20 um. A chain never ends on the first
 stage of a synchronizer. The tie and buffer that the RTL puts on scan_out give way to the chain's last flop. scan_en
@@ -451,12 +451,12 @@ stage builds the tree from sg13g2_buf_4 by location.
    * - partition
      - scan_in[0] to scan_out[0] ... scan_in[3] to scan_out[3]
      - clk_core
-     - 962, 962, 962, 962
+     - 965, 965, 965, 962 (layout run 69)
    * - top
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1], scan_in[20] to scan_out[20] ... scan_in[22] to
        scan_out[22]
      - clk_core
-     - 922, 922, 922, 922, 921
+     - 932, 932, 932, 932, 929 (layout run 70)
    * - top
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -689,15 +689,16 @@ The partition's SRAMs reach from the west edge of the core to the corridor and b
 wire from one SRAM channel into another is routed round through the corridor, far longer than the tree builder
 prices it. With the leaf gates of release 1.3 the root gate's tree reaches gates, registers and SRAMs in every
 channel, and in layout run 60 that left 0.414 ns of register skew at the slow corner. The tree stage therefore puts
-a sg13g2_buf_16 where each gated or root clock net enters a channel from the corridor, before the builder runs, so
-that each net it builds lies in one channel or in the corridor. These buffers drive corridor nets of 400 to 600 um
-on the latest branches, and as sg13g2_buf_8 (layout run 64) they took 0.21 to 0.24 ns each. After the builder the
-stage takes the buffers that drive a long net inside a channel (100 um or more) to sg13g2_buf_16, because wires
-there run among the SRAM pin wires and come out slower than estimated, and gives each SRAM's clock pins a
-sg13g2_buf_2, because the builder clocks the SRAMs about 70 ps ahead of their registers. Layout run 67 reads 1.776
-to 1.989 ns at the slow corner (skew 0.213 ns) and 0.762 to 0.869 ns at the fast corner (0.108 ns) over all 3,958
-clock sinks, against 1.858 to 2.084 ns (0.226 ns) and 0.789 to 0.899 ns (0.110 ns) in run 64 (run record: Clock
-insertion delay of release 1.4).
+a sg13g2_buf_8 where each gated or root clock net enters a channel from the corridor, before the builder runs, so
+that each net it builds lies in one channel or in the corridor. After the builder the stage takes the buffers that
+drive a long net inside a channel (100 um or more) to sg13g2_buf_16, because wires there run among the SRAM pin
+wires and come out slower than estimated, and gives each SRAM's clock pins a sg13g2_buf_2, because the builder
+clocks the SRAMs about 70 ps ahead of their registers. A sg13g2_buf_16 at each channel mouth shortened the latest
+branches by 0.2 ns in the stack of release 1.3 (run 67), but in the stack of release 1.4 the mouths are the most
+crowded places of the partition, and there it raised the global-route overflow from 10 to 118 gcell edges, so the
+mouths keep sg13g2_buf_8. Layout run 69 reads 1.956 to 2.164 ns at the slow corner (skew 0.208 ns) and 0.825 to
+0.922 ns at the fast corner (0.098 ns) over its 3,983 clock sinks (run records: Clock insertion delay of release 1.4,
+Partition floorplan of release 1.4).
 
 Routing
 -------
@@ -731,8 +732,9 @@ Both levels fill the free stretches of their rows with decap cells before the de
 its own level: VDD_MON and VSS in the partition (its VDD and VSS pins), VDD and VSS in the top.
 
 The amount starts from the charge that a level draws in one clock cycle at sweep power, Q = P / (V f), and the
-capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 64
-and 65 (release 1.3) at the typical corner, which the clock gates brought down by a quarter from release 1.2's.
+capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 69
+and 70 (release 1.4) at the typical corner, 2.8% above that of release 1.3, which the clock gates brought down by a
+quarter from release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -744,14 +746,14 @@ and 65 (release 1.3) at the typical corner, which the clock gates brought down b
      - Switched capacitance (pF)
    * - one partition
      - VDD_MON
-     - 40.710 (54.697 in release 1.2)
-     - 218.9
-     - 182.4
+     - 41.854 (40.710 in release 1.3, 54.697 in release 1.2)
+     - 225.0
+     - 187.5
    * - top's own cells
      - VDD
-     - 24.870 (39.663)
-     - 133.7
-     - 111.4
+     - 25.570 (24.870, 39.663)
+     - 137.5
+     - 114.6
 
 Holding the droop of a whole cycle's charge to 5% of the supply would take Q / 0.06 V, about 3.6 nF a partition,
 several times what its whitespace can hold. The decap cells therefore take all of the whitespace that the router can
@@ -805,29 +807,31 @@ there to the router. The ECO stage keeps the decap cells in place and repairs in
      - Leakage (uW)
    * - one partition
      - VDD_MON
-     - 11,734, 3,652
-     - 481.6
-     - 2.64
-     - 126.7, in 1,468 gcells
-     - 10.7
+     - 14,063, 3,652
+     - 564.6
+     - 3.01
+     - 45.6, in 131 gcells
+     - 12.6
    * - four partitions
      - VDD_MON
-     - 46,936, 14,608
-     - 1,926.4
-     - 2.64
-     - 506.8
-     - 42.9
+     - 56,252, 14,608
+     - 2,258.4
+     - 3.01
+     - 182.4
+     - 50.3
    * - top's own cells
      - VDD
-     - 14,402, 3,436
-     - 572.4
-     - 5.14
-     - 5.3, in 28 gcells
-     - 12.8
+     - 14,697, 3,429
+     - 583.1
+     - 5.09
+     - 5.3, in 13 gcells
+     - 13.0
 
-The figures are from layout runs 64 (partition) and 65 (top), counted in the final databases. VSS carries the sum
-of both rails, 2,498.8 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
-held, a fifth of the partition's and almost none of the top's. The release 1.2 layouts held 519.7 pF a partition
+The figures are from layout runs 69 (partition) and 70 (top), counted in the final databases. VSS carries the sum
+of both rails, 2,841.5 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
+held, under a tenth of the partition's and almost none of the top's. The partition's stack of release 1.4 leaves
+fewer congested gcells than that of release 1.3 (481.6 pF a partition, 126.7 pF kept out in 1,468 gcells), so it
+holds more decap for a power 2.8% higher. The release 1.2 layouts held 519.7 pF a partition
 and 563.0 pF in the top, 2.17 and 3.29 times the switched capacitance of their power. The clock gates and the
 repair buffers of release 1.3 took some of the partition's whitespace, while the switched capacitance fell by a
 quarter, so the ratio rose at both levels and no level needs more decap than its whitespace holds. The leakage is the Liberty's at the typical corner,
@@ -918,7 +922,7 @@ their folder).
 Pictures
 --------
 
-The pictures show the final levels of layout runs 34 (partition) and 35 (top), filler cells and wires left out.
+The pictures show the final levels of layout runs 69 (partition) and 70 (top), filler cells and wires left out.
 Macros are dark grey, cells outside the named units light grey. ``make layout-pictures`` draws them from the final
 DEF files.
 
@@ -989,14 +993,10 @@ table, the signal and supply layers, the top's 2:1 die and partition row, the sp
 low), the chains traced from each scan_in to its scan_out with one clock each and at most 1,000 flops, and the
 scan_en tree. Utilization leaves the spare cells out. It exits non-zero on any miss.
 
-These targets are not met on layout runs 53 (partition) and 54 (top):
+These targets are not met on layout runs 69 (partition) and 70 (top):
 
-* The corridor segment beside u_epoch1 carries 179 nets on 290 tracks (62%) at placement, against 60%, because the
-  read word, the search results and the power result must pass every epoch SRAM.
-* The global route exceeds the reduced capacity on 1,203 gcell edges in the partition and on 9 in the top.
-  Detailed routing closes both with no violation.
-* Utilization at placement is 60.96% in the partition, against 61% to 63%, with the outline as frozen (see
-  Placement results).
+* The global route exceeds the reduced capacity on 128 gcell edges in the partition, in the east corridor, channel
+  B and the mouth of the map channel, and on 15 in the top. Detailed routing closes both with no violation.
 
 The layouts' sign-off, with static IR drop, DRC and LVS of the merged GDS, is made by ``make signoff`` (see the
 README).

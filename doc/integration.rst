@@ -97,7 +97,7 @@ shape, so they assume that the chip's bump holds a whole landing site, and its w
 supply voltage. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
 are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
 
-Power comes from sign-off 1.6d on layout runs 64 (partition) and 65 (top) of release 1.3. The drop of each level
+Power comes from sign-off 1.6d on layout runs 69 (partition) and 70 (top) of release 1.4. The drop of each level
 alone comes from the same runs, and the drop of both levels as one grid from the combined IR analysis on those
 layouts, the worse of its two solvers.
 
@@ -113,37 +113,37 @@ layouts, the worse of its two solvers.
      - 4, the landing sites on the partitions' spines
      - 2 on the north edge, 4 landing sites on the spines
    * - sweep power (mW)
-     - 24.870
-     - 162.840, 40.710 for each partition
-     - 187.710
+     - 25.570
+     - 167.415, 41.854 for each partition
+     - 192.986
    * - current at sweep power (mA)
-     - 20.7
-     - 135.7, 33.9 for each tap
-     - 156.4
+     - 21.3
+     - 139.5, 34.9 for each tap
+     - 160.8
    * - current at 1.25 times sweep power (mA)
-     - 25.9
-     - 169.6, 42.4 for each tap
-     - 195.5
+     - 26.6
+     - 174.4, 43.6 for each tap
+     - 201.0
    * - drop of the top alone (%, limit 1.0)
-     - 0.149
-     - 0.133
-     - 0.219
+     - 0.155
+     - 0.137
+     - 0.225
    * - drop of a partition alone (%, limit 0.6)
      - none
-     - 0.160, on the partition's VDD
-     - 0.079
+     - 0.124, on the partition's VDD
+     - 0.071
    * - drop of both levels as one grid (mV, limit 19.2)
-     - 2.020 (0.168%)
-     - 6.150 (0.513%)
-     - 7.441 (0.620%)
+     - 2.261 (0.188%)
+     - 6.050 (0.504%)
+     - 7.430 (0.619%)
    * - the same at 1.25 times sweep power (mV, limit 24)
-     - 2.53 (0.21%)
-     - 7.69 (0.64%)
-     - 9.30 (0.78%)
+     - 2.83 (0.24%)
+     - 7.56 (0.63%)
+     - 9.29 (0.77%)
    * - left to the chip's grid at 1.25 times sweep power (mV)
-     - 21.5 (1.79%)
-     - 16.3 (1.36%)
-     - 14.7 (1.22%)
+     - 21.2 (1.76%)
+     - 16.4 (1.37%)
+     - 14.7 (1.23%)
 
 The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
 every partition draws the same sweep power.
@@ -362,7 +362,7 @@ five clk_core chains beside the partition of layout run 64 (run record: Scan cha
    * - top 0, 1, 20, 21 and 22
      - scan_in[k] to scan_out[k] for chain k
      - clk_core
-     - 922, 922, 922, 922 and 921 (2,305 and 2,304 on chains 0 and 1 alone in release 1.3)
+     - 932, 932, 932, 932 and 929 (2,305 and 2,304 on chains 0 and 1 alone in release 1.3)
    * - top 2
      - scan_in[2] to scan_out[2]
      - clk_adc
@@ -375,10 +375,10 @@ five clk_core chains beside the partition of layout run 64 (run record: Scan cha
      - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
        u_part3)
      - clk_core
-     - 962 in each
+     - 965, 965, 965 and 962
 
 The chains shift at 25 MHz (40 ns) on all three clock ports, with test_mode and scan_en high and the three resets
-held released (high). A full load takes as many cycles as the longest chain has flops, 962 (2,305 in release
+held released (high). A full load takes as many cycles as the longest chain has flops, 965 (2,305 in release
 1.3). These rules apply to test_mode:
 
 * test_mode and scan_en are low in functional operation. Neither is timed, so each must settle before the clocks
@@ -456,7 +456,7 @@ These checks were not run on the block, or were run only in part. The chip's own
      - run on the partition's GDS only (well rules record), not on the top's
    * - timing across the hierarchy
      - not judged by sign-off, which times each partition through its views. The flat timing check on layout
-       runs 64 and 65 passes at the slow and fast corners and does not time the typical one
+       runs 69 and 70 passes at the slow and fast corners and does not time the typical one
    * - crosstalk
      - not analysed in any run
    * - dynamic IR drop and current density
@@ -478,16 +478,15 @@ These checks were not run on the block, or were run only in part. The chip's own
 Open items
 ----------
 
-Release 1.3.1 signs off layout runs 64 and 65 at both levels. It changes the testbench alone, so its hand-off views
-are written from the same layouts as those of release 1.3, and the manifest names the new commit. The sign-off's
-pending list (signoff/pending) holds the following, none a sign-off check, each on layout run 64 (partition) or 65
-(top).
+Release 1.4 signs off layout runs 69 (partition) and 70 (top) at both levels. The sign-off's pending list
+(signoff/pending) holds the following, none a sign-off check.
 
-* Three corridor segments beside the epoch SRAMs carry 180 to 190 nets on 290 tracks (62 to 66%) at placement,
-  against 60% (floorplan document, East corridor).
-* The global route exceeds the reduced capacity on 1,415 gcell edges in the partition and on 29 in the top.
-  Detailed routing closes both levels with no violation.
-* Branch coverage is 99.69% in the partition and 98.11% in the block, below release 1.2's 100% and 98.2%.
+* The global route exceeds the reduced capacity on 128 gcell edges in the partition and on 15 in the top. Detailed
+  routing closes both levels with no violation.
+* Sweep power is 41.854 mW a partition and 192.986 mW for the block, above release 1.3.1's figures plus 1% (40.710
+  and 187.71 mW).
+* Flat hold across both levels is +0.058 ns in scan shift at the fast corner, on scan_out[20], against the +0.100 ns
+  of release 1.3.1. The top's own sign-off reads +0.101 ns in shift mode.
 
 Spare cells and decap cells
 ---------------------------
@@ -499,9 +498,9 @@ tied low (the flops' RESET_B too) with no output connected. The flops are clocke
 branch. Every register lies within 160 um (partition) or 180 um (top) of a spare flop. The floorplan document
 (Spare cells) lists the cells and their placement.
 
-Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 1,926.4 pF on VDD_MON
-(481.6 pF a partition) and 572.4 pF on VDD, against a switched capacitance of 182.4 pF a partition and 111.4 pF for
-the top's own cells at the sweep power of release 1.3. Their leakage, 55.7 uW in all at the typical corner, is
+Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 2,258.4 pF on VDD_MON
+(564.6 pF a partition) and 583.1 pF on VDD, against a switched capacitance of 187.5 pF a partition and 114.6 pF for
+the top's own cells at the sweep power of release 1.4. Their leakage, 63.3 uW in all at the typical corner, is
 counted in the power figures above.
 
 Hand-off views
@@ -509,8 +508,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
 and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
-runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, layout runs 64 and 65 of
-release 1.3. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, layout runs 69 and 70 of
+release 1.4. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
 holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
 that it was written from, has passed.
 
@@ -524,7 +523,7 @@ that it was written from, has passed.
    * - GDS
      - vsm_partition.gds
      - jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout runs 64 and 65 (drc and lvs pass; SRAMs and, at the top, the partition as a black
+     - sign-off 1.6d on layout runs 69 and 70 (drc and lvs pass; SRAMs and, at the top, the partition as a black
        box), and the well rules on the partition with the SRAMs in place
    * - abstract
      - vsm_partition.lef
@@ -559,7 +558,7 @@ that it was written from, has passed.
      - ir_maps/ir_partition_{vdd,vss}.png
      - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
        one grid
-     - sign-off 1.6d (ir) on layout runs 64 and 65, and the combined IR analysis of those runs
+     - sign-off 1.6d (ir) on layout runs 69 and 70, and the combined IR analysis of those runs
 
 Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
 database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower
@@ -655,3 +654,48 @@ changes:
 
 The hand-off views of release 1.3 are those that ``make handoff`` writes from layout runs 64 and 65 (Hand-off
 views). Power and drop figures of release 1.2 stand in the run record of its metal change.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new revision of every layer of the block (layout runs 69 and 70). The register map and the
+function are those of release 1.3.1. The chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against 1.3.1
+   * - masks
+     - every layer changes, base layers included
+   * - outline and supply taps
+     - the die, the supply taps and the landing sites are unchanged
+   * - signal pins
+     - scan_in and scan_out are 23 bits wide: bits 20 to 22 are three more clk_core chains, on six new pins in the
+       north edge's scan group. The 66 earlier north-edge pins move by 1.44 to 4.32 um along the edge, and
+       scan_out[19:0] change between Metal2 and Metal4 (Pins and supply taps). The west- and east-edge pins are
+       unchanged
+   * - clocks at the ports
+     - the mean clock arrival at the top's clk_core port registers is 2.786 ns from the clk_core pin at the slow
+       corner (3.094 ns in release 1.3.1) and 1.199 ns at the fast corner. The port budgets count from that mean and
+       are unchanged, so the chip's launch and capture of trk_, epoch_strobe, rpt_ and trk_ready move with it
+   * - scan
+     - 23 chains: the top's five clk_core chains hold 932, 932, 932, 932 and 929 flops, every partition chain 962
+       or 965, so a full load takes 965 cycles (2,305 in release 1.3.1). The shift-mode constraints cover the new
+       ports
+   * - power sequence
+     - a supply loss (pwr_good low) while pwr_ctrl waits in ABORT now closes the clamps and ends in OFF with the
+       supply-loss bit, as in ON
+   * - power per supply at sweep power
+     - VDD_MON 41.854 mW for each partition, the block 192.986 mW (187.71 in release 1.3.1)
+   * - drop of both levels as one grid
+     - VDD 0.188%, VDD_MON 0.504%, VSS 0.619% at sweep power (0.168%, 0.513% and 0.620%)
+   * - idle power
+     - 8.444 mW of standard cells with VDD_MON on and nothing scheduled (8.269 mW)
+   * - timing views and constraints
+     - new views of both levels
+   * - software and registers
+     - none
+
+The hand-off views of release 1.4 are those that ``make handoff`` writes from layout runs 69 and 70 (Hand-off
+views).

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+1.4
+---
+
+Release 1.4 is a new revision of every layer of both levels, layout runs 69 (vsm_partition) and 70 (jamuna_vsm),
+with the same die, limits, register map and function as release 1.3.1. Both levels give SIGNOFF PASS in a whole
+run with ``--record`` and every own check passes (run record: Sign-off of release 1.4). The release commit and its
+release run from a fresh clone are named in the run record of release 1.4.
+
+* Partition floorplan. The epoch SRAMs stand in facing pairs from the south edge and the map SRAMs above them by
+  the tap region, so that the power and search results and the search configuration stay north of the epoch SRAMs.
+  Each channel holds the pin logic of its two SRAMs. The corridor beside the epoch SRAMs carries 39 to 46% of its
+  tracks at placement, against 62 to 66%, and the global route overflows on 128 gcell edges, against 1,415 (run
+  record: Partition floorplan of release 1.4).
+* Partition RTL. The epoch read select and memory test are grouped by SRAM pair (u_read_a and u_group_a for
+  u_epoch0 and u_epoch1, u_read_b and u_group_b for u_epoch2 and u_epoch3). The map read-data gates open only in the
+  cycle after a read (review row RV-2). power_calc loses its unreachable hold at a map start, so branch coverage is
+  100% again, and ``make check-calc-gate`` is retired. power_calc keeps SHIFT beside its shifter and feeds its
+  squarer from two registers.
+* Top RTL. scu selects the slot's channel with a one-hot register and steps each channel from its own register,
+  alarm grants its round robin one-hot and res_pipe marks the lowest matching channel one-hot (review row RV-3).
+  None adds a cycle. pwr_ctrl takes a supply loss in ABORT as it does in ON (review row R4-5).
+* Clock trees. The top's registers are balanced to the partitions' mean register, 2.71 to 2.89 ns from the clock
+  pin at the slow corner (3.01 to 3.17 ns before), the flow keeps 0.1 ns of hold on the top's clk_core ports
+  instead of 0.25 ns on its inputs, only the clock root is double-spaced and the clock trunks route on Metal3 to
+  Metal5. The top's global route overflows on 15 gcell edges (29 before, 601 on the new partition with the old
+  spacing).
+* Scan. The top's clk_core flops form five chains on scan ports 20 to 22 (scan_in and scan_out are 23 bits wide),
+  so the longest chain in the block holds 965 flops and a full load takes 965 cycles instead of 2,305.
+* Checks. The four-state simulation gains the loss in ABORT, and a property check (``make
+  check-res-pipe-frequency``) covers the top's mutant in res_pipe's lowest-match marking that the bench cannot see.
+* Design review. The changed plan was reviewed (rows R4-1 to R4-11), and RV-2 and RV-3 are closed.
+
+Open with release 1.4, none a sign-off check, each a row of signoff/pending:
+
+* The global routes overflow on 128 gcell edges in the partition and 15 in the top. Detailed routing is clean at
+  both levels.
+* Sweep power is 41.854 mW a partition and 192.986 mW for the block, above release 1.3.1's plus 1%.
+* Flat hold in shift mode is +0.058 ns on scan_out[20], below release 1.3.1's +0.100 ns.
+
 1.3.1
 -----
 

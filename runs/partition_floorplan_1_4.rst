@@ -121,3 +121,26 @@ Placement and the congestion after repair, trial 10:
 Scan reordering also had to follow the chains through the delay cells and pairs of inverters that placement repair
 puts on the scan data nets: the new placement gave both, and the refinement stage stopped on a chain whose output
 it could no longer trace.
+
+Run 69
+------
+
+Run 69 is trial 10 with two further changes, made on the RTL of release 1.4 (the read select by pair, the map
+gates, power_calc and the flat-timing fixes), whose new netlist took the same settings to 330 edges: channel A 90
+um tall, since the word of channel B and replay's read word pass along it, and the corridor's density cap at 28%.
+Trials on that netlist read 347 edges with the map side's region from the top of u_epoch0, 234 with channel A at 90
+um and the cap at 28%, and 244 with a region for capture east of u_map1. On the final RTL run 69 overflows on 128
+edges, at most four tracks over, 85 of them in the corridor beside u_epoch1 and u_epoch2, and routes with no
+violation (congestion_partition_69.png). The global route's count swings by tens to hundreds of edges when the
+netlist or a region moves, so the last edges are listed with their cause in signoff/pending rather than chased
+further in this release.
+
+.. image:: congestion_partition_69.png
+   :width: 400
+
+::
+
+   pass corridor beside u_epoch0/u_macro | 510.3 to 629.1 | 69.9 | 290 | 125 | 43%
+   pass corridor beside u_epoch1/u_macro | 302.4 to 421.2 | 69.9 | 290 | 133 | 46%
+   pass corridor beside u_epoch2/u_macro | 181.4 to 300.2 | 69.9 | 290 | 112 | 39%
+   overflow_gcell_edges 128

@@ -14,7 +14,7 @@ jamuna_vsm,hold_slack_ns,0.102612
 jamuna_vsm,map_pass_cycles,1024.24
 jamuna_vsm,max_delays_ns,6
 jamuna_vsm,period_ns,6.451
-jamuna_vsm,power_mw,188.41
+jamuna_vsm,power_mw,192.986
 jamuna_vsm,setup_slack_ns,0.22369
 jamuna_vsm,synth_cells,20584
 jamuna_vsm,timed_endpoints,33561
