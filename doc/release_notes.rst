@@ -6,8 +6,9 @@ Release notes
 
 Release 1.4 is a new revision of every layer of both levels, layout runs 69 (vsm_partition) and 70 (jamuna_vsm),
 with the same die, limits, register map and function as release 1.3.1. Both levels give SIGNOFF PASS in a whole
-run with ``--record`` and every own check passes (run record: Sign-off of release 1.4). The release commit and its
-release run from a fresh clone are named in the run record of release 1.4.
+run with ``--record`` and every own check passes (run record: Sign-off of release 1.4). The release commit is 19d08bc,
+and its release run from a fresh clone gave SIGNOFF PASS at both levels under the release bars (run record:
+Release 1.4).
 
 * Partition floorplan. The epoch SRAMs stand in facing pairs from the south edge and the map SRAMs above them by
   the tap region, so that the power and search results and the search configuration stay north of the epoch SRAMs.

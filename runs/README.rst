@@ -770,6 +770,8 @@ Records:
   overflow from 601 to 6 gcell edges and the hold buffers of repair at global route from 902 to 463
 * Sign-off of release 1.4 (runs 69 and 70): both levels SIGNOFF PASS with every own check, and the figures against
   release 1.3.1
+* Release 1.4: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
+  levels
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
