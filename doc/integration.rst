@@ -397,7 +397,7 @@ Memory BIST
 -----------
 
 Each partition tests its six SRAMs with March C-, all six together, once with all-zero and once with all-one
-words, in 5,120 cycles (about 33 us). The test is started and read through the control ring. The partition must
+words, in 5,127 cycles (about 33 us). The test is started and read through the control ring. The partition must
 be in ON (PWR_STATUS reads 2) and in IDLE, and the four partitions may test at once. Partition n's registers lie
 at 0x0100 x (n + 1) plus the offset, so CTRL of u_part2 is 0x0300 and its STATUS is 0x0301.
 

@@ -334,10 +334,11 @@ data. A bank gate whose registers keep their load enable in the RTL changes noth
      - the configuration registers
      - a write to the top's registers is in its cycle, or the core domain is in reset
 
-A gate in front of registers with an asynchronous reset is also open in reset. The hardware needs no clock for the
-reset, but a two-state simulator that starts with the reset already low sees no reset edge, and the registers then
-take their reset values only from a clock edge in reset. At the top the reset opens these gates through a register that the reset
-sets (resetting in reg_decode and part_port), so that the reset net reaches registers only at their reset pins.
+Not every gate is open in reset. The root gates of trk_intake and of each part_port (u_port_gate, in front of
+u_request_gate and answer_data) have no reset term in their enables. A two-state simulation must therefore run the
+clocks with the resets released until the reset synchronizers' outputs are high before it first asserts a reset.
+Where a top gate's enable does include the reset, a register that the reset sets (resetting in reg_decode and
+part_port) opens it, so that the reset net reaches registers only at their reset pins.
 
 After a sudden supply loss the clamped partition outputs can be unknown for up to three cycles before the clamps
 close. The stage and read-data gates then take an unknown enable and their registers become unknown, which they
@@ -412,9 +413,9 @@ Sizing
 
 T (parameter TAPS of vsm_partition) divides 96, so it is 4, 6, 8, 12 or 16. It is set at the first synthesis to
 the value that brings a partition nearest 26,000 cells. A map takes P passes of 1,024 cycles, 131,072 cycles at
-T = 12. MAP_CYCLES, from the first replay read to the last map write, reads P x 1,024 + 47 cycles: the read
-select, replay's read word register, the taps, power_calc and the read-modify-write of the last pass add 47 cycles
-after the last read (196,655 at T = 8, P = 192).
+T = 12. MAP_CYCLES, from the first replay read to the last map write, reads P x 1,024 + 4T + 15 cycles. The 4T + 15
+cycles after the last read pass the read select, replay's read word register, the taps, power_calc, which takes
+four cycles for each tap, and the read-modify-write of the last pass (196,655 at T = 8, P = 192).
 
 Outline
 -------
