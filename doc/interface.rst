@@ -258,7 +258,7 @@ rank 1 word (the second strongest), or a single error word when its capture fail
      - rank
      - rank
    * - 28
-     - error: the capture ended without an epoch (fields 26:0 are 0)
+     - error: the capture ended without an epoch (fields 27:0 are 0)
      - error
    * - 29
      - 0
@@ -410,7 +410,7 @@ Top registers
      - 7:0
      - 0xFF
      - RW
-     - cycles that pwr_good must be seen at one level in a row
+     - cycles that pwr_good must be seen at one level in a row (0 acts as 1)
    * - 0x05
      - RES_THRESH
      - 8:0
@@ -447,7 +447,8 @@ Top registers
      - 0, 1, 2
      - 0
      - 0, 1 RO; 2 W1C
-     - 0 cancelling; 1 commit pending; 2 a sample gap was seen (a set in the same cycle as the clear wins)
+     - 0 cancelling; 1 commit pending; 2 a sample gap was seen (a set in the same cycle as the clear wins). The
+       FIFO's core side raises a gap when it leaves reset, so bit 2 reads 1 after rst_core_n or rst_adc_n
 
 A write to ALARM_CTRL takes effect at the end of its cycle. The alarm filter judges each word in the cycle after
 the word is taken from part_port, and never holds a word there. The outcomes of a write that meets a word:
@@ -472,8 +473,8 @@ rst_core_n clears bit 5 with the rest of ALARM_CTRL, and rst_adc_n and rst_ring_
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-The partition holds these behind its reg_ pins. Configuration registers are sampled when a start is accepted, so a
-write during a map applies to the next one.
+The partition holds these behind its reg_ pins. DOPPLER_STEP, EXCL, SHIFT, TIMEOUT and CTRL bit 3 are sampled when
+a start is accepted and at each continuous re-arm, so a write during a map applies to the next one.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +490,9 @@ write during a map applies to the next one.
      - 0, 1, 2, 3, 4, 7:5
      - 0
      - 0, 1, 4 W1 pulse; 2, 3, 7:5 RW
-     - 0 start (taken only in IDLE); 1 abort; 2 continuous (re-arm after each report); 3 accumulate; 4 BIST
-       start (only in IDLE); 7:5 BIST fault injection (0 none, k = 1 to 6 inverts one expected bit of SRAM k - 1)
+     - 0 start (taken only in IDLE); 1 abort; 2 continuous (re-arm after each report, read when the report
+       ends); 3 accumulate; 4 BIST start (only in IDLE); 7:5 BIST fault injection (0 none, k = 1 to 6 inverts one
+       expected bit of SRAM k - 1)
    * - 0x01
      - STATUS
      - 3:0, 4, 5, 6, 7, 13:8, 31:16
@@ -498,7 +500,7 @@ write during a map applies to the next one.
      - RO
      - 3:0 state (0 IDLE, 1 ARMED, 2 CAPTURE, 3 REPLAY, 4 DRAIN, 5 SEARCH, 6 REPORT, 7 BIST); 4 epoch time-out; 5
        sample gap; 6 map valid; 7 BIST done; 13:8 BIST fail per SRAM (epoch 0 to 3, map 0, map 1); 31:16 maps
-       finished. Bits 5:4 clear when a start is taken, 13:7 when a BIST starts.
+       searched. Bits 5:4 clear when a start is taken, 13:7 when a BIST starts.
    * - 0x02
      - DOPPLER_STEP
      - 31:0
@@ -528,13 +530,13 @@ write during a map applies to the next one.
      - 31:0
      - 0
      - RO
-     - rank 0 report word of the last map
+     - rank 0 report word of the last searched map
    * - 0x07
      - PEAK1
      - 31:0
      - 0
      - RO
-     - rank 1 report word of the last map
+     - rank 1 report word of the last searched map
    * - 0x08
      - PART_ID
      - 31:0
@@ -546,7 +548,7 @@ write during a map applies to the next one.
      - 19:0
      - 310,000
      - RW
-     - cycles that ARMED waits for the satellite's epoch
+     - cycles that ARMED waits for the satellite's epoch (0 and 1 act as 2)
    * - 0x0A
      - MAP_CYCLES
      - 23:0

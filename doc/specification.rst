@@ -129,7 +129,8 @@ Sequence
 IDLE, then on a start ARMED, CAPTURE, REPLAY, DRAIN, SEARCH, REPORT and back to IDLE, or to ARMED again when
 continuous is set. A BIST start runs BIST from IDLE. An abort returns to IDLE from any state. In ARMED, TIMEOUT
 cycles without the satellite's epoch (310,000 after reset, two epochs) end the map with an epoch time-out. A sample gap in
-ARMED or CAPTURE ends the map with a gap error. Both send one error word.
+ARMED or CAPTURE ends the map with a gap error. Either error goes to REPORT, which sends one error word, and
+continuous re-arms after it as after a map.
 
 Capture
 ~~~~~~~
