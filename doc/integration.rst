@@ -335,9 +335,8 @@ Control ring and bring-up
 -------------------------
 
 The block is node 0x4A on the control ring. The ring master must keep at most one request to this node
-outstanding and leave at least one idle cycle between frames. Frames for other nodes pass with a delay of one
-clk_ring cycle, and briefly more while an answer is inserted. The node is ready at the fourth clk_ring edge after
-rst_ring_n rises.
+outstanding and leave at least one idle cycle between frames. The delay of passing frames and the first clk_ring
+edge at which the node is ready after rst_ring_n are given in the interface specification (Control ring).
 
 After rst_core_n the block powers the partitions up by itself once pwr_good is seen high. Software then programs
 TARGET and the partition registers and arms the partitions with CTRL.start. Tracking updates are sent for all

@@ -91,7 +91,7 @@ Block ports
      - 1 + 32
      - clk_core
      - east
-     - block report word (format below)
+     - block report word (format below), held unchanged until it is taken. A core reset drops it
    * - rpt_ready
      - in
      - 1
@@ -179,8 +179,8 @@ One transfer carries the whole state of one regeneration channel at the sample t
      - write 0
 
 An update is accepted into the shadow state of its channel. A later update of the same channel before the commit
-replaces it. After each accepted update trk_ready stays low for at most 12 cycles while the code generator state of
-the new code phase is computed.
+replaces it. rst_core_n disables every channel's shadow state. After each accepted update trk_ready stays low for
+at most 12 cycles while the code generator state of the new code phase is computed.
 
 Epoch strobe and commit
 -----------------------
@@ -189,8 +189,9 @@ A pulse on epoch_strobe commits the shadow state of all eight channels. The comm
 epoch_strobe is registered at the port (edge T0) and toggles a flop at the next edge (T1). The ADC side passes the
 toggle through a two-flop synchronizer and one more flop, and the sample written into the sample FIFO at the first
 clk_adc edge at which the last two differ carries the mark. With T1 at least 10 ns before the next clk_adc edge, the
-mark goes on the sample captured by the third clk_adc edge after T1. The state in the update is the state at the
-marked sample: its code phase is the marked sample's position in the code period.
+mark goes on the sample captured by the third clk_adc edge after T1, and with T1 closer, by the third or the
+fourth. The state in the update is the state at the marked sample: its code phase is the marked sample's position
+in the code period.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ Control ring
 
 The ring carries frames of exactly eight bytes, one byte per clk_ring cycle with ring_in_frame high for all eight,
 and at least one idle cycle (frame flag low) between frames. Frames not addressed to this block leave on ring_out
-one cycle after they arrive, unless answers are being inserted (below).
+one cycle after they arrive, unless answers are being inserted or earlier frames wait in the pass buffer (below).
 
 .. list-table::
    :header-rows: 1
@@ -310,8 +311,10 @@ one cycle after they arrive, unless answers are being inserted (below).
      - write data, most significant byte first
      - read data (writes: the written data; errors: 0)
 
-A frame whose byte 1 has bit 7 set is an answer and always passes. A request for node 0x4A is taken off the ring
-and its answer is inserted later. Only one request to this block may be outstanding. The node's buffering:
+A frame whose byte 1 has bit 7 set is an answer and always passes. With byte 0 = 0x4A it passes 3 cycles after it
+arrives while no request to this block is pending and the core domain is out of reset, and 1 cycle otherwise. A
+request for node 0x4A is taken off the ring and its answer is inserted later. Only one request to this block may be
+outstanding. The node's buffering:
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +334,8 @@ and its answer is inserted later. Only one request to this block may be outstand
    * - ring reset
      - the pass buffer and any pending request are dropped; ring_out_frame is low while in reset
    * - frame under way when the ring reset ends
-     - the node is ready at the fourth clk_ring edge after rst_ring_n rises. A frame whose first byte arrived
-       before then is dropped whole, and every later frame passes whole
+     - the node is ready from the fifth clk_ring edge after rst_ring_n rises. A frame whose first byte is sampled
+       at the fourth edge or earlier is dropped whole, and every later frame passes whole
 
 The ring master may keep at most one request to this block outstanding and must leave one idle cycle between
 frames. With these rules the pass buffer holds at most eight bytes. A register access costs about 2 us from the
@@ -615,7 +618,9 @@ Partition ports
    * - reg_req, reg_we, reg_addr, reg_wdata
      - in
      - 1 + 1 + 8 + 32
-     - register request: a one-cycle pulse with its address and data
+     - register request: a one-cycle pulse with its address and data. The partition takes requests from the
+       third clk_core edge after rst_core_n rises at its pins and ignores earlier ones. part_port sends none
+       before pwr_ctrl reaches ON
    * - reg_ack, reg_rdata
      - out
      - 1 + 32
