@@ -38,7 +38,7 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
 set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
-# resets assert at any time and release through rst_sync in each domain, so they are bounded like crossings
+# resets assert at any time and release through rst_sync in their own domain, so they are bounded like crossings
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_core_n rst_adc_n rst_ring_n}]
 # no hold check on a reset that no clock launches
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_ring_n}]

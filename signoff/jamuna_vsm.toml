@@ -96,7 +96,7 @@ reason = "bit 0 of a tracking update is reserved and written 0, so nothing reads
 scheme = "reset"
 from = ["rst_core_n", "rst_adc_n", "rst_ring_n"]
 modes = ["func", "monoff"]
-reason = "each reset port is asserted asynchronously and released through rst_sync in every domain that it resets, the sample FIFO and the ring handshake at both ends"
+reason = "each reset port is asserted asynchronously only in its own domain and released there through rst_sync; the other end of the sample FIFO and of the ring handshake learns of it from the reset end's up flag through a synchronizer, so no reset clears a register between the edges of another domain"
 
 [[crossing]]
 scheme = "synchroniser"

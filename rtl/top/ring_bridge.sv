@@ -37,13 +37,9 @@ module ring_bridge (
   } source_t;
 
   // node and handshake resets
-  logic crossing_rst_n;
   logic ring_rst_n;
   logic node_rst_n;
-  logic ring_side_rst_n;
   logic core_side_rst_n;
-
-  assign crossing_rst_n = rst_ring_n & rst_core_n;
 
   rst_sync u_ring_reset (
     .clk      (clk_ring),
@@ -61,24 +57,21 @@ module ring_bridge (
     .rst_out_n(node_rst_n)
   );
 
-  rst_sync u_ring_side_reset (
-    .clk      (clk_ring),
-    .rst_in_n (crossing_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(ring_side_rst_n)
-  );
-
+  // Each end is reset by its own domain's reset alone and learns of the other end's reset from that end's
+  // up flag, so that no register changes between its readers' clock edges.
   rst_sync u_core_side_reset (
     .clk      (clk_core),
-    .rst_in_n (crossing_rst_n),
+    .rst_in_n (rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(core_side_rst_n)
   );
 
   // handshake, ring side
   logic        request_toggle;
-  logic        answer_seen;
   logic        answer_synced;
+  logic        answer_late;
+  logic        answer_seen;
+  logic        answer_event;
   logic        ring_up;
   logic        core_up;
   logic        core_up_synced;
@@ -91,14 +84,14 @@ module ring_bridge (
 
   sync_bit u_answer_sync (
     .clk  (clk_ring),
-    .rst_n(ring_side_rst_n),
+    .rst_n(ring_rst_n),
     .d    (answer_toggle),
     .q    (answer_synced)
   );
 
   sync_bit u_core_up_sync (
     .clk  (clk_ring),
-    .rst_n(ring_side_rst_n),
+    .rst_n(ring_rst_n),
     .d    (core_up),
     .q    (core_up_synced)
   );
@@ -234,15 +227,23 @@ module ring_bridge (
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_side_rst_n) begin
-    if (!ring_side_rst_n) begin
+  // A core reset clears core_up and may flip answer_toggle at the same moment. The answer crosses one stage
+  // later than core_up, so the node sees the core down no later than such a flip.
+  assign answer_event = answer_late != answer_seen;
+
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       ring_up        <= 1'b0;
       request_toggle <= 1'b0;
+      answer_late    <= 1'b0;
       answer_seen    <= 1'b0;
     end else begin
-      ring_up     <= 1'b1;
-      answer_seen <= answer_synced;
-      if (take_last && core_up_synced) begin
+      ring_up     <= core_up_synced;
+      answer_late <= answer_synced;
+      answer_seen <= answer_late;
+      if (!core_up_synced) begin
+        request_toggle <= 1'b0;
+      end else if (take_last) begin
         request_toggle <= ~request_toggle;
       end
     end
@@ -351,14 +352,14 @@ module ring_bridge (
           answer_ready <= 1'b1;
           answer_error <= 1'b1;
         end
-      end else if (waiting && answer_synced != answer_seen) begin
-        waiting      <= 1'b0;
-        answer_ready <= 1'b1;
-        answer_error <= core_answer_error;
       end else if (waiting && !core_up_synced) begin
         waiting      <= 1'b0;
         answer_ready <= 1'b1;
         answer_error <= 1'b1;
+      end else if (waiting && answer_event) begin
+        waiting      <= 1'b0;
+        answer_ready <= 1'b1;
+        answer_error <= core_answer_error;
       end else if (answer_last) begin
         pending      <= 1'b0;
         answer_ready <= 1'b0;
@@ -369,18 +370,20 @@ module ring_bridge (
   always_ff @(posedge clk_ring) begin
     if (take_last) begin
       answer_data <= '0;
-    end else if (waiting && answer_synced != answer_seen) begin
-      answer_data <= core_answer_error ? 32'd0 : core_answer_data;
     end else if (waiting && !core_up_synced) begin
       answer_data <= '0;
+    end else if (waiting && answer_event) begin
+      answer_data <= core_answer_error ? 32'd0 : core_answer_data;
     end
   end
 
   // handshake, core side
   logic request_synced;
+  logic request_late;
   logic ring_up_synced;
   logic request_seen;
   logic serving;
+  logic discard;
   logic take;
 
   sync_bit u_request_sync (
@@ -390,31 +393,48 @@ module ring_bridge (
     .q    (request_synced)
   );
 
-  sync_bit u_ring_up_sync (
-    .clk  (clk_core),
-    .rst_n(core_side_rst_n),
-    .d    (ring_up),
-    .q    (ring_up_synced)
+  // ring_up is synchronized without a reset, so that after a core reset the core side waits for the ring side to
+  // show that it has seen the core down, however short the reset was
+  sync_bit_no_reset u_ring_up_sync (
+    .clk(clk_core),
+    .d  (ring_up),
+    .q  (ring_up_synced)
   );
 
-  assign take = ring_up_synced && request_synced != request_seen && !serving && !access_busy;
+  assign take = core_up && ring_up_synced && request_late != request_seen && !serving && !access_busy;
 
+  // The ring reset clears ring_up and request_toggle together, and the request crosses one stage later, so the
+  // core side sees the ring down first. An access that is in service then completes, and its answer is dropped.
   always_ff @(posedge clk_core or negedge core_side_rst_n) begin
     if (!core_side_rst_n) begin
       core_up       <= 1'b0;
+      request_late  <= 1'b0;
       request_seen  <= 1'b0;
       serving       <= 1'b0;
+      discard       <= 1'b0;
       access_req    <= 1'b0;
       answer_toggle <= 1'b0;
     end else begin
-      core_up    <= 1'b1;
-      access_req <= take;
+      request_late <= request_synced;
+      access_req   <= take;
+      if (!ring_up_synced) begin
+        core_up <= 1'b1;
+      end
+      if (!ring_up_synced) begin
+        request_seen <= 1'b0;
+      end else if (take) begin
+        request_seen <= request_late;
+      end
       if (take) begin
-        request_seen <= request_synced;
-        serving      <= 1'b1;
+        serving <= 1'b1;
       end else if (serving && access_ack) begin
-        serving       <= 1'b0;
-        answer_toggle <= ~answer_toggle;
+        serving <= 1'b0;
+        discard <= 1'b0;
+        if (ring_up_synced && !discard) begin
+          answer_toggle <= ~answer_toggle;
+        end
+      end else if (serving && !ring_up_synced) begin
+        discard <= 1'b1;
       end
     end
   end
