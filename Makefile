@@ -141,7 +141,7 @@ ci-route: build/vsm_partition/eco/check.txt build/jamuna_vsm/eco/check.txt
 	python3 scripts/listed_misses.py route $^
 
 ci: function-partition function-top early-partition early-top ci-floorplan ci-route \
-    equiv-partition equiv-top equiv-layout-partition equiv-layout-top model-test
+    equiv-partition equiv-top equiv-layout-partition equiv-layout-top model-test check-reset-crossings
 
 # every level from the checkout to GDS, the whole sign-off of each level, the partition first, the own checks, the
 # drop maps, equivalence of both levels' netlists with the RTL and the hand-off views. Run it as make -k -j3 signoff,
@@ -152,8 +152,8 @@ SIGNOFF_RELEASE = $(if $(RELEASE),--release)
 # RECORD=1 writes each level's sign-off figures to runs/signoff.csv
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 SIGNOFF_STEPS := signoff-partition signoff-top check-scan check-bist check-flat check-idle check-fourstate \
-    check-clock-tree check-upf check-wells check-report-buffer check-res-pipe-frequency drop-maps ci-floorplan \
-    equiv-partition equiv-top \
+    check-clock-tree check-upf check-wells check-report-buffer check-res-pipe-frequency check-reset-crossings \
+    drop-maps ci-floorplan equiv-partition equiv-top \
     equiv-layout-partition equiv-layout-top signoff-handoff
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -241,6 +241,11 @@ check-report-buffer:
 # of the lowest-match marking refuted
 check-res-pipe-frequency:
 	tests/formal/res_pipe_frequency/run
+
+# no reset port clears a register of another clock domain between its readers' edges, and a four-state run of
+# the synthesized netlists with each reset asserted at the other domains' edges
+check-reset-crossings: synth-top synth-partition
+	scripts/reset_crossings/run
 
 # the reference model against its own cases
 model-test:
