@@ -70,11 +70,14 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     end
   end
 
-  // March C- reads and writes every word five times for each of its two backgrounds, so a memory test that
-  // makes all 2560 writes must make 2560 reads
-  integer bist_reads = 0;
-  integer bist_writes = 0;
-  reg     bist_active = 1'b0;
+  // March C- reads and writes every word five times for each of its two backgrounds, and its last element
+  // (up r0) ends at word 0xFF. A memory test that made all 2560 writes and whose port then reached that word ran
+  // to its end and must have made 2560 reads. One that an abort or a reset ended sooner is not judged. The
+  // address is taken in every cycle of the test, enabled or not, so that a skipped last read is still caught.
+  integer   bist_reads = 0;
+  integer   bist_writes = 0;
+  reg [7:0] bist_address = 8'd0;
+  reg       bist_active = 1'b0;
 
   always @(posedge clock) begin
     if (A_BIST_EN === 1'b1) begin
@@ -84,7 +87,8 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       end
       if (A_BIST_MEN && A_BIST_WEN) bist_writes = bist_writes + 1;
       if (A_BIST_MEN && A_BIST_REN) bist_reads = bist_reads + 1;
-    end else if (bist_active && bist_writes == 2560 && bist_reads != 2560) begin
+      bist_address = A_BIST_ADDR;
+    end else if (bist_active && bist_writes == 2560 && bist_address == 8'hFF && bist_reads != 2560) begin
       $error("memory test of %m made %0d reads with its 2560 writes, not the 2560 of March C-", bist_reads);
     end
     bist_active = (A_BIST_EN === 1'b1);
