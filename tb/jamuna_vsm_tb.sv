@@ -16,6 +16,8 @@ module jamuna_vsm_tb;
   localparam int SWEEP_FRAMES = 60;
   localparam int SWEEP_TIMEOUT = 448;
   localparam int SWEEP_STEPS = 6;
+  // March C-'s last element (up r0 of the all-one background) holds cycles 4,864 to 5,119 of a memory test
+  localparam int BIST_CUT_CYCLES = 4900;
 
   localparam logic [15:0] ID = 16'h0000;
   localparam logic [15:0] PWR_CMD = 16'h0001;
@@ -1611,6 +1613,48 @@ module jamuna_vsm_tb;
     if (reports.size() != 0) miss("report word from BIST");
   endtask
 
+  // A memory test cut in its last element, after all of its writes, by an abort or by the core reset. The
+  // partition's next memory test runs to its end and must pass.
+  task automatic run_bist_cut(input bit by_reset);
+    logic [31:0] value;
+    real start_end;
+
+    watchdog_ns = 300000.0;
+    bring_up();
+    reg_write(part_address(0, CTRL), 32'h10);
+    start_end = request_end_time;
+
+    if (by_reset) begin
+      // a write reaches the memory test about 10 cycles after its frame ends, so the reset comes that much later
+      wait_until(start_end + (BIST_CUT_CYCLES + 10) * core_period);
+      rst_core_n = 1'b0;
+      $display("note: core reset %0.0f cycles after the BIST start's frame ends",
+               ($realtime - start_end) / core_period);
+      repeat (10) @(posedge clk_core);
+      #2.3;
+      rst_core_n = 1'b1;
+      #1000;
+      wait_power_state(POWER_ON, 20000.0);
+      reg_expect(ID, '1, 32'h4A56_0001, "ID after the core reset in BIST");
+      reg_expect(part_address(0, STATUS), '1, 32'h0, "partition 0 STATUS after the core reset in BIST");
+      reg_expect(part_address(0, TIMEOUT), '1, 32'd310000, "partition 0 TIMEOUT after the core reset in BIST");
+    end else begin
+      // the abort's frame ends within half a ring cycle of BIST_CUT_CYCLES after the start's
+      wait_until(start_end + BIST_CUT_CYCLES * core_period - 8.6 * RING_PERIOD);
+      reg_write(part_address(0, CTRL), 32'h2);
+      $display("note: abort's frame ends %0.0f cycles after the BIST start's",
+               (request_end_time - start_end) / core_period);
+      reg_expect(part_address(0, STATUS), '1, 32'h0, "partition 0 idle after the abort in BIST, not done");
+    end
+
+    reg_write(part_address(0, CTRL), 32'h10);
+    wait_partition_idle(0, 100000.0, value);
+    if (value !== 32'h80) begin
+      miss($sformatf("partition 0 STATUS %h after the memory test that followed, expected 00000080", value));
+    end
+    if (reports.size() != 0) miss("report word from BIST");
+  endtask
+
   task automatic run_ring();
     logic [63:0] answer;
     bit answered;
@@ -2356,6 +2400,8 @@ module jamuna_vsm_tb;
       "untracked": run_untracked();
       "backpressure": run_backpressure();
       "bist": run_bist();
+      "bist_abort": run_bist_cut(1'b0);
+      "bist_reset": run_bist_cut(1'b1);
       "ring": run_ring();
       "restart": run_restart();
       "prn32": run_prn32();
