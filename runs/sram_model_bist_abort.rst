@@ -120,6 +120,25 @@ read of the test. With the mended models the bist run gave, for all six SRAMs of
 The partitions' STATUS words were as expected, since a dropped read is not compared, so the bench's own checks
 passed. Neither copy was committed.
 
+Cut tests in the restart run
+----------------------------
+
+Sign-off takes twelve bench runs at most, and design.json and designs/vsm_partition.json list twelve, so as
+separate runs bist_abort and bist_reset reached none of sign-off's bench, gate-level, coverage and mutant checks.
+Their steps were therefore moved to the end of the restart run, which both configurations list, as the task
+bist_cut (abort first, then the core reset), and the two separate runs were dropped. The checks are those above,
+with STATUS compared in bits 15:0, since bits 31:16 count the maps that the restart run has searched by then. With
+the same bench, the models of a079843 failed the restart run in all six SRAMs of partition 0 at both cuts::
+
+   note: abort's frame ends 4898 cycles after the BIST start's
+   memory test of jamuna_vsm_tb.dut.u_part0.u_epoch0.u_macro made 2337 reads with its 2560 writes, not the 2560 of March C-
+   ...
+   note: core reset 4910 cycles after the BIST start's frame ends
+   memory test of jamuna_vsm_tb.dut.u_part0.u_epoch0.u_macro made 2339 reads with its 2560 writes, not the 2560 of March C-
+
+12 errors in all, and the mended models gave BENCH PASS with no error. The bist run with its sign-off plusargs
+also passed on the mended models.
+
 Other runs
 ----------
 
@@ -131,9 +150,9 @@ bist_abort and bist_reset, each with BENCH PASS and exit 0.
 Not run
 -------
 
-* Sign-off takes twelve bench runs at most, and design.json and designs/vsm_partition.json list twelve, so
-  bist_abort and bist_reset are in neither. Sign-off's bench, gate-level, coverage and mutant checks do not run
-  them, and they were not run on any netlist.
+* The separate runs bist_abort and bist_reset of the table above were dropped once their steps had moved into
+  the restart run (section Cut tests in the restart run). The restart run with the cut tests was run on the RTL
+  here; sign-off's own bench and gate-level checks run it on the netlists.
 * The partition's return to IDLE within 4 cycles of an abort was seen only as STATUS 0 at the first read after the
   abort's answer, a few hundred cycles later, since no access through the ring comes sooner.
 * Each run cuts the test at one point. Cuts near 4,864 and 5,119 cycles, a power-down during a memory test and a

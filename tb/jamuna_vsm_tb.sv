@@ -1615,12 +1615,12 @@ module jamuna_vsm_tb;
 
   // A memory test cut in its last element, after all of its writes, by an abort or by the core reset. The
   // partition's next memory test runs to its end and must pass.
-  task automatic run_bist_cut(input bit by_reset);
+  task automatic bist_cut(input bit by_reset);
     logic [31:0] value;
     real start_end;
+    int reports_before;
 
-    watchdog_ns = 300000.0;
-    bring_up();
+    reports_before = reports.size();
     reg_write(part_address(0, CTRL), 32'h10);
     start_end = request_end_time;
 
@@ -1644,15 +1644,15 @@ module jamuna_vsm_tb;
       reg_write(part_address(0, CTRL), 32'h2);
       $display("note: abort's frame ends %0.0f cycles after the BIST start's",
                (request_end_time - start_end) / core_period);
-      reg_expect(part_address(0, STATUS), '1, 32'h0, "partition 0 idle after the abort in BIST, not done");
+      reg_expect(part_address(0, STATUS), 32'hFFFF, 32'h0, "partition 0 idle after the abort in BIST, not done");
     end
 
     reg_write(part_address(0, CTRL), 32'h10);
     wait_partition_idle(0, 100000.0, value);
-    if (value !== 32'h80) begin
-      miss($sformatf("partition 0 STATUS %h after the memory test that followed, expected 00000080", value));
+    if (value[15:0] !== 16'h80) begin
+      miss($sformatf("partition 0 STATUS %h after the memory test that followed, expected 0080 in bits 15:0", value));
     end
-    if (reports.size() != 0) miss("report word from BIST");
+    if (reports.size() != reports_before) miss("report word from BIST");
   endtask
 
   task automatic run_ring();
@@ -2383,6 +2383,10 @@ module jamuna_vsm_tb;
     if (reports.size() != 4) begin
       miss($sformatf("%0d report words, expected the 4 error words alone (persistence 2)", reports.size()));
     end
+
+    // memory tests of partition 0 cut in their last element, by an abort and then by the core reset
+    bist_cut(1'b0);
+    bist_cut(1'b1);
   endtask
 
   initial begin
@@ -2400,8 +2404,6 @@ module jamuna_vsm_tb;
       "untracked": run_untracked();
       "backpressure": run_backpressure();
       "bist": run_bist();
-      "bist_abort": run_bist_cut(1'b0);
-      "bist_reset": run_bist_cut(1'b1);
       "ring": run_ring();
       "restart": run_restart();
       "prn32": run_prn32();
