@@ -1106,6 +1106,23 @@ module jamuna_vsm_tb;
     if (reports.size() != 1 || reports[0] !== 32'h1000_0000) begin
       miss($sformatf("%0d report words after the test mode reset, expected the error word alone", reports.size()));
     end
+
+    // a read whose last byte the core reset follows before the core side has taken it: an error answer, data 0
+    ring_request(1'b0, ID, 32'd0);
+    rst_core_n = 1'b0;
+    ring_answer(answer, answered, ANSWER_LIMIT);
+    if (!answered) begin
+      miss("no answer to the read pending at the core reset");
+    end else if (answer_fields(answer, 1'b0, ID, 8'hC0, "read pending at the core reset")
+                 && answer[31:0] !== 32'd0) begin
+      miss("error answer with data to the read pending at the core reset");
+    end
+    repeat (10) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    #2000;
+    wait_power_state(POWER_ON, 20000.0);
+    reg_expect(ID, '1, 32'h4A56_0001, "ID after the core reset at a pending read");
   endtask
 
   task automatic run_reset_adc();
@@ -1257,6 +1274,23 @@ module jamuna_vsm_tb;
     #3000;
     reg_expect(RES_THRESH, '1, 32'd44, "RES_THRESH kept through the ring reset");
     reg_expect(ID, '1, 32'h4A56_0001, "ID after the ring reset");
+
+    // a partition read in service in the core when the ring reset hits: it completes there, its answer is
+    // dropped, and the core side serves the next request
+    ring_request(1'b0, part_address(0, PART_ID), 32'd0);
+    #30;
+    rst_ring_n = 1'b0;
+    reset_time = $realtime;
+    ring_answer(answer, answered, 150.0);
+    if (answered) begin
+      miss("answer on the ring output to a read in service at the ring reset");
+    end
+    repeat (3) @(posedge clk_ring);
+    #2;
+    rst_ring_n = 1'b1;
+    repeat (10) @(posedge clk_ring);
+    reg_expect(part_address(0, PART_ID), 32'hFFFF_FF00, 32'h5653_0000, "PART_ID after a ring reset during its read");
+    reg_expect(RES_THRESH, '1, 32'd44, "RES_THRESH after a ring reset during a partition read");
   endtask
 
   task automatic run_power();
