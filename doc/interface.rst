@@ -312,7 +312,7 @@ one cycle after they arrive, unless answers are being inserted or earlier frames
      - read data (writes: the written data; errors: 0)
 
 A frame whose byte 1 has bit 7 set is an answer and always passes. With byte 0 = 0x4A it passes 3 cycles after it
-arrives while no request to this block is pending and the core domain is out of reset, and 1 cycle otherwise. A
+arrives while no request to this block is pending and the node sees the core domain up, and 1 cycle otherwise. A
 request for node 0x4A is taken off the ring and its answer is inserted later. Only one request to this block may be
 outstanding. The node's buffering:
 
@@ -327,8 +327,11 @@ outstanding. The node's buffering:
      - the answer waits for the first cycle in which the output is free and no passing byte waits
    * - frames arriving while an answer is inserted
      - held in a 16-byte pass buffer and sent after the answer, in order
-   * - request while the core domain is in reset
-     - passes in place, one cycle later, turned into an answer with error set and data 0
+   * - request while the node sees the core domain in reset
+     - passes in place, one cycle later, turned into an answer with error set and data 0. After a core reset of at
+       least two clk_ring cycles, a request is taken if its first byte is sampled at the fourth clk_ring edge
+       after rst_core_n rises or later, or at the third when rst_core_n rises at least 20 ns before a clk_ring
+       edge
    * - request pending when the core domain enters reset
      - answered with error set and data 0, inserted like any answer
    * - ring reset
@@ -338,8 +341,9 @@ outstanding. The node's buffering:
        at the fourth edge or earlier is dropped whole, and every later frame passes whole
 
 The ring master may keep at most one request to this block outstanding and must leave one idle cycle between
-frames. With these rules the pass buffer holds at most eight bytes. A register access costs about 2 us from the
-last request byte to the first answer byte at the ring output.
+frames. With these rules the pass buffer holds at most eight bytes. On a ring with no passing frames, the first
+answer byte is sampled at the ring output 6 clk_ring cycles (0.30 us) after the last request byte for a top
+register and 8 cycles (0.40 us) for a partition register.
 
 Reset of one domain
 -------------------
@@ -350,19 +354,26 @@ Reset of one domain
    * - Reset
      - Effect
    * - rst_core_n alone
-     - all core logic and every partition (through their reset, driven by pwr_ctrl) are reset. The sample FIFO and
-       the ring handshake are reset at both ends. Ring requests to the block are answered with an error until the
-       core side is out of reset. pwr_ctrl starts power-up.
+     - all core logic and every partition (through their reset, driven by pwr_ctrl) are reset, with the core ends
+       of the sample FIFO and the ring handshake. A request pending at the node is answered with an error, and
+       later requests are answered with an error until the node sees the core domain up again (see Control
+       ring). The FIFO's core side raises a sample gap when the FIFO restarts, so SCU_STATUS bit 2 reads 1.
+       pwr_ctrl starts power-up.
    * - rst_adc_n alone
-     - the sample FIFO and the strobe crossing are reset at both ends. When the core side leaves the FIFO reset it
-       raises a sample gap (see Samples and the residual). Core registers keep their values.
+     - the ADC ends of the sample FIFO and the strobe crossing are reset. Their core ends drop the FIFO's words
+       and a pending strobe, and raise a sample gap when the FIFO restarts (see Samples and the residual). Core
+       registers keep their values.
    * - rst_ring_n alone
-     - ring_bridge and both ends of the ring handshake are reset. A register access already passed to the core
-       completes there, and its answer is discarded. Core registers keep their values.
+     - ring_bridge's ring side is reset. A register access already passed to the core completes there, and its
+       answer is discarded. Core registers keep their values.
 
-A crossing's reset is asserted at both ends at once and released through each end's own synchronizer. Neither end
-passes traffic until the other end's reset has ended. While a port's logic is in reset the port accepts nothing:
-trk_ready, rpt_valid and ring_out_frame are low and samples are not written.
+Each reset port is asserted asynchronously only in its own domain and released there through a synchronizer. The
+far end of the sample FIFO and of the ring handshake learns of the reset from the near end's up flag, which crosses
+through a two-flop synchronizer, and clears its own side at its own clock edge. Pointers and toggles cross one
+stage later than the up flags, so the far end sees the reset before any change that it causes. After a core reset,
+however short, the core ends come up only once the ADC and ring ends have shown that they saw them down. Neither
+end passes traffic until both ends are up. While a port's logic is in reset the port accepts nothing: trk_ready,
+rpt_valid and ring_out_frame are low and samples are not written.
 
 Register map
 ------------

@@ -33,8 +33,9 @@ Clocks, resets and modes
      - ring_bridge ring side
 
 The three clocks are asynchronous. Each reset port is asserted asynchronously and released through a reset
-synchronizer (rst_sync) in its domain. Crossings have their own combined resets as the interface specification
-states. Every crossing path is bounded by a maximum delay of 6.0 ns. There is no clock mux and no divided clock.
+synchronizer (rst_sync), in its own domain only. The far end of each crossing learns of a reset from the near end's
+up flag, as the interface specification states (Reset of one domain). Every crossing path is bounded by a maximum
+delay of 6.0 ns. There is no clock mux and no divided clock.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +62,12 @@ Top pipeline
 Sample FIFO (smp_cdc)
 ~~~~~~~~~~~~~~~~~~~~~
 
-An asynchronous FIFO of 8 words of 9 bits (smp_i, smp_q and the commit mark) with Gray-coded pointers and two-flop
-synchronizers. The read side shows the head word without a read cycle, so scu loads and pops in the same cycle.
-The write side writes one word on every clk_adc edge out of reset. A write into a full FIFO is dropped and raises an
-overflow, which the read side reports as a sample gap. The read side also reports a gap on the first cycle after it
-leaves reset. While cancellation is stopped the read side pops every word that it shows, except a marked word, which
-waits for scu.
+An asynchronous FIFO of 8 words of 9 bits (smp_i, smp_q and the commit mark) with Gray-coded pointers, each bit
+through a two-flop synchronizer and one more register. The read side shows the head word without a read cycle, so
+scu loads and pops in the same cycle. The write side writes one word on every clk_adc edge while both ends are up.
+A write into a full FIFO is dropped and raises an overflow, which the read side reports as a sample gap. The read
+side also reports a gap in its first cycle after a restart, which follows a reset of either end. While cancellation
+is stopped the read side pops every word that it shows, except a marked word, which waits for scu.
 
 Tracking intake (trk_intake)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
