@@ -232,7 +232,7 @@ HANDOFF := build/handoff
 
 # the signed-off layout runs, which the manifest names; give others on the command line for other layouts
 LAYOUT_RUN_vsm_partition := 69
-LAYOUT_RUN_jamuna_vsm := 70
+LAYOUT_RUN_jamuna_vsm := 71
 
 HANDOFF_MODES_vsm_partition := func shift
 HANDOFF_MODES_jamuna_vsm := func monoff shift
