@@ -724,6 +724,16 @@ cells (from run 45) in, and the utilization beside it counts that area over the 
      - 0
      - 531,066 (69.0%)
      - top clock routing of release 1.4; sign-off
+   * - 71
+     - top on the views of run 69, RTL with the reset crossings mended
+     - ECO
+     - 0.427
+     - 0.000
+     - 0.107
+     - 49
+     - 0
+     - 530,012 (68.9%)
+     - reset crossings
 
 Records:
 
@@ -772,6 +782,11 @@ Records:
   release 1.3.1
 * Release 1.4: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
   levels
+* Reset crossings (run 71): each end of the ring handshake and of the sample FIFO reset by its own domain alone,
+  the reset crossing check on the old and the mended RTL, the access time at the ring, and the sign-off of runs 69
+  and 71
+* SRAM models and a memory test cut short: the read count judged only for a memory test that ran to its end, with
+  the cut tests in the restart run
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
