@@ -675,12 +675,13 @@ reviewed from the requirements and the plan documents alone. The figures in the 
        hold would need more than the flow's allowance of 0.1 ns.
      - serious
      - The layouts are held to flat timing at both corners in every mode, and the floorplan document gives the
-       offset as measured. The top's registers came 0.035 ns before the partitions' mean at the fast corner. One
-       path is short of release 1.3.1's margin: scan_out[20] in shift mode, whose gate closes it in the functional
-       mode that the flow repairs (signoff/pending).
-     - check-flat: hold +0.101 ns (func), +0.102 ns (monoff), +0.058 ns (shift), setup at least +0.213 ns;
-       sign-off's top hold +0.101 ns in every mode
-     - open, shift hold listed
+       offset as measured. On layout runs 69 and 70 scan_out[20] in shift mode fell short of release 1.3.1's
+       margin (+0.058 ns), because its gate closes the path in the functional mode that the flow repairs. On layout
+       run 71 that path no longer binds, although the flow still repairs hold in the functional mode only, so a
+       later layout can bring it back.
+     - check-flat on runs 69 and 71: hold +0.101 ns (func), +0.107 ns (monoff), +0.101 ns (shift), setup at least
+       +0.213 ns; sign-off's top hold +0.107 ns
+     - closed (layout run 71)
    * - R4-2
      - The chip-facing changes of release 1.4 (23 scan bits, six new pins and the moves of the others, the new
        clock arrival at the port registers) were not in the integration notes, which still cited runs 64 and 65.

@@ -456,15 +456,15 @@ stage builds the tree from sg13g2_buf_4 by location.
      - scan_in[0] to scan_out[0], scan_in[1] to scan_out[1], scan_in[20] to scan_out[20] ... scan_in[22] to
        scan_out[22]
      - clk_core
-     - 932, 932, 932, 932, 929 (layout run 70)
+     - 933, 933, 933, 933, 932 (layout run 71)
    * - top
      - scan_in[2] to scan_out[2]
      - clk_adc
-     - 97
+     - 101
    * - top
      - scan_in[3] to scan_out[3]
      - clk_ring
-     - 281
+     - 280
 
 Placement results
 -----------------
@@ -733,7 +733,7 @@ its own level: VDD_MON and VSS in the partition (its VDD and VSS pins), VDD and 
 
 The amount starts from the charge that a level draws in one clock cycle at sweep power, Q = P / (V f), and the
 capacitance that it switches, C = P / (V^2 f), at 1.2 V and 155 MHz. P is the sign-off sweep power of layout runs 69
-and 70 (release 1.4) at the typical corner, 2.8% above that of release 1.3, which the clock gates brought down by a
+and 71 (release 1.4.1) at the typical corner, a partition's 2.8% above that of release 1.3, which the clock gates brought down by a
 quarter from release 1.2's.
 
 .. list-table::
@@ -751,9 +751,9 @@ quarter from release 1.2's.
      - 187.5
    * - top's own cells
      - VDD
-     - 25.570 (24.870, 39.663)
-     - 137.5
-     - 114.6
+     - 25.358 (24.870, 39.663)
+     - 136.3
+     - 113.6
 
 Holding the droop of a whole cycle's charge to 5% of the supply would take Q / 0.06 V, about 3.6 nF a partition,
 several times what its whitespace can hold. The decap cells therefore take all of the whitespace that the router can
@@ -821,14 +821,14 @@ there to the router. The ECO stage keeps the decap cells in place and repairs in
      - 50.3
    * - top's own cells
      - VDD
-     - 14,697, 3,429
-     - 583.1
-     - 5.09
-     - 5.3, in 13 gcells
+     - 14,750, 3,438
+     - 585.2
+     - 5.15
+     - 6.3, in 43 gcells
      - 13.0
 
-The figures are from layout runs 69 (partition) and 70 (top), counted in the final databases. VSS carries the sum
-of both rails, 2,841.5 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
+The figures are from layout runs 69 (partition) and 71 (top), counted in the final databases. VSS carries the sum
+of both rails, 2,843.6 pF. The kept-out capacitance is what the cells taken out of the congested gcells would have
 held, under a tenth of the partition's and almost none of the top's. The partition's stack of release 1.4 leaves
 fewer congested gcells than that of release 1.3 (481.6 pF a partition, 126.7 pF kept out in 1,468 gcells), so it
 holds more decap for a power 2.8% higher. The release 1.2 layouts held 519.7 pF a partition
@@ -922,7 +922,7 @@ their folder).
 Pictures
 --------
 
-The pictures show the final levels of layout runs 69 (partition) and 70 (top), filler cells and wires left out.
+The pictures show the final levels of layout runs 69 (partition) and 71 (top), filler cells and wires left out.
 Macros are dark grey, cells outside the named units light grey. ``make layout-pictures`` draws them from the final
 DEF files.
 
@@ -993,10 +993,10 @@ table, the signal and supply layers, the top's 2:1 die and partition row, the sp
 low), the chains traced from each scan_in to its scan_out with one clock each and at most 1,000 flops, and the
 scan_en tree. Utilization leaves the spare cells out. It exits non-zero on any miss.
 
-These targets are not met on layout runs 69 (partition) and 70 (top):
+These targets are not met on layout runs 69 (partition) and 71 (top):
 
 * The global route exceeds the reduced capacity on 128 gcell edges in the partition, in the east corridor, channel
-  B and the mouth of the map channel, and on 15 in the top. Detailed routing closes both with no violation.
+  B and the mouth of the map channel, and on 49 in the top. Detailed routing closes both with no violation.
 
 The layouts' sign-off, with static IR drop, DRC and LVS of the merged GDS, is made by ``make signoff`` (see the
 README).

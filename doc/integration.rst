@@ -97,7 +97,7 @@ shape, so they assume that the chip's bump holds a whole landing site, and its w
 supply voltage. The chip's grid may use the rest of the 2% to bring each net to the taps. The currents
 are average currents over the sweep window at the typical corner (typ_1p20V_25C), taken as power over 1.2 V.
 
-Power comes from sign-off 1.6d on layout runs 69 (partition) and 70 (top) of release 1.4. The drop of each level
+Power comes from sign-off 1.6d on layout runs 69 (partition) and 71 (top) of release 1.4.1. The drop of each level
 alone comes from the same runs, and the drop of both levels as one grid from the combined IR analysis on those
 layouts, the worse of its two solvers.
 
@@ -113,19 +113,19 @@ layouts, the worse of its two solvers.
      - 4, the landing sites on the partitions' spines
      - 2 on the north edge, 4 landing sites on the spines
    * - sweep power (mW)
-     - 25.570
+     - 25.358
      - 167.415, 41.854 for each partition
-     - 192.986
+     - 192.774
    * - current at sweep power (mA)
-     - 21.3
+     - 21.1
      - 139.5, 34.9 for each tap
-     - 160.8
+     - 160.6
    * - current at 1.25 times sweep power (mA)
-     - 26.6
+     - 26.4
      - 174.4, 43.6 for each tap
-     - 201.0
+     - 200.8
    * - drop of the top alone (%, limit 1.0)
-     - 0.155
+     - 0.160
      - 0.137
      - 0.225
    * - drop of a partition alone (%, limit 0.6)
@@ -133,17 +133,17 @@ layouts, the worse of its two solvers.
      - 0.124, on the partition's VDD
      - 0.071
    * - drop of both levels as one grid (mV, limit 19.2)
-     - 2.261 (0.188%)
+     - 2.062 (0.172%)
      - 6.050 (0.504%)
-     - 7.430 (0.619%)
+     - 7.330 (0.611%)
    * - the same at 1.25 times sweep power (mV, limit 24)
-     - 2.83 (0.24%)
+     - 2.58 (0.21%)
      - 7.56 (0.63%)
-     - 9.29 (0.77%)
+     - 9.16 (0.76%)
    * - left to the chip's grid at 1.25 times sweep power (mV)
-     - 21.2 (1.76%)
+     - 21.4 (1.79%)
      - 16.4 (1.37%)
-     - 14.7 (1.23%)
+     - 14.8 (1.24%)
 
 The drop maps of every net are part of the hand-off. Dynamic drop and current density were not analysed, and
 every partition draws the same sweep power.
@@ -242,7 +242,7 @@ Clocks and resets
 The three clocks are asynchronous to one another, and every path between them is bounded at 6.0 ns inside the
 block. The block is timed with 0.19 ns of setup and 0.05 ns of hold uncertainty on every clock and 5% derates,
 setup at slow_1p08V_125C and hold also at fast_1p32V_m40C. Each reset port (rst_core_n, rst_adc_n, rst_ring_n) is
-active low, may be asserted at any time and is released inside the block through a synchronizer in each domain
+active low, may be asserted at any time and is released inside the block through a synchronizer in the one domain
 that it resets. The modes are func (all on), monoff (VDD_MON off, clamps closed) and shift (scan).
 
 Port budgets
@@ -361,15 +361,15 @@ five clk_core chains beside the partition of layout run 64 (run record: Scan cha
    * - top 0, 1, 20, 21 and 22
      - scan_in[k] to scan_out[k] for chain k
      - clk_core
-     - 932, 932, 932, 932 and 929 (2,305 and 2,304 on chains 0 and 1 alone in release 1.3)
+     - 933, 933, 933, 933 and 932 (2,305 and 2,304 on chains 0 and 1 alone in release 1.3)
    * - top 2
      - scan_in[2] to scan_out[2]
      - clk_adc
-     - 97
+     - 101
    * - top 3
      - scan_in[3] to scan_out[3]
      - clk_ring
-     - 281
+     - 280
    * - u_part0 to u_part3, chains 0 to 3
      - scan_in[4n + 4 + k] to scan_out[4n + 4 + k] for partition n and chain k (bits 7:4 for u_part0, 19:16 for
        u_part3)
@@ -455,7 +455,7 @@ These checks were not run on the block, or were run only in part. The chip's own
      - run on the partition's GDS only (well rules record), not on the top's
    * - timing across the hierarchy
      - not judged by sign-off, which times each partition through its views. The flat timing check on layout
-       runs 69 and 70 passes at the slow and fast corners and does not time the typical one
+       runs 69 and 71 passes at the slow and fast corners and does not time the typical one
    * - crosstalk
      - not analysed in any run
    * - dynamic IR drop and current density
@@ -477,20 +477,18 @@ These checks were not run on the block, or were run only in part. The chip's own
 Open items
 ----------
 
-Release 1.4 signs off layout runs 69 (partition) and 70 (top) at both levels. The sign-off's pending list
+Release 1.4.1 signs off layout runs 69 (partition) and 71 (top) at both levels. The sign-off's pending list
 (signoff/pending) holds the following, none a sign-off check.
 
-* The global route exceeds the reduced capacity on 128 gcell edges in the partition and on 15 in the top. Detailed
+* The global route exceeds the reduced capacity on 128 gcell edges in the partition and on 49 in the top. Detailed
   routing closes both levels with no violation.
-* Sweep power is 41.854 mW a partition and 192.986 mW for the block, above release 1.3.1's figures plus 1% (40.710
+* Sweep power is 41.854 mW a partition and 192.774 mW for the block, above release 1.3.1's figures plus 1% (40.710
   and 187.71 mW).
-* Flat hold across both levels is +0.058 ns in scan shift at the fast corner, on scan_out[20], against the +0.100 ns
-  of release 1.3.1. The top's own sign-off reads +0.101 ns in shift mode.
 
 Spare cells and decap cells
 ---------------------------
 
-Both levels hold clusters of spare cells for changes in the metal layers alone: 52 in each partition and 43 in
+Both levels hold clusters of spare cells for changes in the metal layers alone: 60 in each partition and 42 in
 the top, each of two scan flops (sg13g2_sdfrbpq_1), a multiplexer, an AOI and an OAI, two NAND2, two NOR2, an
 inverter and two buffers, with four tie-low cells. Their instances are named spare_N_CELL_I, and their inputs are
 tied low (the flops' RESET_B too) with no output connected. The flops are clocked from the core clock's largest
@@ -498,8 +496,8 @@ branch. Every register lies within 160 um (partition) or 180 um (top) of a spare
 (Spare cells) lists the cells and their placement.
 
 Decap cells (sg13g2_decap_4 and sg13g2_decap_8) fill the free row stretches of both levels: 2,258.4 pF on VDD_MON
-(564.6 pF a partition) and 583.1 pF on VDD, against a switched capacitance of 187.5 pF a partition and 114.6 pF for
-the top's own cells at the sweep power of release 1.4. Their leakage, 63.3 uW in all at the typical corner, is
+(564.6 pF a partition) and 585.2 pF on VDD, against a switched capacitance of 187.5 pF a partition and 113.6 pF for
+the top's own cells at the sweep power of release 1.4.1. Their leakage, 63.3 uW in all at the typical corner, is
 counted in the power figures above.
 
 Hand-off views
@@ -507,8 +505,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their final layouts to build/handoff/, one folder a level,
 and lists them in build/handoff/MANIFEST.tsv with each file's size, sha256, source, layout runs and commit. The
-runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, layout runs 69 and 70 of
-release 1.4. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
+runs are those of LAYOUT_RUN_vsm_partition and LAYOUT_RUN_jamuna_vsm in flow/layout.mk, layout runs 69 and 71 of
+release 1.4.1. The manifest is not written, and the target fails, when a view is missing or empty or when the folder
 holds a file that no view names. The last column names the sign-off run or check that the view, or the layout
 that it was written from, has passed.
 
@@ -522,7 +520,7 @@ that it was written from, has passed.
    * - GDS
      - vsm_partition.gds
      - jamuna_vsm.gds, with the partition's layout in each instance
-     - sign-off 1.6d on layout runs 69 and 70 (drc and lvs pass; SRAMs and, at the top, the partition as a black
+     - sign-off 1.6d on layout runs 69 and 71 (drc and lvs pass; SRAMs and, at the top, the partition as a black
        box), and the well rules on the partition with the SRAMs in place
    * - abstract
      - vsm_partition.lef
@@ -557,7 +555,7 @@ that it was written from, has passed.
      - ir_maps/ir_partition_{vdd,vss}.png
      - ir_maps/ir_top_{vdd,vdd_mon,vss}.png, and ir_maps/ir_combined_{vdd,vdd_mon,vss}.png for both levels as
        one grid
-     - sign-off 1.6d (ir) on layout runs 69 and 70, and the combined IR analysis of those runs
+     - sign-off 1.6d (ir) on layout runs 69 and 71, and the combined IR analysis of those runs
 
 Neither netlist holds the filler cells, which have no devices. The parasitics are extracted from the final
 database with the flow's extraction rules for SG13G2, with capacitance 12% higher at the slow corner and 12% lower
@@ -697,4 +695,49 @@ function are those of release 1.3.1. The chip sees these changes:
      - none
 
 The hand-off views of release 1.4 are those that ``make handoff`` writes from layout runs 69 and 70 (Hand-off
+views).
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the top's RTL in ring_bridge and smp_cdc, so that each end of the ring handshake and of the
+sample FIFO is reset by its own domain's reset alone (interface specification, Reset of one domain). The top is laid
+out again as run 71, and the partition stays at run 69. The chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4.1 against 1.4
+   * - masks
+     - every layer of the top changes, base layers included. The partition's layout is unchanged
+   * - outline, pins and supply taps
+     - unchanged, all 186 signal pins in the same places and layers
+   * - clocks at the ports
+     - the mean clock arrival at the top's clk_core port registers is 2.876 ns from the clk_core pin at the slow
+       corner (2.786 ns in release 1.4) and 1.209 ns at the fast corner (1.199 ns). The port budgets count from
+       that mean and are unchanged
+   * - resets
+     - a reset port clears only its own domain. A request pending at the node when rst_core_n falls is answered
+       with an error, and after a core reset the node takes requests from the fourth clk_ring edge after
+       rst_core_n rises, or the third when it rises at least 20 ns before a clk_ring edge (the fifth in release
+       1.4). After any reset of either end the sample FIFO restarts with a sample gap
+   * - control ring
+     - a register access takes 6 clk_ring cycles from the last request byte to the first answer byte for a top
+       register and 8 for a partition register, one more than in release 1.4
+   * - scan
+     - the top's five clk_core chains hold 933, 933, 933, 933 and 932 flops, its clk_adc chain 101 and its clk_ring
+       chain 280. The longest chain of the block is still a partition's 965
+   * - power per supply at sweep power
+     - VDD 25.358 mW (25.570 mW), VDD_MON unchanged at 41.854 mW a partition, the block 192.774 mW
+   * - drop of both levels as one grid
+     - VDD 0.172%, VDD_MON 0.504%, VSS 0.611% at sweep power
+   * - idle power
+     - 8.595 mW of standard cells with VDD_MON on and nothing scheduled
+   * - timing views and constraints
+     - new views of the top; the partition's views are unchanged
+   * - software and registers
+     - none
+
+The hand-off views of release 1.4.1 are those that ``make handoff`` writes from layout runs 69 and 71 (Hand-off
 views).

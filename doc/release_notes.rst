@@ -1,6 +1,39 @@
 Release notes
 =============
 
+1.4.1
+-----
+
+Release 1.4.1 mends the reset crossings of the top and changes the testbench's SRAM models, on the partition of
+release 1.4 (layout run 69) and a new layout of the top (run 71). The die, pins, limits, register map and function
+are those of release 1.4. Both levels give SIGNOFF PASS in a whole run with ``--record``, and every own check passes
+(run record: Reset crossings).
+
+* Reset crossings. Each end of the ring handshake and of the sample FIFO is reset by its own domain's reset alone and
+  learns of the other end's reset from that end's up flag through a synchronizer, so no reset clears a register
+  between the edges of another domain. Before, a reset of one domain could leave a ring request pending for good,
+  answer an access that the core never made, start a top register write on a cut clock pulse or make trk_ready
+  metastable. A register access now takes 6 clk_ring cycles (top register) or 8 (partition register), one more
+  than before.
+* Checks. ``make check-reset-crossings`` lists every register that a reset port clears in another clock domain and
+  simulates the synthesized netlists, four-state, with each reset asserted at the other domains' edges. It fails
+  on release 1.4 and passes now. The idle power check allows the sweep's activity to end up to half a clk_core
+  period short of its window.
+* Testbench. The SRAM models judge the read count only of a memory test that ran to its end, so an abort or a core
+  reset in March C-'s last element no longer stops a run. The restart run cuts two memory tests there, and
+  reset_core and reset_ring gain the cases that reach the new branches of ring_bridge.
+* Documents. The figures that the design did not meet as written are corrected (MAP_CYCLES, TIMEOUT 0 and 1, the
+  memory test's 5,127 cycles, the ring's latencies and reset edges, the clock gates in reset), and the register,
+  ring and port rules that a reader had to guess are stated.
+* Layout. The top's setup slack is +0.450 ns and its hold slack +0.107 ns, flat hold in shift mode is back at
+  +0.101 ns, and the block draws 192.774 mW at sweep power.
+
+Open with release 1.4.1, none a sign-off check, each a row of signoff/pending:
+
+* The global routes overflow on 128 gcell edges in the partition and 49 in the top. Detailed routing is clean at
+  both levels.
+* Sweep power is 41.854 mW a partition and 192.774 mW for the block, above release 1.3.1's plus 1%.
+
 1.4
 ---
 
