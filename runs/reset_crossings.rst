@@ -139,7 +139,7 @@ Every other own check passed in the same run (scan shift, BIST, four-state power
 tree, UPF, wells, report buffer and res_pipe proofs, floorplan, equivalence of both levels) except the idle power
 check, which stopped on its own bound: the sweep's activity file ended 1,034 ps short of the window, against the
 1,000 ps that it allowed. The file ends at the last event before the window's end, which can be up to half a
-clk_core period (3.226 ns) away, so the bound became that (commit of the idle power check), and the check run on
+clk_core period (3.226 ns) away, so the bound became that (commit dc8b97a), and the check run on
 its own on the same layouts passed::
 
    POWER FAIL: sweep activity covers 1206952966 ps of 1206954000
