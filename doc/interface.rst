@@ -461,8 +461,7 @@ Top registers
      - 0, 1, 2
      - 0
      - 0, 1 RO; 2 W1C
-     - 0 cancelling; 1 commit pending; 2 a sample gap was seen (a set in the same cycle as the clear wins). The
-       FIFO's core side raises a gap when it leaves reset, so bit 2 reads 1 after rst_core_n or rst_adc_n
+     - 0 cancelling; 1 commit pending; 2 a sample gap was seen (a set in the same cycle as the clear wins)
 
 A write to ALARM_CTRL takes effect at the end of its cycle. The alarm filter judges each word in the cycle after
 the word is taken from part_port, and never holds a word there. The outcomes of a write that meets a word:

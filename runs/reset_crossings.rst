@@ -110,7 +110,9 @@ the edge that samples the first answer byte:
      - fifth clk_ring edge
      - fourth, or third when rst_core_n rises at least 20 ns before an edge
 
-The ring node's readiness after rst_ring_n (fifth clk_ring edge) is unchanged.
+The ring node's readiness after rst_ring_n is unchanged: in the same simulation a passing frame whose first byte
+was sampled at the fifth clk_ring edge after rst_ring_n rose, or later, passed whole, and one sampled at the second
+to fourth edge was dropped whole, at three phases of the release (2, 17 and 32 ns after a ring edge).
 
 Layout
 ------
