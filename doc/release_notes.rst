@@ -7,7 +7,8 @@ Release notes
 Release 1.4.1 mends the reset crossings of the top and changes the testbench's SRAM models, on the partition of
 release 1.4 (layout run 69) and a new layout of the top (run 71). The die, pins, limits, register map and function
 are those of release 1.4. Both levels give SIGNOFF PASS in a whole run with ``--record``, and every own check passes
-(run record: Reset crossings).
+(run record: Reset crossings). The release commit is 3a1002c, and its release run from a fresh clone gave SIGNOFF
+PASS at both levels under the release bars (run record: Release 1.4.1).
 
 * Reset crossings. Each end of the ring handshake and of the sample FIFO is reset by its own domain's reset alone and
   learns of the other end's reset from that end's up flag through a synchronizer, so no reset clears a register

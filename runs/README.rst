@@ -787,6 +787,8 @@ Records:
   and 71
 * SRAM models and a memory test cut short: the read count judged only for a memory test that ran to its end, with
   the cut tests in the restart run
+* Release 1.4.1: make signoff with the release bars from a fresh clone of the release commit, SIGNOFF PASS at both
+  levels and the DEFs of runs 69 and 71 rebuilt byte for byte
 * Hand-off views on a copy of the final layouts of runs 31 and 33, with the manifest check on a bad input
 
 A whole layout of both levels to placement, partition views included, takes under a minute at eight threads:
