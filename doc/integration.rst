@@ -719,9 +719,10 @@ out again as run 71, and the partition stays at run 69. The chip sees these chan
        that mean and are unchanged
    * - resets
      - a reset port clears only its own domain. A request pending at the node when rst_core_n falls is answered
-       with an error, and after a core reset the node takes requests from the fourth clk_ring edge after
-       rst_core_n rises, or the third when it rises at least 20 ns before a clk_ring edge (the fifth in release
-       1.4). After any reset of either end the sample FIFO restarts with a sample gap
+       with an error. After a core reset the node takes requests again from the clk_ring edges that the
+       interface specification gives (Control ring, the row of a request while the node sees the core domain in
+       reset), which changed from release 1.4. After any reset of either end the sample FIFO restarts with a
+       sample gap
    * - control ring
      - a register access takes 6 clk_ring cycles from the last request byte to the first answer byte for a top
        register and 8 for a partition register, one more than in release 1.4

@@ -330,8 +330,8 @@ outstanding. The node's buffering:
    * - request while the node sees the core domain in reset
      - passes in place, one cycle later, turned into an answer with error set and data 0. After a core reset of at
        least two clk_ring cycles, a request is taken if its first byte is sampled at the fourth clk_ring edge
-       after rst_core_n rises or later, or at the third when rst_core_n rises at least 20 ns before a clk_ring
-       edge
+       after rst_core_n rises or later. After a core reset of at least three clk_ring cycles it is also taken at
+       the third, when rst_core_n rises at least 20 ns before a clk_ring edge
    * - request pending when the core domain enters reset
      - answered with error set and data 0, inserted like any answer
    * - ring reset

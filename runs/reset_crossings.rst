@@ -108,7 +108,7 @@ the edge that samples the first answer byte:
      - 8 cycles (0.40 us)
    * - first request taken after rst_core_n rises
      - fifth clk_ring edge
-     - fourth, or third when rst_core_n rises at least 20 ns before an edge
+     - fourth; the third as well under the conditions that the interface specification gives (Control ring)
 
 The ring node's readiness after rst_ring_n is unchanged: in the same simulation a passing frame whose first byte
 was sampled at the fifth clk_ring edge after rst_ring_n rose, or later, passed whole, and one sampled at the second
