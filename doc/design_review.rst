@@ -226,7 +226,8 @@ These changes to the plan came from runs, not from a review. Each failing case w
    * - IM-3
      - A frame that began in the first ring cycle after rst_ring_n rose left the node as a six-byte fragment.
      - serious
-     - The node is ready at the fourth clk_ring edge after the release and drops a frame under way whole.
+     - The node drops a frame under way whole and is ready from the clk_ring edge that the interface specification
+       gives (Control ring).
      - bench run reset_ring (a frame from the first ring cycle after the reset answered in full or ignored)
      - closed
    * - IM-4
@@ -442,8 +443,8 @@ and on the final netlist, and the own checks on that layout.
    * - ER-2
      - A stitched register makes its chain one flop longer, and the chain lengths of release 1.1 no longer hold.
      - moderate
-     - The register is stitched into top chain 1, which grows from 2,301 to 2,302 flops, as long as chain 0, so a
-       full load keeps its 2,302 cycles. The integration notes give the new length.
+     - The register is stitched into a clk_core chain of the top. The integration notes give the chain lengths
+       and the cycles of a full load (Scan).
      - scan shift simulation of all 20 chains on run 55
      - closed
    * - ER-3
@@ -723,8 +724,7 @@ reviewed from the requirements and the plan documents alone. The figures in the 
    * - R4-7
      - MAP_CYCLES cannot be checked without the pipeline's latency.
      - moderate
-     - The specification gives MAP_CYCLES as P x 1,024 cycles plus the pipeline's 47 cycles, which the read
-       regrouping leaves unchanged.
+     - The specification gives MAP_CYCLES with the pipeline's latency after the last read pass (Sizing).
      - bench workload run: 196,655 cycles for 192 passes
      - closed
    * - R4-8
